@@ -344,6 +344,14 @@ for the whole symbol.
    * - ring write to a shadow register during a transfer
      - the transfer carries the committed set, unaffected
 
+A column is updated with one commit frame per instance, 16 frames of four
+beats or about 512 ns. The strobe is asynchronous to the ring, so the
+controller sends the commits right after a strobe and completes them well
+before the next one (a symbol is about 35.7 us). It reads ``STROBE_COUNT``
+of every instance before and after the commits. When the counts differ from
+one instance to another, a strobe fell inside the window and the controller
+commits the set again for the next strobe.
+
 Resets
 ------
 

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and received only the requirements and the plan. Each finding below came
+with a failing case. The table gives the fix now in :doc:`specification` and
+:doc:`interface`, and the test or run that covers it. Tests are runs of the
+top-level testbench (``tb/cfr_tb.sv``, named by their plusargs) unless
+stated.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bins 1,638 to 2,457 and the guard slots of words 204 and 307 are
+       never written, yet every pass reads all 512 words. Unknown or stale
+       data there makes every IFFT output unknown or drives the peak search.
+     - serious
+     - The cancel pass forces those bins to zero by the bin count on the
+       write-back and the IFFT feed. Their class is guard by range. The
+       ingress writes words 204 and 307 whole with zero guard slots.
+     - ``+test=powerup`` (first symbol after power-up), gate simulation from
+       random starts (sign-off check ``gatesim``)
+   * - R2
+     - A toggle per register write loses the configuration after a core
+       reset with an even number of writes, and a byte-wide threshold can be
+       latched half written.
+     - serious
+     - Shadow registers and a commit. The committed set is moved as one
+       snapshot on a four-phase handshake that both resets return to idle.
+       The core asks for the set again after its reset and receives the
+       defaults after a ring reset.
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=commit``,
+       ``tests/unit/ring_tb.sv``
+   * - R3
+     - With the ring node and the strobe register under local reset, one
+       instance in reset cuts the ring and the strobe for every instance
+       above it, and a frame cut by the reset is misread.
+     - serious
+     - The pass-through registers take no reset. A frame for a node in reset
+       is forwarded as refused. After its release a node takes no header
+       until it has seen an idle beat.
+     - ``+test=ring_reset``, ``tests/unit/ring_tb.sv``
+   * - R4
+     - A core reset at beat 1,000 restarts the subcarrier count, so the grid
+       mixes two symbols. Long symbols wrap onto the guard band.
+     - serious
+     - After a core reset the ingress drops beats up to and including the
+       next ``tlast``. A symbol closes at ``tlast`` or beat 3,276, a long
+       symbol's excess is dropped and flagged, a short symbol is zero-filled
+       and flagged. A core reset in the output pass ends the burst without
+       ``tlast``.
+     - ``+test=core_reset``, ``+test=longshort``
+   * - R5
+     - The port budgets of two abutted instances add up to one period and
+       leave nothing for the variation of two unshared clock trees (7 ps
+       short for the strobe).
+     - serious
+     - Internal targets of 370 ps in and 470 ps out for the strobe and
+       3.6 ns each way for the ring, held in the constraints and by a column
+       check of two abutted instances from the block's views.
+     - constraints ``constraints/func/cfr.sdc``, column check
+       ``scripts/check_column.py``
+   * - R6
+     - Two 84 um macros stacked in one column of a 186 um outline leave
+       18 um for halos and wires.
+     - serious
+     - No two of the six tall macros share an x range. The grid macros
+       stand as two facing pairs along the north edge, the IFFT's tall
+       macros hang from the notch's south wall, halos are 4 to 6 um.
+     - ``scripts/check_floorplan.py`` in CI, the placement picture
+   * - R7
+     - Input faster than the engine fills a grid that is still in use.
+     - moderate
+     - The ingress holds the closing beat of a symbol until the engine is
+       free.
+     - ``+test=workload`` (``tvalid`` always high)
+   * - R8
+     - The strobe had no function, and instances see it up to 15 cycles
+       apart.
+     - moderate
+     - The strobe activates a committed set. The interface states the
+       tolerance against the 15-cycle spread.
+     - ``+test=commit``
+   * - R9
+     - The outline followed the first synthesis at P = 2, before P was
+       chosen.
+     - moderate
+     - The outline follows the netlist at the chosen P and is computed again
+       at RTL freeze.
+     - ``flow/outline.py``, runs/ (cell counts at each P)
+   * - R10
+     - A fixed excess table against a programmable threshold gives wrong
+       factors when the threshold moves.
+     - moderate
+     - The table fixes the clipping level, the threshold only selects
+       samples, and its normal range is stated.
+     - ``+test=thresholds``
+   * - R11
+     - A clock root on the west edge gives 380 to 470 ps of insertion on the
+       lower layers. Typical-only SRAM views understate an SS access.
+     - moderate
+     - Root at the sinks' centroid with the trunk on M6 and M7, every macro
+       output registered, hold buffers counted in the cell budget.
+     - clock tree report with insertion at every sink
+       (``scripts/check_insertion.py``)
+   * - R12
+     - The block takes the whole 2% IR budget, so the chip grid's drop comes
+       on top.
+     - not taken
+     - The 2% per rail is the block's target from the feed points at the
+       chip grid's crossings. The chip grid's own drop is the top's budget.
+     - sign-off check ``ir`` with sources at the crossings
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave five more cases.
+Each held for the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - All four classes weighed zero except QPSK and 16QAM, so a symbol of
+       200 higher-order and 73 unused blocks gets no cancellation at all.
+     - serious
+     - Only the higher-order weight is fixed at zero. The unused class has
+       its own ring register, ``WEIGHT_UNUSED``.
+     - ``+test=classes`` (symbol 1 of the ``classes`` case)
+   * - S2
+     - With the hop count in the reset node, a write for instance 7 passing
+       instance 3 in reset lands in instance 8.
+     - serious
+     - Header detection and the hop count are in the pass-through logic,
+       which has no reset. Only a frame whose count selects the node in
+       reset is marked, and no later node takes a marked frame.
+     - ``+test=ring_reset``, ``tests/unit/ring_tb.sv`` (four chained nodes)
+   * - S3
+     - A symbol cut after 1,000 beats followed by a full one creates an
+       extra symbol, and the next 35 symbols miss the fixed delay.
+     - serious
+     - After beat 3,276 without ``tlast`` the ingress drops beats through
+       the next ``tlast`` without starting a symbol, and an early ``tlast``
+       zero-fills the rest.
+     - ``+test=longshort``
+   * - S4
+     - A core reset with uncommitted shadow writes pending reloads the
+       shadow registers, so the core activates a set that was never
+       committed.
+     - serious
+     - The committed set is kept in the ring domain, updated only by a
+       commit, and answers the core's reload request.
+     - ``+test=core_reset``, ``tests/unit/ring_tb.sv``
+   * - S5
+     - Sixteen commit frames take 512 ns, so a strobe inside that window
+       splits the column across two symbols.
+     - moderate
+     - ``STROBE_COUNT`` is readable in every instance, and the interface
+       states when the controller commits and how it detects a split.
+     - ``+test=commit`` (reads ``STROBE_COUNT``)
