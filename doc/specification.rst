@@ -145,10 +145,11 @@ after the same thesis, chapter II, section 4.
 
 The scaling schedule halves the data at each BF2I, so the IFFT scales by
 1/64 in all. A grid at the nominal level (rms 4,582, -17 dBFS) gives time
-samples at an rms of about 256 in Q1.11 units, so the largest sample of a
-fully loaded 16QAM symbol (about 1,100) leaves 5 dB of headroom below the
-12-bit limit. ``model/cfr_model.py --report`` prints the largest intermediate
-value of every stage for the test cases.
+samples at an rms of about 258 in Q1.11 units, so the largest sample of a
+fully loaded 16QAM symbol (about 830, and about 870 at the widest
+intermediate stage) leaves 7 dB of headroom below the 12-bit limit.
+``model/cfr_model.py --report`` prints the largest intermediate value of
+every stage for the test cases.
 
 Peak finder
 -----------
