@@ -136,12 +136,15 @@ block of ``M`` values, position ``i`` runs from 0 to ``M-1``.
    ``re' = sat(rnd(re*C - im*S, 11), 12)`` and
    ``im' = sat(rnd(re*S + im*C, 11), 12)``.
 
-The table value of an angle is ``C = sat(rnd_real(2048 cos), 12)`` and
+The table is stored for the first octant only, angles ``2 pi k / 4096``
+with ``k`` 0 to 512, as ``C = sat(rnd_real(2048 cos), 12)`` and
 ``S = sat(rnd_real(2048 sin), 12)``, where ``rnd_real`` rounds a real number
-to nearest with ties away from zero. Every table is stored for the first
-octant only (angles ``2 pi k / 4096`` with ``k`` 0 to 512) and unfolded by
-octant symmetry, with the negative-index factors taken as conjugates,
-after the same thesis, chapter II, section 4.
+to nearest with ties away from zero. Every other angle takes a stored pair
+with its components swapped or negated by octant symmetry, the
+negative-index factors being conjugates, after the same thesis, chapter II,
+section 4. Note that an angle near pi therefore reads ``C = -2047``, not
+-2048, because the stored value at angle 0 is clamped to 2047. A rotation by
+``e = 0`` is a multiplication by ``(2047, 0)`` like any other.
 
 The scaling schedule halves the data at each BF2I, so the IFFT scales by
 1/64 in all. A grid at the nominal level (rms 4,582, -17 dBFS) gives time
