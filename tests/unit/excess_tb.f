@@ -1,0 +1,3 @@
+../../rtl/cfr_excess_rom.sv
+../../rtl/cfr_excess.sv
+excess_tb.sv

@@ -1,0 +1,2 @@
+../../rtl/cfr_peak_finder.sv
+peak_finder_tb.sv
