@@ -1,0 +1,8 @@
+# synthesis: gatesyn on tools/synth.tcl (arguments: output folder, SDC, RTL files)
+SYNTH_EXE = gatesyn
+SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
+
+# place and route: laypnr in the stock ORFS flow, and for single scripts
+PNR_EXE = /usr/local/bin/laypnr
+PNR_RUN = $(PNR_EXE) -no_init -threads 8 -exit
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
