@@ -1,0 +1,47 @@
+#!/bin/bash
+# landing checks: each step runs, and the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+signoff_verdict() {
+  local out=$1
+  shift
+  signoff run signoff/cfr.toml --out "$out" "$@" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)$'
+}
+
+mkdir -p build/ci
+
+step model python3 model/test_model.py
+step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/cases'
+step function signoff_verdict build/ci/function --only lock,design,bench${CI_MUTANTS:+,mutants}
+step place make place
+step equivalence make equiv-place
+step early bash -c 'signoff run signoff/cfr.toml --early build/place/cfr.def --out build/ci/early | tee build/ci/early.log; [ ${PIPESTATUS[0]} -eq 0 ] && tail -n 1 build/ci/early.log | grep -q "^SIGNOFF PARTIAL$"'
+step floorplan python3 scripts/check_floorplan.py
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
