@@ -13,7 +13,7 @@ OUTLINE = $(BUILD)/outline.mk
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/func/cfr.sdc
 FLOW_CONFIG = flow/config.mk
-FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/channel.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/report_place.tcl
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 

@@ -25,6 +25,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan: pins, notch and scan flops, then memories, taps and grid
 export FOOTPRINT_TCL = $(CFR_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(CFR_ROOT)/flow/floorplan.tcl
+export CFR_CHANNEL_INSTANCES = u_ring_node.* u_strobe.* u_config_sync.*
 export MACRO_PLACEMENT_TCL = $(CFR_ROOT)/flow/macros.tcl
 export CFR_MACRO_HALO = 4
 export MACRO_PLACE_HALO = $(CFR_MACRO_HALO) $(CFR_MACRO_HALO)

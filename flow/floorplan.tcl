@@ -27,3 +27,4 @@ foreach row [$block getRows] {
 }
 
 source $::env(CFR_ROOT)/flow/scan_swap.tcl
+source $::env(CFR_ROOT)/flow/channel.tcl

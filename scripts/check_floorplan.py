@@ -6,6 +6,7 @@ usage: check_floorplan.py --def PLACED.def --outline OUTLINE.mk --chains CHAINS.
 Every check prints PASS or FAIL; a missing file or a line that cannot be read fails the run.
 """
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -440,6 +441,20 @@ def main():
             if box[0] <= max(channel) and min(channel) <= box[2]:
                 problems.append(f"{name} lies in the channel of the ring and scan pins")
     checker.check("pin sides and matched offsets", problems)
+
+    # ring node, strobe stage and configuration crossing in the centre channel
+    problems = []
+    patterns = config.get("CFR_CHANNEL_INSTANCES", "").split()
+    if len(grids) != 4 or not patterns:
+        problems.append("no centre channel or no CFR_CHANNEL_INSTANCES")
+    else:
+        left, right = boxes[grids[1][1]][2], boxes[grids[2][1]][0]
+        members = [n for n in cells if any(fnmatch.fnmatchcase(n, p) for p in patterns)]
+        if not members:
+            problems.append(f"no instance matches {patterns}")
+        problems += [f"{n} lies outside the channel" for n in members
+                     if not (left <= boxes[n][0] and boxes[n][2] <= right)]
+    checker.check("channel instances", problems)
 
     # scan chains
     checker.check("scan chains", check_chains(design, chains, outputs, inputs))
