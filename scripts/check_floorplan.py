@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Check a placed DEF of cfr against its floorplan and scan targets.
 
-usage: check_floorplan.py --def PLACED.def --outline OUTLINE.mk --chains CHAINS.txt --config CONFIG.mk
+usage: check_floorplan.py [--def PLACED.def] [--outline OUTLINE.mk] [--chains CHAINS.txt] [--config CONFIG.mk]
+
+The defaults are the files of the placement stage of the top-level Makefile.
 
 Every check prints PASS or FAIL; a missing file or a line that cannot be read fails the run.
 """
@@ -260,8 +262,10 @@ def box_of(component, sizes, dbu):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    for name in ("def", "outline", "chains", "config"):
-        parser.add_argument("--" + name, required=True)
+    defaults = {"def": "build/flow/results/asap7/cfr/base/3_place.def", "outline": "build/flow/outline.mk",
+                "chains": "build/flow/scan_chains.txt", "config": "flow/config.mk"}
+    for name, default in defaults.items():
+        parser.add_argument("--" + name, default=default)
     args = parser.parse_args()
     try:
         outline = read_make(args.outline)
