@@ -242,7 +242,9 @@ instance in reset.
 
 A node is not ready while ``rst_ring_n`` is asserted and after its release
 until it has sampled an idle beat. A header in the first cycle after the
-release is therefore refused.
+release is therefore refused. A ring reset asserted after a header has left
+the node marked done, but before the frame's last beat, loses the access
+although the returned header reads done.
 
 Registers
 ---------
