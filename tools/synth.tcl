@@ -38,7 +38,7 @@ set_design_rules -same_polarity
 
 read_rtl -top cfr {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
-synthesize
+synthesize -stages $out/stages
 
 report_results
 write_netlist $out/cfr.v

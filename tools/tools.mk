@@ -6,3 +6,6 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 PNR_EXE = /usr/local/bin/laypnr
 PNR_RUN = $(PNR_EXE) -no_init -threads 8 -exit
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+
+# equivalence: eqcheck of a netlist against the RTL (arguments: netlist, folder, synthesis stages, RTL files)
+EQUIV_RUN = tools/equiv.sh
