@@ -19,9 +19,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=base NUM_CORES=8 $(ORFS_TOOLS) DONT_USE_CELLS='$(DONT_USE)'
-WRITE_DEF = CFR_DB=$(CURDIR)/$(1).odb CFR_DEF=$(CURDIR)/$(1).def $(PNR_RUN) flow/write_def.tcl
+WRITE_DEF = CFR_DB=$(CURDIR)/$(1).odb CFR_DEF=$(CURDIR)/$(1).def CFR_NETLIST=$(CURDIR)/$(1).v $(PNR_RUN) flow/write_def.tcl
 
-.PHONY: all synth floorplan place check picture cases FORCE
+.PHONY: all synth floorplan place check equiv-synth equiv-place picture cases FORCE
 all: place
 
 # the stamp of a stage holds the sha256 of its inputs and changes only with them
@@ -56,6 +56,17 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.sha256
 	$(call WRITE_DEF,$(RESULTS)/3_place)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 		CFR_DB=$(CURDIR)/$(RESULTS)/3_place.odb CFR_REPORT=$(CURDIR)/$(BUILD)/place_timing.rpt > /dev/null
+
+# equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
+equiv-synth: $(NETLIST)
+	$(EQUIV_RUN) $(NETLIST) $(BUILD)/equiv/synth $(BUILD)/synth/stages $(RTL) > $(BUILD)/equiv-synth.log 2>&1 \
+		|| (tail -5 $(BUILD)/equiv-synth.log; exit 1)
+	tail -1 $(BUILD)/equiv-synth.log
+
+equiv-place: $(RESULTS)/3_place.def
+	$(EQUIV_RUN) $(RESULTS)/3_place.v $(BUILD)/equiv/place $(BUILD)/synth/stages $(RTL) > $(BUILD)/equiv-place.log 2>&1 \
+		|| (tail -5 $(BUILD)/equiv-place.log; exit 1)
+	tail -1 $(BUILD)/equiv-place.log
 
 check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --outline $(OUTLINE) \

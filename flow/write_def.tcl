@@ -1,3 +1,6 @@
-# write_def.tcl: the DEF beside a saved database (CFR_DB, CFR_DEF)
+# the DEF beside a saved database (CFR_DB, CFR_DEF), and its netlist without taps (CFR_NETLIST)
 read_db $::env(CFR_DB)
 write_def $::env(CFR_DEF)
+if {[info exists ::env(CFR_NETLIST)]} {
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $::env(CFR_NETLIST)
+}
