@@ -8,6 +8,7 @@ The defaults are the files of the placement stage of the top-level Makefile.
 Every check prints PASS or FAIL; a missing file or a line that cannot be read fails the run.
 """
 import argparse
+import bisect
 import fnmatch
 import os
 import re
@@ -18,6 +19,7 @@ UTILIZATION = 0.53
 ASPECT = 1.4
 HALO_RANGE = (4.0, 6.0)
 TALL = 84.0
+TAP_DISTANCE = 30.0
 LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram7_256x256.lef", "fakeram_256x128.lef", "fakeram_256x64.lef",
         "fakeregfile_128x64.lef", "fakeregfile_64x64.lef")
@@ -460,6 +462,30 @@ def main():
                      if not (left <= boxes[n][0] and boxes[n][2] <= right)]
     checker.check("channel instances", problems)
 
+    # taps along both wells of every cell
+    problems = []
+    taps = defaultdict(list)
+    for name, cell in cells.items():
+        if cell["master"].startswith("TAPCELL") and name in boxes:
+            taps[boxes[name][1]].append((boxes[name][0] + boxes[name][2]) / 2)
+    for row in taps.values():
+        row.sort()
+    levels = sorted({b[1] for n, b in boxes.items() if n in cells})
+    step = min((b - a for a, b in zip(levels, levels[1:])), default=0)
+    far = []
+    for name, cell in cells.items():
+        if name not in boxes or cell["master"].startswith("TAPCELL"):
+            continue
+        box = boxes[name]
+        centre = (box[0] + box[2]) / 2
+        for neighbour in (box[1] - step, box[1] + step):
+            distance = min((abs(centre - x) for y in (box[1], neighbour) for x in nearest(taps[y], centre)),
+                           default=float("inf"))
+            if distance > TAP_DISTANCE * dbu:
+                far.append(f"{name} lies {distance / dbu:.1f} um from a tap of one of its wells")
+                break
+    checker.check(f"taps within {TAP_DISTANCE:.0f} um along both wells", far)
+
     # scan chains
     checker.check("scan chains", check_chains(design, chains, outputs, inputs))
 
@@ -474,6 +500,12 @@ def main():
 
     print(f"{checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
+
+
+def nearest(row, x):
+    """The taps of a sorted row on either side of x."""
+    at = bisect.bisect_left(row, x)
+    return row[max(at - 1, 0):at + 1]
 
 
 def read_chains(path):
