@@ -37,9 +37,8 @@ module cfr_cancel #(
   output logic         egress_last
 );
 
-  // stages after the issue register: the class arrives at 2, the weight is
-  // registered at 3, the delta arrives at DELTA_STAGE, and the grid word is
-  // asked for so that its bin is registered at the same stage
+  // stages count from the issue register, and the grid word is read just late
+  // enough for its bin to meet the delta at DELTA_STAGE
   localparam int DELTA_STAGE = TONE_LATENCY + SUM_LATENCY;
   localparam int GRID_LATENCY = 4;
   localparam int READ_STAGE = DELTA_STAGE - GRID_LATENCY - 1;
