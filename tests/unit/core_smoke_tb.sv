@@ -196,6 +196,8 @@ module core_smoke_tb;
   logic   checks_on = 1'b0;
   int     beat_in_symbol = 0;
   logic   dropping = 1'b0;
+  int     received_beats = 0;
+  int     errors = 0;
 
   initial begin
     repeat (4) @(negedge clk_core);
@@ -205,8 +207,15 @@ module core_smoke_tb;
     repeat (3) @(negedge clk_core);
     rst_core_n = 1'b1;
     repeat (200) @(negedge clk_ring);
+    align();
+    if (configs[0] != DEFAULT_SET) begin
+      apply_config(configs[0]);
+    end
+    @(negedge clk_core);
+    source_on = 1'b1;
+  end
 
-    // aligning beat
+  task automatic align();
     @(negedge clk_core);
     s_axis_tvalid = 1'b1;
     s_axis_tlast = 1'b1;
@@ -218,12 +227,42 @@ module core_smoke_tb;
     s_axis_tvalid = 1'b0;
     s_axis_tlast = 1'b0;
     aligned = 1'b1;
+  endtask
 
-    if (configs[0] != DEFAULT_SET) begin
-      apply_config(configs[0]);
+  // core reset in the middle of an output burst, then the whole case again
+  int reset_at;
+
+  initial begin
+    if (!$value$plusargs("midreset=%d", reset_at)) begin
+      reset_at = 0;
     end
-    @(negedge clk_core);
-    source_on = 1'b1;
+    if (reset_at > 0) begin
+      wait (symbols > 0);
+      for (int s = 0; s < symbols; s++) begin
+        if (configs[s] != DEFAULT_SET) begin
+          $fatal(1, "a core reset in the run needs the default set in every symbol");
+        end
+      end
+      wait (received_beats >= reset_at);
+      @(negedge clk_core);
+      source_on = 1'b0;
+      aligned = 1'b0;
+      s_axis_tvalid = 1'b0;
+      s_axis_tlast = 1'b0;
+      rst_core_n = 1'b0;
+      $display("core reset after %0d output beats, at cycle %0d", received_beats, cycle);
+      repeat (8) @(negedge clk_core);
+      sent = 0;
+      received_beats = 0;
+      closed = 0;
+      beat_in_symbol = 0;
+      dropping = 1'b0;
+      rst_core_n = 1'b1;
+      repeat (20) @(negedge clk_core);
+      align();
+      @(negedge clk_core);
+      source_on = 1'b1;
+    end
   end
 
   // input beats
@@ -266,8 +305,6 @@ module core_smoke_tb;
   end
 
   // output beats
-  int received_beats = 0;
-  int errors = 0;
 
   always @(posedge clk_core) begin
     if (aligned) begin
@@ -361,6 +398,9 @@ module core_smoke_tb;
 
     wait (symbols > 0);
     limit = 60000 + 45000 * symbols;
+    if (reset_at > 0) begin
+      limit = 2 * limit;
+    end
     while (received_beats < out_count && cycle < limit) begin
       @(posedge clk_core);
     end

@@ -35,7 +35,7 @@ run() {
   else
     failed=$((failed + 1))
   fi
-  grep -E "^case|latency|period|STATUS|rror|atal" "$log" || true
+  grep -E "^case|^core reset|latency|period|STATUS|rror|atal" "$log" || true
 }
 
 for case in ${CASES-$all_cases}; do
@@ -45,9 +45,14 @@ done
 # stalls on both streams, so the credit and the held closing beat are exercised
 run "$build/workload_stalls.log" "$build/obj/core_smoke" +case=workload +gaps=20 +stalls=30
 
+# a core reset in the second output burst ends it without tlast, and the case runs again
+run "$build/workload_reset.log" "$build/obj/core_smoke" +case=workload +midreset=5000
+
 for case in ${POPPY_CASES-$all_cases}; do
   run "$build/poppy_$case.log" poppy sim -f "$files" --top core_smoke_tb --seed 1 --timescale 1ps/1ps +case="$case"
 done
+run "$build/poppy_workload_reset.log" poppy sim -f "$files" --top core_smoke_tb --seed 1 --timescale 1ps/1ps \
+  +case=workload +midreset=5000
 
 echo "core: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
