@@ -42,20 +42,35 @@ module cfr_strobe (
     end
   end
 
+  localparam logic [23:0] DEFAULT_THRESHOLD = 24'h064000;
+  localparam logic [7:0]  DEFAULT_WEIGHT_UNUSED = 8'hff;
+  localparam logic [7:0]  DEFAULT_WEIGHT_QPSK = 8'h40;
+  localparam logic [7:0]  DEFAULT_WEIGHT_16QAM = 8'h20;
+  localparam logic [2:0]  DEFAULT_ITERATIONS = 3'd4;
+
+  // the default flag follows the values, so the default set sent after a ring reset counts too
+  logic pending_default;
+
+  assign pending_default = pending_threshold == DEFAULT_THRESHOLD
+                           && pending_weight_unused == DEFAULT_WEIGHT_UNUSED
+                           && pending_weight_qpsk == DEFAULT_WEIGHT_QPSK
+                           && pending_weight_16qam == DEFAULT_WEIGHT_16QAM
+                           && pending_iterations == DEFAULT_ITERATIONS;
+
   // activation
   // a snapshot in the strobe's own cycle stays pending, while the strobe takes the set pending before it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_pending <= 1'b0;
       running_default <= 1'b1;
-      active_threshold <= 24'h064000;
-      active_weight_unused <= 8'hff;
-      active_weight_qpsk <= 8'h40;
-      active_weight_16qam <= 8'h20;
-      active_iterations <= 3'd4;
+      active_threshold <= DEFAULT_THRESHOLD;
+      active_weight_unused <= DEFAULT_WEIGHT_UNUSED;
+      active_weight_qpsk <= DEFAULT_WEIGHT_QPSK;
+      active_weight_16qam <= DEFAULT_WEIGHT_16QAM;
+      active_iterations <= DEFAULT_ITERATIONS;
     end else begin
       if (strobe_out && set_pending) begin
-        running_default <= 1'b0;
+        running_default <= pending_default;
         active_threshold <= pending_threshold;
         active_weight_unused <= pending_weight_unused;
         active_weight_qpsk <= pending_weight_qpsk;
