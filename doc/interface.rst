@@ -322,7 +322,8 @@ registers. A write to ``COMMIT`` copies them into the committed set, which is
 kept in the ring domain, and sends the committed set to the core as one
 snapshot. A commit written while a transfer is in progress is sent when that
 transfer ends. The status registers reach the ring domain within 1 us
-of a change in the core.
+of a change in the core. From a core reset until the core has received its
+set again, ``STATUS``, ``STROBE_COUNT`` and ``SYMBOL_COUNT`` read 0.
 
 Configuration activation
 ------------------------

@@ -186,6 +186,8 @@ module cfr_config_sync (
   end
 
   // status capture
+  // a core reset raises the reload request, so the ring reads the cleared
+  // status from then until the core has its set again
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       status_acknowledge <= 1'b0;
@@ -194,8 +196,13 @@ module cfr_config_sync (
       ring_symbol_count <= 8'h00;
     end else begin
       status_acknowledge <= status_request_ring;
-      if (status_request_ring && !status_acknowledge)
+      if (reload_ring) begin
+        ring_status <= 8'h00;
+        ring_strobe_count <= 8'h00;
+        ring_symbol_count <= 8'h00;
+      end else if (status_request_ring && !status_acknowledge) begin
         {ring_symbol_count, ring_strobe_count, ring_status} <= status_set;
+      end
     end
   end
 
