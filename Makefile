@@ -1,6 +1,3 @@
-# physical flow of cfr: each stage restarts from the saved result of the one before,
-# and runs again only when the content of its inputs changes
-
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 include tools/tools.mk

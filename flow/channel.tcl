@@ -1,5 +1,4 @@
-# the ring node, the strobe stage and the configuration crossing stay in the centre
-# channel, between the ring and scan pins on the south and north edges
+# ring node, strobe stage and configuration crossing in the centre channel
 set block [ord::get_db_block]
 set dbu [dict get $geometry dbu]
 set halo $::env(CFR_MACRO_HALO)

@@ -1,4 +1,4 @@
-# outline, notch and the memory columns, in microns, from the outline fragment and the LEFs
+# outline, notch and memory columns, in microns
 proc cfr_geometry {} {
   lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
   lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1

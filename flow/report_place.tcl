@@ -1,4 +1,4 @@
-# placed timing at both corners, from the committed constraints (CFR_DB, CFR_REPORT)
+# placed timing at both corners
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CFR_DB)

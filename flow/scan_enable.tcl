@@ -1,4 +1,4 @@
-# scan_en reaches every scan flop: a two-level buffer tree by location
+# scan enable tree
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]

@@ -1,5 +1,4 @@
-# eight chains by location: chain 0 holds the clk_ring flops, chains 1 to 7 the clk_core
-# flops in balanced strips; scan_in[i] -> chain i -> scan_out[i]
+# scan chains by location
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -62,7 +61,7 @@ foreach name [concat [crossing_captures clk_core $ring_names] [crossing_captures
   dict set avoid $name 1
 }
 
-# seven strips of equal count across the core
+# chain 0 holds the clk_ring flops, chains 1 to 7 the clk_core flops in strips of equal count
 set keyed {}
 foreach flop $core_flops {
   lappend keyed [list [lindex [centre $flop] 0] $flop]

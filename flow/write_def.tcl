@@ -1,4 +1,4 @@
-# the DEF beside a saved database (CFR_DB, CFR_DEF), and its netlist without taps (CFR_NETLIST)
+# DEF and netlist of a saved database
 read_db $::env(CFR_DB)
 write_def $::env(CFR_DEF)
 if {[info exists ::env(CFR_NETLIST)]} {
