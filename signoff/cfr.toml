@@ -2,9 +2,9 @@ include = "signoff/cfr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/cfr.v"
-def = "build/final/cfr.def"
-gds = "build/final/cfr.gds"
+synth = "build/flow/synth/cfr.v"
+def = "build/flow/results/asap7/cfr/base/6_final.def"
+gds = "build/flow/results/asap7/cfr/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -45,3 +45,17 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+# scan ports in functional mode: the chains carry functional flip-flops, so
+# their ends get the budget of the domain they sit in (chain 0 is clk_ring)
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
