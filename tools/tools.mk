@@ -9,3 +9,8 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
 # equivalence: eqcheck of a netlist against the RTL (arguments: netlist, folder, synthesis stages, RTL files)
 EQUIV_RUN = tools/equiv.sh
+
+# simulation: Poppy, four-state from unknown (arguments: -f FILES --top TOP --seed N, plusargs)
+SIM_FOUR_STATE = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps
+# the same on a netlist with the kit's cell models, zero delay
+SIM_GATE = $(SIM_FOUR_STATE) -nospecify
