@@ -1,0 +1,50 @@
+# the including makefile keeps its own default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS_BUILD = build/checks
+CHECK_NETLIST ?= build/flow/results/asap7/cfr/base/3_place.v
+CHECK_CHAINS ?= build/flow/scan_chains.txt
+CHECK_VIEW_SS ?= build/views/cfr_slow.lib
+CHECK_VIEW_FF ?= build/views/cfr_fast.lib
+CHECK_SDC = constraints/func/cfr.sdc
+COLUMN_CASES = tests/cases/column
+
+# measured clock insertion as CLOCK=PS words, used only where a view has none
+CHECK_INSERTION ?=
+
+.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases
+
+checks: check-scan check-reset-x check-slvt check-column
+
+check-scan:
+	python3 scripts/check_scan.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --sim '$(SIM_GATE)' \
+		--cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --build $(CHECKS_BUILD)/scan
+
+check-reset-x:
+	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck
+
+check-slvt:
+	python3 scripts/check_slvt.py $(CHECK_NETLIST)
+
+check-column:
+	python3 scripts/check_column.py --ss $(CHECK_VIEW_SS) --ff $(CHECK_VIEW_FF) --sdc $(CHECK_SDC) \
+		$(addprefix --insertion ,$(CHECK_INSERTION))
+
+# the column check on the generated test views: exact slacks, a measured insertion, a late strobe, a missing insertion
+check-column-cases:
+	@mkdir -p $(CHECKS_BUILD)/column
+	python3 scripts/check_column.py --ss $(COLUMN_CASES)/cfr_ss.lib --ff $(COLUMN_CASES)/cfr_ff.lib \
+		--sdc $(COLUMN_CASES)/clocks.sdc > $(CHECKS_BUILD)/column/views.log
+	grep '^slack' $(CHECKS_BUILD)/column/views.log | diff $(COLUMN_CASES)/expected.txt -
+	python3 scripts/check_column.py --ss $(COLUMN_CASES)/cfr_ss.lib --ff $(COLUMN_CASES)/cfr_ff_bare.lib \
+		--sdc $(COLUMN_CASES)/clocks.sdc --insertion clk_core=185 --insertion clk_ring=174 > $(CHECKS_BUILD)/column/measured.log
+	grep '^slack' $(CHECKS_BUILD)/column/measured.log | diff $(COLUMN_CASES)/expected.txt -
+	! python3 scripts/check_column.py --ss $(COLUMN_CASES)/cfr_ss_late.lib --ff $(COLUMN_CASES)/cfr_ff.lib \
+		--sdc $(COLUMN_CASES)/clocks.sdc > $(CHECKS_BUILD)/column/late.log
+	grep -q '^CHECK column: FAIL setup -51.0 ps (sym_strobe_out).*negative setup slack$$' $(CHECKS_BUILD)/column/late.log
+	! python3 scripts/check_column.py --ss $(COLUMN_CASES)/cfr_ss.lib --ff $(COLUMN_CASES)/cfr_ff_bare.lib \
+		--sdc $(COLUMN_CASES)/clocks.sdc > $(CHECKS_BUILD)/column/bare.log
+	grep -q '^CHECK column: FAIL - .*no insertion of clk_core' $(CHECKS_BUILD)/column/bare.log
+	@echo "column cases: pass"
+
+.DEFAULT_GOAL := $(checks_default_goal)
