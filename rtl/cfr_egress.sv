@@ -75,8 +75,16 @@ module cfr_egress #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 2'd0;
+    end else if (pop) begin
+      m_axis_tuser <= fifo[read_pointer[POINTER_WIDTH-1:0]][33:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (pop) begin
-      {m_axis_tuser, m_axis_tdata} <= fifo[read_pointer[POINTER_WIDTH-1:0]][33:0];
+      m_axis_tdata <= fifo[read_pointer[POINTER_WIDTH-1:0]][31:0];
     end
   end
 
