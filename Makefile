@@ -12,13 +12,27 @@ SDC = constraints/func/cfr.sdc
 FLOW_CONFIG = flow/config.mk
 FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/channel.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/report_place.tcl
+BACK_CONFIG = flow/backend.mk
+CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS = flow/rc.tcl flow/fastroute.tcl
+FINAL_SCRIPTS = flow/rc.tcl
+ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/view_sdc.tcl flow/pin_order.py scripts/gen_power_sources.py
+ECO_RESULTS = $(BUILD)/results/asap7/cfr/eco
+VIEWS = build/views
+CORNERS = slow typical fast
+MODES = func shift
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=base NUM_CORES=8 $(ORFS_TOOLS) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_BACK = $(subst $(FLOW_CONFIG),$(BACK_CONFIG),$(ORFS))
+ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_BACK))
+REPORT = $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(notdir $(1))_report \
+	CFR_DB=$(CURDIR)/$(1).odb CFR_REPORT=$(CURDIR)/$(BUILD)/$(notdir $(1))_$(2)timing.rpt > /dev/null
 WRITE_DEF = CFR_DB=$(CURDIR)/$(1).odb CFR_DEF=$(CURDIR)/$(1).def CFR_NETLIST=$(CURDIR)/$(1).v $(PNR_RUN) flow/write_def.tcl
 
-.PHONY: all synth floorplan place check equiv-synth equiv-place picture cases FORCE
+.PHONY: all synth floorplan place cts route final eco views signoff check check-layout equiv-synth equiv-place picture cases FORCE
 all: place
 
 # the stamp of a stage holds the sha256 of its inputs and changes only with them
@@ -32,6 +46,12 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/outline.py))
 $(eval $(call stamp,floorplan,$(NETLIST) $(OUTLINE) $(SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(SDC) $(FLOW_CONFIG) $(BACK_CONFIG) $(CTS_SCRIPTS) tools/tools.mk))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(ROUTE_SCRIPTS) tools/tools.mk))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(FINAL_SCRIPTS) tools/tools.mk))
+$(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(SDC) constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ECO_SCRIPTS) tools/tools.mk))
+$(eval $(call stamp,views,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+	$(foreach mode,$(MODES),constraints/$(mode)/cfr.sdc) $(VIEW_SCRIPTS) tools/tools.mk))
 
 synth: $(NETLIST) $(OUTLINE)
 $(NETLIST) $(OUTLINE) &: $(STAMPS)/synth.sha256
@@ -54,6 +74,61 @@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(STAMPS)/place.sha256
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 		CFR_DB=$(CURDIR)/$(RESULTS)/3_place.odb CFR_REPORT=$(CURDIR)/$(BUILD)/place_timing.rpt > /dev/null
 
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(ORFS_BACK) do-cts
+	$(call REPORT,$(RESULTS)/4_cts)
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
+	$(ORFS_BACK) do-route
+	$(call REPORT,$(RESULTS)/5_route)
+
+# fill, extraction, final DEF and netlist, GDS
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(STAMPS)/final.sha256
+	$(ORFS_BACK) do-finish do-gds
+	$(call REPORT,$(RESULTS)/6_final)
+
+# the last repairs on the routed layout, written as the fill stage of a variant of its own,
+# whose final report and GDS are the sign-off layout
+eco: $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds &: $(STAMPS)/eco.sha256
+	@mkdir -p $(ECO_RESULTS)
+	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		CFR_DB=$(CURDIR)/$(RESULTS)/6_final.odb CFR_ECO_DB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb > $(BUILD)/eco.log 2>&1 \
+		|| (tail -20 $(BUILD)/eco.log; exit 1)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	$(call REPORT,$(ECO_RESULTS)/6_final,eco_)
+
+# hand-off views: each corner's Liberty and SPEF in a session of its own, from the SDC
+# without its driving cells, and the supply feed points for sign-off
+views: $(VIEWS)/cfr.lef
+$(VIEWS)/cfr.lef &: $(STAMPS)/views.sha256
+	@mkdir -p $(VIEWS) $(BUILD)/views
+	grep -v '^set_driving_cell' $(SDC) > $(BUILD)/views/cfr_undriven.sdc
+	$(foreach corner,$(CORNERS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_VIEWS=$(CURDIR)/$(VIEWS) \
+		CFR_VIEW_SDC=$(CURDIR)/$(BUILD)/views/cfr_undriven.sdc CFR_FIGURES=$(CURDIR)/$(BUILD)/views/ports_$(corner).txt > /dev/null &&) true
+	$(foreach mode,$(MODES),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=views_$(mode) \
+		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_MODE_SDC=$(CURDIR)/constraints/$(mode)/cfr.sdc \
+		CFR_SDC_OUT=$(CURDIR)/$(VIEWS)/cfr_$(mode).sdc > /dev/null &&) true
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/cfr.gds
+	python3 flow/pin_order.py $(ECO_RESULTS)/6_final.def $(VIEWS)/cfr_pins.txt
+	python3 scripts/gen_power_sources.py $(ECO_RESULTS)/6_final.def signoff/cfr_power.toml
+
+# own checks of the routed block: insertion delay at slow, and the views against its timing
+check-layout: $(VIEWS)/cfr.lef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=insertion \
+		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_slow.spef \
+		CFR_REPORT=$(CURDIR)/$(BUILD)/insertion.rpt > /dev/null
+	python3 scripts/check_insertion.py $(BUILD)/insertion.rpt
+	python3 scripts/check_views.py --views $(VIEWS) --figures $(BUILD)/views --sdc $(SDC)
+
+signoff: $(VIEWS)/cfr.lef
+	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 > build/signoff/cfr.log 2>&1; tail -n 40 build/signoff/cfr.log
+
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
 equiv-synth: $(NETLIST)
 	$(EQUIV_RUN) $(NETLIST) $(BUILD)/equiv/synth $(BUILD)/synth/stages $(RTL) > $(BUILD)/equiv-synth.log 2>&1 \
@@ -69,7 +144,7 @@ check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --outline $(OUTLINE) \
 		--chains $(BUILD)/scan_chains.txt --config $(FLOW_CONFIG)
 
-picture: $(RESULTS)/3_place.def
+picture: $(ECO_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def=$< -rd png=doc/layout.png
 
 cases:

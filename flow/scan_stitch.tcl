@@ -129,7 +129,8 @@ proc drive_output {name net} {
     if {[$iterm isOutputSignal]} { set load $iterm }
   }
   if {$load eq ""} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_chain_buffer"]
+    # no brackets in the new name: the parasitics' reader cannot match them to the netlist
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[string map {[ _ ] {}} $name]_chain_buffer"]
     [$buffer findITerm Y] connect $port
     set location [[[$block findBTerm $name] getBBox] xMin]
     $buffer setLocation $location [[[$block findBTerm $name] getBBox] yMin]

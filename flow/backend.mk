@@ -1,0 +1,16 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree: the SDC is read again once the tree is built, so port budgets follow it,
+# and timing is repaired at both corners in the hook
+export CFR_SDC = $(CFR_ROOT)/constraints/func/cfr.sdc
+export CFR_SHIFT_SDC = $(CFR_ROOT)/constraints/shift/cfr.sdc
+export LAYER_PARASITICS_FILE = $(CFR_ROOT)/flow/rc.tcl
+export PRE_CTS_TCL = $(CFR_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(CFR_ROOT)/flow/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export FASTROUTE_TCL = $(CFR_ROOT)/flow/fastroute.tcl

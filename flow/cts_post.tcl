@@ -1,0 +1,122 @@
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+proc tree_cell {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc inverting {inst} {
+  regexp {INV} [[$inst getMaster] getName]
+}
+
+# leaf cells of the tree below a net, each with an even count of inversions from it
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![tree_cell $inst]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set next [expr {$parity ^ [inverting $inst]}]
+      set sinks 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![tree_cell [$load getInst]]} { incr sinks }
+      }
+      if {$sinks && !$next} { lappend leaves $inst }
+      lappend queue [list $output $next]
+    }
+  }
+  return $leaves
+}
+
+# each memory clock pin gets a leaf cell of its own, beside the nearest leaf of its clock
+set index 0
+foreach record $::cfr_memory_clocks {
+  lassign $record name pin net_name
+  set memory [$block findInst $name]
+  set iterm [$memory findITerm $pin]
+  set root [$block findNet $net_name]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [tree_leaves $root] {
+    if {[string match memory_clock_leaf_* [$leaf getName]]} continue
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    # a clock too small for a tree: the memory goes on the net itself
+    $iterm connect $root
+    puts "memory clock $name/$pin on $net_name"
+    continue
+  }
+  set source [[$best findITerm A] getNet]
+  set cell [odb::dbInst_create $block [$best getMaster] "memory_clock_leaf_$index"]
+  set net [odb::dbNet_create $block "memory_clock_$index"]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $source
+  [$cell findITerm Y] connect $net
+  $iterm connect $net
+  set box [$memory getBBox]
+  set clearance [expr {round(($::env(CFR_MACRO_HALO) + 1) * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $clearance}]
+  } else {
+    set x [expr {[$box xMax] + $clearance}]
+  }
+  $cell setLocation $x [expr {round($pin_y)}]
+  $cell setPlacementStatus PLACED
+  puts "memory clock $name/$pin beside [$best getName] ([[$best getMaster] getName], [expr {$best_distance / $dbu}] um away)"
+  incr index
+}
+detailed_placement
+
+# timing with the built tree: port budgets move to the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(CFR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# trunk: the clock nets that drive only the tree's own cells, wide and spaced
+create_ndr -name clock_trunk -width *2 -spacing *2
+set queue [lmap port {clk_core clk_ring} { [$block findBTerm $port] getNet }]
+set trunk 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+      incr sinks
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+puts "clock trunk nets: $trunk"
