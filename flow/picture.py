@@ -1,4 +1,4 @@
-"""A PNG of a placed DEF: klayout -zz -r flow/picture.py -rd def=FILE -rd png=FILE"""
+"""A PNG of a placed or routed DEF: klayout -zz -r flow/picture.py -rd def=FILE -rd png=FILE"""
 import os
 
 import pya
@@ -29,7 +29,7 @@ source = pya.Layout()
 source.read(globals()["def"], options)
 top = source.top_cell()
 
-# a flat picture: cell boxes, memories, the notch, M7 straps and pins, each on a layer of its own
+# a flat picture: cell boxes, memories, the notch, M7 straps and wires and pins, each on a layer of its own
 picture = pya.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("cfr")
