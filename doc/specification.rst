@@ -242,3 +242,197 @@ with entry 0 in the low bits. Latencies are fixed and named by a
    * - ``cfr_tone_sum``
      - ``tone_re``, ``tone_im`` [12P-1:0], ``weight`` [7:0], aligned
      - ``delta_re``, ``delta_im`` [15:0], ``LATENCY`` cycles later
+
+Symbol schedule
+---------------
+
+Every symbol follows the same schedule, whatever its data and iteration
+count. Processing starts 3 cycles after the closing beat is accepted. Four
+iteration slots of 8,392 cycles follow. In each slot the cancel pass issues
+4,096 bins, the IFFT drains them after its latency of 4,129 cycles, the peak
+list is final 3 cycles after the last sample and the excess unit loads the
+tone coefficients ``P + 4`` cycles later. At P = 2 the loop ends at cycle
+8,250 of the slot, which leaves 142 cycles to spare. A slot that the
+iteration count leaves out is idle. The output pass follows in the fifth
+slot and issues the 3,276 active bins in groups of eight, a group only when
+the egress FIFO (32 entries) has room for it and for the bins in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Budget (cycles)
+     - Design (cycles)
+   * - closing beat to processing start
+     - 8
+     - 3
+   * - each of four iterations
+     - 8,192 + 200
+     - 8,392
+   * - output pass, without stalls
+     - 3,276 + 40
+     - at most 3,316
+   * - closing beat to last output beat
+     - 37,900
+     - 36,861 (bench, ``+test=workload``)
+
+``m_axis_tready`` low for at most 900 cycles of a burst keeps the latency
+within 37,900 cycles. The sequencer checks with assertions that each pass
+and each loop step ends inside its slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Access
+   * - grid A0, A1, B0, B1
+     - fakeram7_256x256
+     - two grids of 4,096 bins, eight bins a word, bins 0 to 2,047 in the
+       first macro of a grid
+     - fill: one write per eight bins; pass: one read and one write per
+       eight cycles
+   * - IFFT stage 1
+     - fakeram7_256x256
+     - 2,048-word delay line, eight slots a row
+     - one row read and one written per eight cycles
+   * - IFFT stage 2
+     - fakeram_256x128
+     - 1,024-word line, four slots a row
+     - one read and one write per four cycles
+   * - IFFT stage 3
+     - fakeram_256x64
+     - 512-word line, two slots a row
+     - the single port busy every cycle
+   * - IFFT stage 4
+     - fakeregfile_128x64
+     - 256-word line, two slots a row
+     - separate read and write ports
+   * - IFFT stage 5
+     - fakeregfile_64x64
+     - 128-word line, two slots a row
+     - as stage 4
+
+A delay-line slot holds one 24-bit sample (I in the low 12 bits) in a 32-bit
+field whose upper bits are written as zero. Lines of 64 words and shorter,
+and the resource-block classes, are flip-flops. Every macro input comes from
+a register and every macro output is registered before any logic, because
+the macros have typical views only and a real SS access would be slower.
+Sign-off derates the macros by 10%, and every figure that rests on their
+views is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+   * - ``clk_core``
+     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C
+     - every core register and all nine macros
+   * - ``clk_ring``
+     - 8 ns, asynchronous to ``clk_core``
+     - ring node and the ring side of the configuration crossing
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps, with 5% early and
+late derates on cells and nets. Clock gates (ICG cells behind
+``cfr_clock_gate``, test enable on ``scan_en``) stop the IFFT stages, the
+tone generators, the peak finder, the ingress and the egress when idle.
+
+Each reset has its own synchronizer (``cfr_reset_sync``), asserted
+asynchronously and released after two clock edges, and acts synchronously
+inside its domain, because ASAP7 has no scan flip-flop with an asynchronous
+reset. In test mode the synchronizer is bypassed. The crossings are the
+configuration snapshot from ``clk_ring`` to ``clk_core``, the status words
+back, the handshake bits through ``cfr_sync``, and the two resets. Each
+crossing's data path is bounded by ``set_max_delay`` of one ``clk_core``
+period, so that a word has settled before its synchronized qualifier
+arrives.
+
+The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0. The
+shift mode ``shift`` has both at 1 and both clocks at 10 ns. There are eight
+chains: chain 0 holds the 211 ``clk_ring`` flip-flops and chains 1 to 7 the
+``clk_core`` flip-flops, about 2,010 each. The flow swaps the flip-flops for
+scan flip-flops after the floorplan and stitches the chains by location
+after global placement.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.4 times as wide as it is tall,
+with a notch at the northeast corner a quarter of the width wide and a third
+of the height tall. Its area is the standard-cell area of the synthesized
+netlist plus the macro area, over a starting utilization of 53%:
+
+``A = (S + M) / 0.53 = (11 / 12) W H``, with ``W = 1.4 H``
+
+At P = 2 the synthesized cells cover ``S = 8,274`` um\ :sup:`2` and the nine
+macros ``M = 16,587`` um\ :sup:`2`, so ``A = 46,907`` um\ :sup:`2`. Snapped
+to the 0.54 um placement grid, the bounding box is 267.84 um by 191.16 um and
+the notch 66.96 um by 63.72 um. ``flow/outline.py`` computes these figures
+from the netlist.
+
+Six macros are 84 um tall. Two of them in one column would leave under
+20 um of the 191 um height for their halos and every wire between, so no two
+of them share an x range.
+
+- The four grid macros stand along the north edge west of the notch as two
+  facing pairs, one pair a grid. The left macro of a pair is mirrored so
+  that both pin edges face the channel between them, which holds the grid's
+  word registers.
+- The IFFT's 256x256 and 256x128 macros hang from the notch's south wall,
+  two halos apart. The 256x64 and the two register files stand on the south
+  edge beside the logic of stages 3 to 5.
+- The ingress sits at the west edge by the IQ-in pins and the egress at the
+  east edge below the notch. The loop logic fills the centre.
+- The south and north pins of the ring, strobe and scan lie in one
+  macro-free vertical channel between the two grid pairs, which also holds
+  the ring node, the strobe stage and the configuration crossing.
+- Macro halos are 4 um.
+- Routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that
+  also cross the macros' M4 pins, and M7 straps at a 10.8 um pitch as the
+  block's supply pins.
+
+The clock enters on the west edge at 0.47 of the height, the height of the
+L's centroid. The longest branch from a root at the sinks' centroid is about
+320 um, which costs 380 to 470 ps on the lower layers and 240 to 320 ps on
+M6 and M7, so the trunk runs on M6 and M7 to keep the insertion under
+350 ps.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - setup at SS
+     - 941 ps less 28 ps uncertainty, 5% derates on cells and nets, 10% on
+       the macros
+   * - hold at SS and FF
+     - 8 ps uncertainty, 5% derates
+   * - placed timing of the trial netlist
+     - within 47 ps of the period, with scan, clock gates and derates
+   * - clock insertion
+     - at most 350 ps at SS to every sink, macro clock pins included
+   * - strobe inside the block
+     - at most 370 ps from the pin to the register and 470 ps from the
+       register to the pin, so that two abutted instances keep 7 ps or more
+       for the variation of their unshared trees (5% of 2 x 350 ps is 35 ps)
+   * - ring inside the block
+     - 3.6 ns each way
+   * - static IR drop
+     - 2% per rail, from the M7 feed points at the chip grid's crossings
+   * - SLVT
+     - at most 25% of the cells
+   * - timing views
+     - within 10 ps of the routed block on every boundary arc at SS, TT and
+       FF

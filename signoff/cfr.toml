@@ -1,10 +1,10 @@
-include = "signoff/cfr.limits.toml"
+include = ["signoff/cfr.limits.toml", "signoff/cfr_power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/synth/cfr.v"
-def = "build/flow/results/asap7/cfr/base/6_final.def"
-gds = "build/flow/results/asap7/cfr/base/6_final.gds"
+def = "build/flow/results/asap7/cfr/eco/6_final.def"
+gds = "build/flow/results/asap7/cfr/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -59,3 +59,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
+
+[[coverage.exclude]]
+module = "cfr_excess_rom"
+reason = "constant table; the cases index only the entries their peaks reach, and tests/unit/loop_tb checks all 256 entries against the reference model"
+
+[[coverage.exclude]]
+module = "cfr_twiddle_rom"
+text = ["default"]
+reason = "the octant address never exceeds 512, so the default arm of the table is unreachable"
