@@ -425,8 +425,9 @@ Budgets
      - at most 350 ps at SS to every sink, macro clock pins included
    * - strobe inside the block
      - at most 370 ps from the pin to the register and 470 ps from the
-       register to the pin, so that two abutted instances keep 7 ps or more
-       for the variation of their unshared trees (5% of 2 x 350 ps is 35 ps)
+       register to the pin, so that two abutted instances keep
+       941 - 28 - 370 - 470 = 73 ps for the variation of their unshared
+       trees (5% of 2 x 350 ps is 35 ps)
    * - ring inside the block
      - 3.6 ns each way
    * - static IR drop
