@@ -149,3 +149,11 @@ picture: $(ECO_RESULTS)/6_final.def
 
 cases:
 	python3 model/gen_cases.py
+
+# the project's own checks: scan shift, four-state reset, SLVT share, column
+include scripts/checks.mk
+
+# what CI runs on every landing
+ci:
+	bash scripts/ci.sh
+.PHONY: ci
