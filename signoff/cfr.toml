@@ -68,3 +68,20 @@ reason = "constant table; the cases index only the entries their peaks reach, an
 module = "cfr_twiddle_rom"
 text = ["default"]
 reason = "the octant address never exceeds 512, so the default arm of the table is unreachable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_acknowledge", "u_config_sync.config_request", "u_config_sync.reload", "u_config_sync.status_acknowledge", "u_config_sync.status_request"]
+reason = "four-phase handshake bits of the configuration and status transfers and the reload request, each into a two-stage cfr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.send_set"]
+to = ["u_config_sync.cfg_iterations", "u_config_sync.cfg_threshold", "u_config_sync.cfg_weight_16qam", "u_config_sync.cfg_weight_qpsk", "u_config_sync.cfg_weight_unused"]
+reason = "configuration snapshot, held from a ring cycle before the request rises until the acknowledge returns, captured by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_set"]
+to = ["u_config_sync.ring_status", "u_config_sync.ring_strobe_count", "u_config_sync.ring_symbol_count"]
+reason = "status words, held from before the status request rises until 31 core cycles after it falls, captured by the synchronized request"
