@@ -7,6 +7,7 @@ module cfr_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   // assertion is asynchronous, release follows two clock edges
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -19,7 +20,20 @@ module cfr_reset_sync (
     end
   end
 
-  // scan controls the reset straight from the pin
-  assign rst_n = test_mode ? rst_async_n : stage2;
+  // scan controls the reset straight from the pin. The bypass is a fixed
+  // and-or cell, because a mux left to synthesis gains a consensus term in
+  // which the raw reset reaches the logic without test_mode.
+  INVx1_ASAP7_75t_L u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_async_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule

@@ -35,5 +35,7 @@ tb/macros/fakeram_256x128.sv
 tb/macros/fakeram_256x64.sv
 tb/macros/fakeregfile_128x64.sv
 tb/macros/fakeregfile_64x64.sv
+tb/cells/AO22x1_ASAP7_75t_L.sv
 tb/cells/ICGx2_ASAP7_75t_L.sv
+tb/cells/INVx1_ASAP7_75t_L.sv
 tb/cfr_tb.sv
