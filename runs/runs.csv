@@ -2,3 +2,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 floorplan-notch-corner,ea114fc,floorplan,,,,,,26076,61799
 floorplan-two-halos,ea114fc,floorplan,,,,,,26046,60749
 place-first,ea114fc,place,22.0,0.0,-13.2,0.099,,26425,63768
+cts-hold-margin-15,5468051,cts,12.1,0.0,-0.2,,,,
+cts-hold-margin-5,5468051,cts,12.1,0.0,5.8,,,26891,
+route-first,5468051,eco,29.9,0.0,5.9,0,0,27069,
+route-first-signoff,5468051,signoff-timing,34.8,0.0,-28.6,0,0,27069,
+route-second,7ee521d,eco,12.6,0.0,8.3,0,0,27088,71367
+signoff-full,7ee521d,signoff,49.7,0.0,8.5,0,0,27088,71367
