@@ -126,8 +126,12 @@ check-layout: $(VIEWS)/cfr.lef
 	python3 scripts/check_insertion.py $(BUILD)/insertion.rpt
 	python3 scripts/check_views.py --views $(VIEWS) --figures $(BUILD)/views --sdc $(SDC)
 
+# the whole sign-off, 45 minutes and up to 36 GB: nothing else heavy alongside
 signoff: $(VIEWS)/cfr.lef
-	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 > build/signoff/cfr.log 2>&1; tail -n 40 build/signoff/cfr.log
+	@mkdir -p build/signoff
+	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 > build/signoff/cfr.log 2>&1 \
+		|| (tail -n 40 build/signoff/cfr.log; exit 1)
+	tail -n 3 build/signoff/cfr.log
 
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
 equiv-synth: $(NETLIST)
