@@ -27,7 +27,7 @@ signoff_verdict() {
   signoff run signoff/cfr.toml --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
-  tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)$'
+  tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)( |$)'
 }
 
 mkdir -p build/ci
@@ -37,7 +37,7 @@ step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/c
 step function signoff_verdict build/ci/function --only lock,design,bench,coverage${CI_MUTANTS:+,mutants}
 step place make place
 step equivalence make equiv-place
-step early bash -c 'signoff run signoff/cfr.toml --early build/flow/results/asap7/cfr/base/3_place.def --out build/ci/early | tee build/ci/early.log; [ ${PIPESTATUS[0]} -eq 0 ] && tail -n 1 build/ci/early.log | grep -q "^SIGNOFF PARTIAL$"'
+step early bash -c 'signoff run signoff/cfr.toml --early build/flow/results/asap7/cfr/base/3_place.def --out build/ci/early | tee build/ci/early.log; [ ${PIPESTATUS[0]} -eq 0 ] && tail -n 1 build/ci/early.log | grep -Eq "^SIGNOFF PARTIAL( |\$)"'
 step floorplan make check
 
 for name in "${failures[@]}"; do
