@@ -48,3 +48,14 @@ check-column-cases:
 	@echo "column cases: pass"
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# the placed design: no unconstrained endpoint or unclocked register, no SDC line that
+# matches nothing, legal macros and cells, joined supplies
+CHECK_PLACE_DB ?= build/flow/results/asap7/cfr/base/3_place.odb
+check-place:
+	@mkdir -p $(CHECKS_BUILD)/place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place \
+		CFR_DB=$(CURDIR)/$(CHECK_PLACE_DB) CFR_REPORT=$(CURDIR)/$(CHECKS_BUILD)/place/setup.rpt \
+		> $(CHECKS_BUILD)/place/check.log 2>&1 || (tail -20 $(CHECKS_BUILD)/place/check.log; exit 1)
+	python3 scripts/check_place_log.py $(CHECKS_BUILD)/place/check.log $(CHECKS_BUILD)/place/setup.rpt
+.PHONY: check-place

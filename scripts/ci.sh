@@ -36,6 +36,7 @@ step model python3 model/test_model.py
 step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/cases'
 step function signoff_verdict build/ci/function --only lock,design,bench,coverage${CI_MUTANTS:+,mutants}
 step place make place
+step placed-design make check-place
 step equivalence make equiv-place
 step early bash -c 'signoff run signoff/cfr.toml --early build/flow/results/asap7/cfr/base/3_place.def --out build/ci/early | tee build/ci/early.log; [ ${PIPESTATUS[0]} -eq 0 ] && tail -n 1 build/ci/early.log | grep -Eq "^SIGNOFF PARTIAL( |\$)"'
 step floorplan make check
