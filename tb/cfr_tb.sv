@@ -15,6 +15,8 @@ module cfr_tb;
   localparam int RUN_LIMIT = 400000;
   localparam int ALIGN_LIMIT = 64;
   localparam int COMMIT_POLLS = 64;
+  localparam int CLEAR_RELEASES = 4;
+  localparam int CLEAR_READS = 12;
   localparam int READY_ATTEMPTS = 4;
   localparam real RING_HALF_NS = 4.0;
   localparam real RING_PHASE_NS = 2.718;
@@ -914,6 +916,26 @@ module cfr_tb;
     expect_counts("after both symbols");
   endtask
 
+  // a core reset must leave the ring's copy of the status clear until the fresh status arrives, and the
+  // strobe count raised beforehand makes a stale copy visible. A read takes four ring cycles, so four
+  // releases one ring cycle apart meet every sampling phase of the back-to-back reads
+  task automatic check_status_cleared();
+    for (int release_delay = 0; release_delay < CLEAR_RELEASES; release_delay++) begin
+      pulse_strobe();
+      expect_counts("before a short core reset");
+      assert_core_reset();
+      repeat (8) @(posedge clk_ring);
+      fork
+        begin
+          repeat (release_delay) @(posedge clk_ring);
+          release_core(1'b0);
+        end
+        for (int read = 0; read < CLEAR_READS; read++)
+          expect_register(REG_STROBE_COUNT, 8'hff, 8'h00, $sformatf("read %0d across a core release", read));
+      join
+    end
+  endtask
+
   task automatic run_core_reset();
     int work;
     int other;
@@ -955,6 +977,7 @@ module cfr_tb;
     release_core(1'b0);
     expect_status(8'h3f, STATUS_RESYNC | STATUS_DEFAULT | STATUS_PENDING, "after the core reset");
     expect_counts("after the core reset");
+    check_status_cleared();
 
     // the committed set, not the shadow, is activated
     pulse_strobe();
