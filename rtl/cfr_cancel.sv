@@ -258,9 +258,13 @@ module cfr_cancel #(
   assign result_slot = stage_bin[RESULT_STAGE][2:0];
   assign word_done = result_feed & result_slot == 3'd7;
 
+  // constant slot indices, because a variable part-select here is rewritten
+  // by the sign-off's RTL reader as a negative signed offset that its simulator misreads
   always_ff @(posedge clk) begin
-    if (result_feed) begin
-      grid_write_data[32 * result_slot +: 32] <= {result_im, result_re};
+    for (int slot = 0; slot < 8; slot++) begin
+      if (result_feed && result_slot == 3'(slot)) begin
+        grid_write_data[32 * slot +: 32] <= {result_im, result_re};
+      end
     end
     if (word_done) begin
       grid_write_address <= stage_bin[RESULT_STAGE][11:3];
