@@ -65,13 +65,25 @@ The netlist holds one such part-select. With that line replaced by the
 equivalent left shift, all eleven runs pass on the rebuilt netlist in
 Verilator.
 
-State and open point
---------------------
+Fix
+---
 
-The design and the check configuration are unchanged, so the mutant check
-of sign-off still fails. Two ways out are open: a correction in sign-off, or
-a write-back in ``cfr_cancel`` that loops over the eight slots with constant
-part-selects and the same behaviour.
+The write-back in ``cfr_cancel`` now loops over the eight slots with constant
+part-selects (commit "Write the cancel pass's grid word by constant slot
+indices"), with the same behaviour: all eleven runs pass in both simulators.
+The fault of the check's own chain (a negative part-select base read as 0)
+remains, and any later RTL with a variable part-select into a wider word can
+meet it again.
+
+``signoff run signoff/cfr.toml --only lock,design,bench,mutants -j 4`` on
+that commit:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 489 s
+         note: survivor 4 (all): rtl/cfr_ifft_rotator.sv:114: bit 1 of ... inverted
+         note: survivor 23 (all): rtl/cfr_clock_gate.sv:8: ... test_enable stuck at 1
+         note: survivor 28 (all): rtl/cfr_sram_rf128x64.sv:13: ... clk inverted at pin wclk
 
 The second form was tried in a copy of the project to see what the check
 reports once it runs. The draw follows each expression's text, so the

@@ -34,7 +34,7 @@ mkdir -p build/ci
 
 step model python3 model/test_model.py
 step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/cases'
-step function signoff_verdict build/ci/function --only lock,design,bench,coverage${CI_MUTANTS:+,mutants}
+step function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants
 step place make place
 step placed-design make check-place
 step equivalence make equiv-place
