@@ -107,13 +107,22 @@ Power
 -----
 
 The supply pins are the block's M7 straps, vertical, 0.544 um wide, VDD and
-VSS alternating at a pitch of 10.8 um. The chip grid's M8 straps run
-horizontally and feed the M7 straps at their crossings. The static IR-drop
-analysis assumes an M8 pitch of 43.2 um for each rail and feeds the block
-only at those crossings, so the block's 2% per rail is counted from the
-crossings to the cells. The drop in the chip's M8 and M9 is the top's
-budget. The SRAMs are modelled at 1.2 mW for each 256x256 and 0.5 mW for
-each smaller one, which is an estimate.
+VSS alternating at a pitch of 2.7 um for each rail. The chip grid's M8 straps
+run horizontally and feed the M7 straps at their crossings. The static
+IR-drop analysis assumes an M8 pitch of 43.2 um for each rail and feeds the
+block only at those crossings, so the block's 2% per rail is counted from the
+crossings to the cells. The drop in the chip's M8 and M9 is the top's budget.
+
+The block is 191.16 um tall, which is no multiple of 43.2 um, so each
+instance of the column meets the M8 lines at another height. The worst case
+for a rail is a line a whole pitch above the south edge, because the cells
+and memories along that edge then hang 43.2 um from their nearest feed.
+``signoff/cfr_power.toml`` is written for that case on VSS (first VDD line
+21.6 um and first VSS line 43.2 um above the south edge), and the mirror case
+on VDD (first VDD line at 43.2 um) was checked to the same limit.
+
+The SRAMs are modelled at 1.2 mW for each 256x256 and 0.5 mW for each
+smaller one, which is an estimate.
 
 Resets and the ring
 -------------------

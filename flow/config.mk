@@ -32,6 +32,7 @@ export MACRO_PLACE_HALO = $(CFR_MACRO_HALO) $(CFR_MACRO_HALO)
 export MACRO_ROWS_HALO_X = $(CFR_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(CFR_MACRO_HALO)
 export PDN_TCL = $(CFR_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(CFR_ROOT)/flow/pdn_post.tcl
 
 # placement: chains stitched after the first global placement, then repaired
 export POST_GLOBAL_PLACE_TCL = $(CFR_ROOT)/flow/scan_stitch.tcl

@@ -7,9 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.96 -pitch 10.8 -offset 2.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+
+# The chip feeds the M7 straps only where its M8 lines cross them, every 43.2 um
+# for each rail, so a strip up to 43.2 um deep along one edge hangs from a single
+# line. M7 takes no wider strap than 0.544 um, so the straps come every 2.7 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0 -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -17,6 +21,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch stand 34 nm apart, under the 45 nm the rules ask for
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 
-# the memories' M4 supply pins, crossed by the M5 straps
-define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $::env(CFR_MACRO_HALO)
+# The rows are already cut, so the memories' halos go until the grid is built
+# (flow/pdn_post.tcl puts them back). Otherwise the core straps
+# stop at the halo's edge and the rail of the row next to it gets no via.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} { odb::dbBox_destroy $halo }
+}
+
+# the memories' M4 supply pins are thin, so M5 straps cross them every 1.08 um
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo 0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
