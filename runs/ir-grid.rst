@@ -149,3 +149,26 @@ Open
 The offsets between the two worst cases were not swept. The top edge's worst
 case (a line 18.4 um above the south edge) lies 3.2 um from the one checked
 at 21.6 um.
+
+Own checks
+----------
+
+``make check`` (floorplan, 9 checks) and ``make check-layout`` pass.
+``make checks CHECK_NETLIST=build/flow/results/asap7/cfr/eco/6_final.v``
+passes reset_x (0 unknown of 10,238 samples) and slvt (6.04%), and fails two:
+
+.. code-block:: text
+
+   CHECK scan: FAIL 8 chains, 14277 flops, 18011 bits, chain 1 position 1065: SI of
+     gen_tone[1].u_tone_gen.coefficient_im[0]$_SDFFE_PP0P_ is _022387_, not _004853_
+   CHECK column: FAIL - build/views/cfr_slow.lib: sym_strobe_out needs one clock-to-output arc
+
+In the routed netlist the repair drives that SI through a pair of inverters
+(``rebuffer1906`` and ``_068079_``), which the scan check's trace does not
+follow, so the chain is not shown broken. The slow view gives
+``sym_strobe_out`` two ``rising_edge`` arcs from ``clk_core``, one of them
+with ``sdf_cond : "1'b1"``. Neither has been resolved.
+
+The hold buffers (7,398 in the routed netlist) were not tried with the HB
+delay cells allowed.
+

@@ -8,3 +8,5 @@ route-first,5468051,eco,29.9,0.0,5.9,0,0,27069,
 route-first-signoff,5468051,signoff-timing,34.8,0.0,-28.6,0,0,27069,
 route-second,7ee521d,eco,12.6,0.0,8.3,0,0,27088,71367
 signoff-full,7ee521d,signoff,49.7,0.0,8.5,0,0,27088,71367
+ir-grid,82a33d5,eco,19.2,0.0,8.8,0,0,27103,72167
+signoff-ir-grid,82a33d5,signoff,59.7,0.0,7.2,0,0,27103,72167

@@ -1,93 +1,83 @@
-Sign-off of the second routed layout
-====================================
+Sign-off of the rebuilt layout
+==============================
 
-The whole sign-off ran on the layout of ``route-second`` (commit
-``7ee521d``), with ``signoff run signoff/cfr.toml --out build/signoff/cfr
--j 8 --record``, in 45 minutes. Of 34 checks, 25 passed, 6 had nothing to
-judge, and 3 failed:
+The whole sign-off ran on the layout rebuilt from synthesis with the power
+grid of ``runs/ir-grid.rst`` (commit ``82a33d5``), with ``signoff run
+signoff/cfr.toml --out build/signoff/cfr -j 8 --record``, in 38 minutes. Of
+34 checks, 26 passed, 6 had nothing to judge, and 2 failed:
 
 .. code-block:: text
 
-   SIGNOFF FAIL cfr (not signed off): 25 passed; failed: mutants, crossings, ir;
+   SIGNOFF FAIL cfr (not signed off): 26 passed; failed: crossings, ir;
    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Timing, clocks, routing, DRC and LVS pass. The figures were recorded in
-``runs/signoff.csv``.
+Both failures are only the pending rows that the run read at its start.
+Each drop and each crossing passes, and the rows were then removed from
+``signoff/pending``, which is now empty:
+
+.. code-block:: text
+
+   fail pending/unlisted/func: nothing fails under the pending row cfr:crossings:unlisted/func: remove the row
+   fail pending/reset/rst_core_n: nothing fails under the pending row cfr:crossings:reset/rst_core_n: remove the row
+   fail pending/drop/VSS: nothing fails under the pending row cfr:ir:drop/VSS: remove the row
+   fail pending/drop/VDD: nothing fails under the pending row cfr:ir:drop/VDD: remove the row
+
+Timing, clocks, the bench, mutants, routing, DRC and LVS pass. The figures
+were recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Second layout
+     - Rebuilt layout
    * - Setup slack, worst of both modes and three corners
      - 49.7 ps
+     - 59.7 ps
    * - Hold slack, worst
      - 8.5 ps
-   * - Mean clock arrival of ``clk_core``, SS
-     - 248 ps
-   * - Clock skew
-     - 39.7 ps
-   * - Clock slew at the registers, TT
-     - 30.7 ps
+     - 7.2 ps
    * - Power, workload at TT
-     - 69.9 mW, 38.1 mW of it in the memories
-   * - Utilisation
-     - 53.9 %
+     - 69.9 mW
+     - 70.4 mW
+   * - IR drop, worst rail, worst M8 offset
+     - 5.59 %
+     - 1.74 %
    * - Signal wire
      - 485,842 um
+     - 499,347 um
+   * - Cells after synthesis
+     - 55,992
+     - 56,307
 
 IR drop
 -------
 
-.. code-block:: text
-
-   fail drop/VDD: 2.214 % (at most 2), 15.5 mV at u_ifft.g_pair[2]...g_regfile64.u_sram.u_macro (162.184, 16.08)
-   fail drop/VSS: 5.5879 % (at most 2), 39.1 mV at u_ifft.g_pair[2]...g_regfile64.u_sram.u_macro (162.184, 16.08)
-   note: static, with ideal supplies: VDD at the 94 points of power.sources; VSS at the 88 points of power.sources
-
-The supply is fed where the chip's M8 lines cross the block's M7 straps,
-each rail's lines 43.2 um apart, VDD at 21.6 um and VSS at 43.2 um above
-the block's south edge and every 43.2 um after. The block draws 1.37 W/mm2.
-On VSS the south edge is fed only from the line at 43.2 um, and the cells
-near the memory sag by 29 mV, the memory itself by 39 mV. On VDD the worst
-points lie at the memory (15.5 mV) and midway between two lines (14 mV at
-138, 40 um), so the M7 straps at 10.8 um with 0.544 um of width are short
-of what the M8 pitch needs even away from the edge. The block is 191.16 um
-tall, which is no multiple of 43.2 um, so each instance of the column sees
-the chip's lines at another height, and the grid has to hold the limit at
-every offset. The drop is open.
+The committed feed points put the first VDD line 21.6 um and the first VSS
+line 43.2 um above the south edge. The sign-off reads 1.74% on VSS (12.2 mV)
+and 0.58% on VDD there. The mirror case, run alone with ``--offset 43.2``,
+reads 1.74% on VDD and 0.56% on VSS.
 
 Crossings
 ---------
 
-.. code-block:: text
-
-   fail unlisted/func: 80 crossings with no [[crossing]] entry: u_config_sync.config_acknowledge (clk_core)
-        to u_config_sync.u_config_acknowledge_sync.stage1 (clk_ring), ...
-   fail reset/rst_core_n: rst_core_n reaches gen_tone[0].u_tone_gen.u_gate.u_gate.ENA, which is no flip-flop,
-        ... and 792 more
-
-Both are properties of the netlist and of the sign-off configuration, not of
-the layout: the configuration crossing and its handshakes have no
-``[[crossing]]`` entry, and in this netlist the raw ``rst_core_n`` reaches
-the logic through the test-mode reset bypass as synthesis built it.
+The configuration crossing's ``[[crossing]]`` entries cover all 80 crossings
+of ``u_config_sync``, and the raw ``rst_core_n`` no longer reaches logic in
+functional mode: the bypass is the fixed ``AO22`` cell in the netlist, which
+repair only resized.
 
 Mutants
 -------
 
-.. code-block:: text
-
-   error run: with no mutant on, run test=workload of cfr_tb does not pass on the RTL as Yosys reads it:
-        BENCH FAIL workload: case workload symbol 1 beat 0: expected tlast 0 tuser 1 tdata 0c85f377,
-        seen tlast 0 tuser 1 tdata 00000000 (cycle 36978, 34796769)
-
-The bench passes in the simulator that sign-off's bench check uses, and the
-workload's first beat of symbol 1 reads zero only on the RTL as Yosys reads
-it. This check belongs to the bench and has no pending row.
+The check passed, 2 of 2 items. The survivors it notes include an inverted
+bit of the rotator's product (``rtl/cfr_ifft_rotator.sv:114``), a clock
+gate's test enable stuck at 1 (``rtl/cfr_clock_gate.sv:8``) and an inverted
+memory clock (``rtl/cfr_sram_rf128x64.sv:13``).
 
 Unchecked
 ---------
 
-The DRC deck ran on 108 of the die's 540 windows, and 48,682 markers in 13
-rules that stock blocks break too are not judged. ASAP7 has no antenna
-rules and no LVS deck, so LVS traced metal and vias to the cells' pins.
+The DRC deck ran on 108 of the die's 540 windows, and 121,821 markers in 15
+rules that stock blocks break too are not judged (48,682 in 13 rules on the
+second layout, before the denser grid). ASAP7 has no antenna rules and no
+LVS deck, so LVS traced metal and vias to the cells' pins.
