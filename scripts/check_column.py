@@ -262,11 +262,12 @@ class View:
         column = [interpolate(axes[1][0], row, axes[1][1]) for row in rows]
         return interpolate(axes[0][0], column, axes[0][1]) * self.time_scale
 
-    def insertion(self, clock, timing_type):
+    def insertion(self, clock, timing_type, clock_slew=None):
         arcs = self.arcs(clock, timing_type)
         if not arcs:
             return None
-        return self.lookup(arcs[0][0], "cell_rise", {}, "%s %s" % (clock, timing_type))
+        variables = {} if clock_slew is None else {"input_net_transition": clock_slew}
+        return self.lookup(arcs[0][0], "cell_rise", variables, "%s %s" % (clock, timing_type))
 
 
 def read_sdc(path):
@@ -295,9 +296,9 @@ def read_sdc(path):
     return periods, uncertainty
 
 
-def clock_insertion(view, clock, measured, early_type, late_type):
-    early = view.insertion(clock, early_type)
-    late = view.insertion(clock, late_type)
+def clock_insertion(view, clock, measured, early_type, late_type, clock_slew=None):
+    early = view.insertion(clock, early_type, clock_slew)
+    late = view.insertion(clock, late_type, clock_slew)
     if early is not None and late is not None:
         return early, late, "view"
     if clock in measured:
@@ -305,22 +306,26 @@ def clock_insertion(view, clock, measured, early_type, late_type):
     raise CheckError("%s has no insertion of %s, and none was given" % (view.path, clock))
 
 
-def edge_times(view, output, clock, load):
-    """Clock-to-output delay and transition of both edges, at the given load."""
+def edge_times(view, output, clock, load, clock_slew=None):
+    """Clock-to-output delay and transition of both edges of every arc, at the given load."""
     arcs = view.arcs(output, "rising_edge", clock)
-    if len(arcs) != 1:
-        raise CheckError("%s: %d clock-to-output arcs from %s to %s" % (view.path, len(arcs), clock, output))
-    timing = arcs[0][0]
-    times = {}
-    for edge in ("rise", "fall"):
-        if not timing.children("cell_" + edge):
-            continue
-        variables = {"total_output_net_capacitance": load}
-        delay = view.lookup(timing, "cell_" + edge, variables, output)
-        slew = view.lookup(timing, edge + "_transition", variables, output)
-        times[edge] = (delay, slew)
-    if not times:
-        raise CheckError("%s: the arc to %s has no delay" % (view.path, output))
+    if not arcs:
+        raise CheckError("%s: no clock-to-output arc from %s to %s" % (view.path, clock, output))
+    times = []
+    for timing, _ in arcs:
+        found = False
+        for edge in ("rise", "fall"):
+            if not timing.children("cell_" + edge):
+                continue
+            variables = {"total_output_net_capacitance": load}
+            if clock_slew is not None:
+                variables["input_net_transition"] = clock_slew
+            delay = view.lookup(timing, "cell_" + edge, variables, output)
+            slew = view.lookup(timing, edge + "_transition", variables, output)
+            times.append((edge, delay, slew))
+            found = True
+        if not found:
+            raise CheckError("%s: an arc to %s has no delay" % (view.path, output))
     return times
 
 
@@ -363,34 +368,36 @@ def main():
         worst = {"setup": None, "hold": None}
         sources = set()
         for output, data_input in PAIRS:
+            # a view may hold one arc per condition: each is timed, the worst counts
             arcs = slow.arcs(output, "rising_edge")
-            if len(arcs) != 1 or len(arcs[0][1]) != 1:
-                raise CheckError("%s: %s needs one clock-to-output arc" % (args.ss, output))
+            clocks = {tuple(pins) for _, pins in arcs}
+            if not arcs or len(clocks) != 1 or len(arcs[0][1]) != 1:
+                raise CheckError("%s: %s needs clock-to-output arcs from one clock" % (args.ss, output))
             clock = arcs[0][1][0]
             if clock not in periods:
                 raise CheckError("%s is timed from %s, which %s does not define" % (output, clock, args.sdc))
 
             # the two trees are not shared, so for setup the launching one runs late and the
             # capturing one early, each by its share of its own insertion, and the reverse for hold
-            early, late, source = clock_insertion(slow, clock, measured, "min_clock_tree_path", "max_clock_tree_path")
+            early, late, source = clock_insertion(slow, clock, measured, "min_clock_tree_path", "max_clock_tree_path", args.clock_slew)
             sources.add("%s at SS %.1f to %.1f ps from the %s" % (clock, early, late, source))
             variation = args.variation * (late + early)
 
             # setup at the slow corner
             load = slow.capacitance(data_input) + args.wire
             setup = None
-            for edge, (delay, slew) in edge_times(slow, output, clock, load).items():
+            for edge, delay, slew in edge_times(slow, output, clock, load, args.clock_slew):
                 required = constraint(slow, data_input, clock, "setup", edge, slew, args.clock_slew)
                 slack = periods[clock] - uncertainty["setup"] - variation - delay - required
                 setup = slack if setup is None else min(setup, slack)
 
             # hold at the fast corner
-            early, late, source = clock_insertion(fast, clock, measured, "min_clock_tree_path", "max_clock_tree_path")
+            early, late, source = clock_insertion(fast, clock, measured, "min_clock_tree_path", "max_clock_tree_path", args.clock_slew)
             sources.add("%s at FF %.1f to %.1f ps from the %s" % (clock, early, late, source))
             variation = args.variation * (early + late)
             load = fast.capacitance(data_input) + args.wire
             hold = None
-            for edge, (delay, slew) in edge_times(fast, output, clock, load).items():
+            for edge, delay, slew in edge_times(fast, output, clock, load, args.clock_slew):
                 required = constraint(fast, data_input, clock, "hold", edge, slew, args.clock_slew)
                 slack = delay - required - uncertainty["hold"] - variation
                 hold = slack if hold is None else min(hold, slack)

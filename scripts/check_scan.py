@@ -64,17 +64,20 @@ def check_structure(netlist, chains):
     for cell, name, pins in top["instances"]:
         if cell.startswith("SDFH"):
             flops[name] = pins
-        if re.match(r"^(BUF|HB)\w*_ASAP7_75t_", cell) and "A" in pins and "Y" in pins:
-            buffer_input[pins["Y"]] = pins["A"]
+        # repair may drive a scan input through a buffer or a pair of inverters
+        if re.match(r"^(BUF|HB|INV)\w*_ASAP7_75t_", cell) and "A" in pins and "Y" in pins:
+            buffer_input[pins["Y"]] = (pins["A"], cell.startswith("INV"))
             loads.setdefault(pins["A"], []).append(pins["Y"])
     for lhs, rhs in top["assigns"]:
-        buffer_input[lhs] = rhs
+        buffer_input[lhs] = (rhs, False)
         loads.setdefault(rhs, []).append(lhs)
 
     def source(net):
+        inverted = False
         while net in buffer_input:
-            net = buffer_input[net]
-        return net
+            net, inverts = buffer_input[net]
+            inverted ^= inverts
+        return net, inverted
 
     def reaches(net, port):
         pending = [net]
@@ -100,6 +103,7 @@ def check_structure(netlist, chains):
                 previous = None
                 continue
             if previous is not None and source(pins.get("SI", "")) != source(previous):
+                # an odd number of inverters on the way is a fault too
                 problems.append("chain %d position %d: SI of %s is %s, not %s"
                                 % (chain, position, name, pins.get("SI"), previous))
             previous = pins.get("QN")

@@ -26,9 +26,13 @@ check-reset-x:
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)
 
+# clock transition at the block's clock pin, as the top's tree delivers it: the sign-off's
+# clock-pin slew limit on ASAP7, the slowest edge the top may bring
+CHECK_CLOCK_SLEW ?= 60
+
 check-column:
 	python3 scripts/check_column.py --ss $(CHECK_VIEW_SS) --ff $(CHECK_VIEW_FF) --sdc $(CHECK_SDC) \
-		$(addprefix --insertion ,$(CHECK_INSERTION))
+		--clock-slew $(CHECK_CLOCK_SLEW) $(addprefix --insertion ,$(CHECK_INSERTION))
 
 # the column check on the generated test views: exact slacks, a measured insertion, a late strobe, a missing insertion
 check-column-cases:
