@@ -132,6 +132,7 @@ signoff: $(VIEWS)/cfr.lef
 	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 > build/signoff/cfr.log 2>&1 \
 		|| (tail -n 40 build/signoff/cfr.log; exit 1)
 	tail -n 3 build/signoff/cfr.log
+	$(MAKE) --no-print-directory check check-place check-layout checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v
 
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
 equiv-synth: $(NETLIST)

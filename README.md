@@ -37,18 +37,21 @@ sign-off's own timing of the flat layout is the block's timing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, both modes | >= 0 | 49.7 ps | sign-off, runs/signoff.rst, commit 7ee521d |
-| Hold slack, SS and FF | >= 0 | 8.5 ps | same run |
-| Clock insertion, SS, every sink | <= 350 ps | 288.9 ps | `scripts/check_insertion.py`, same layout |
-| Symbol throughput | <= 37,900 cycles | 36,862 cycles | bench `+test=workload` |
-| Latency, tlast to last output | <= 37,900 cycles | 36,861 (37,711 with stalls) | bench, all runs |
-| Static IR drop per rail | <= 2% | VDD 2.21%, VSS 5.59% | sign-off, open |
-| SLVT share of cells | <= 25% | 5.3% | `scripts/check_slvt.py`, placed netlist |
-| Liberty views against routed timing | <= 10 ps | 0.5 ps | `scripts/check_views.py` |
-| Cells | about 50,000 | 55,970 synthesized, 71,367 routed | runs/synthesis-p.rst, runs/signoff.rst |
+| Setup slack, SS, both modes | >= 0 | 59.7 ps | sign-off, runs/signoff.rst, layout of commit 82a33d5 |
+| Hold slack, SS and FF | >= 0 | 7.2 ps | same run |
+| Clock insertion, SS, every sink | <= 350 ps | 327.8 ps | `scripts/check_insertion.py`, same layout |
+| Static IR drop per rail, worst M8 offset | <= 2% | 1.74% | sign-off and runs/ir-grid.rst, same layout |
+| Symbol throughput | <= 37,900 cycles | 36,862 cycles | bench `+test=workload`, commit 2e8763d |
+| Latency, tlast to last output | <= 37,900 cycles | 36,861 (37,711 with stalls) | bench, all runs, commit 2e8763d |
+| SLVT share of cells | <= 25% | 6.0% | `scripts/check_slvt.py`, final netlist |
+| Liberty views against routed timing | <= 10 ps | 0.5 ps | `scripts/check_views.py`, same layout |
+| Strobe and ring between abutted instances | >= 0 | setup 534 ps, hold 67 ps | `scripts/check_column.py`, same layout |
+| Cells | about 50,000 | 56,316 synthesized, 72,167 routed | runs/synthesis-p.rst, runs/ir-grid.rst |
 | Utilization over the L | 53% at start | 53.0% synthesized | `flow/outline.py` |
-| Power, workload at TT | | 69.9 mW | sign-off |
+| Power, workload at TT | | 70.4 mW | sign-off, same layout |
 
+Figures that rest on the memories' typical-only views (setup and hold at
+memory pins, power, IR drop) are estimates.
 
 ## Layout of the repository
 
