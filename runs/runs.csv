@@ -10,3 +10,4 @@ route-second,7ee521d,eco,12.6,0.0,8.3,0,0,27088,71367
 signoff-full,7ee521d,signoff,49.7,0.0,8.5,0,0,27088,71367
 ir-grid,82a33d5,eco,19.2,0.0,8.8,0,0,27103,72167
 signoff-ir-grid,82a33d5,signoff,59.7,0.0,7.2,0,0,27103,72167
+signoff-pass,69826d3,signoff,59.7,0.0,7.2,0,0,27103,72167

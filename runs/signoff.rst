@@ -81,3 +81,35 @@ The DRC deck ran on 108 of the die's 540 windows, and 121,821 markers in 15
 rules that stock blocks break too are not judged (48,682 in 13 rules on the
 second layout, before the denser grid). ASAP7 has no antenna rules and no
 LVS deck, so LVS traced metal and vias to the cells' pins.
+
+Sign-off with the pending list empty
+------------------------------------
+
+The same layout was signed off again once the stale rows were gone
+(``signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 --record`` at
+commit ``69826d3``, 40 minutes):
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 471 s
+   PASS  ir           2 of 2 items passed, 1480 s
+   PASS  mutants      2 of 2 items passed, 2329 s
+   PASS  drc          3 of 3 items passed, 2353 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS cfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures match the run above: setup 59.7 ps, hold 7.2 ps, IR drop 1.74%
+(12.2 mV), power 70.4 mW, mean clock latency 269 ps, skew 46.6 ps, mutants
+caught 90% of all and 100% of control. The project's own checks then passed
+on the same layout (``make check check-place check-layout checks``):
+
+.. code-block:: text
+
+   9 passed, 0 failed                                   (floorplan)
+   CHECK place: PASS no unconstrained endpoint, 9 legal macros, supplies joined
+   worst 327.8 ps at u_ingress.pack[1][29]$_DFFE_PP_/CLK, limit 350.0 ps
+   slow: 220 arcs, largest gap -0.7 ps at scan_out[2] clock_to_output clk_core early
+   CHECK scan: PASS 8 chains, 14277 flops, 18011 bits
+   CHECK reset_x: PASS 0 unknown of 10238 samples
+   CHECK slvt: PASS 6.04% SLVT (4090 of 67687 standard cells)
+   CHECK column: PASS setup 534.3 ps (sym_strobe_out), hold 67.1 ps (ring_out_data[5])
