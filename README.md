@@ -17,9 +17,30 @@ belongs to the top.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run ended SIGNOFF FAIL with
-25 checks passed and three failed (static IR drop, crossings and mutants).
-Every open item is listed in `signoff/pending` and below.
+**Signed off.** `signoff run signoff/cfr.toml` gave SIGNOFF PASS on the
+routed block of commit 69826d3 (28 checks passed, six had nothing to judge:
+frozen, antenna, rebuilt, levels, faults, record), and the project's own
+checks passed on the same layout (runs/signoff.rst). `signoff/pending` is
+empty and no item of the sign-off command is open as a tool fault.
+
+Known weaknesses that no check fails on:
+
+- Three mutants survive the bench (a product bit of one IFFT rotator, which
+  needs a case with a peak one step from a tie or a table boundary, and two
+  power-only faults), listed in runs/mutants-part-select.rst.
+- The sign-off's mutant chain misreads a variable part-select into a wide
+  word; `cfr_cancel` writes its grid word by constant slot indices for that
+  reason.
+- Hold repair needs about 7,400 buffers, four times the plan's 1,800,
+  because the platform bars the delay cells. They are part of the 72,167
+  routed cells.
+- The static IR drop was checked at two offsets of the chip's M8 lines (the
+  worst case and half a pitch from it), not at every offset.
+- The LEF abstract states the notch as obstructions on M1 to M7 over the
+  whole bounding box, so the top must cut the notch out when it places its
+  block there (doc/integration.rst).
+- Every figure that rests on the memories' typical-only views is an
+  estimate.
 
 ## RTL freeze
 
