@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Core smoke test: the whole block in Verilator on the test cases, then in the
 # four-state simulator. Run from anywhere; build output goes to
-# build/unit/core. CASES and POPPY_CASES override the case lists.
+# build/unit/core. CASES and FOUR_STATE_CASES override the case lists, and
+# FOUR_STATE_SIM is the four-state simulator's command, which must be set.
 set -euo pipefail
+: "${FOUR_STATE_SIM:?set FOUR_STATE_SIM to the four-state simulator command}"
 
 cd "$(dirname "$0")/../.."
 build=build/unit/core
@@ -16,7 +18,7 @@ files="$build/files.f"
 {
   ls rtl/*.sv
   ls tb/macros/*.sv
-  echo tb/cells/ICGx2_ASAP7_75t_L.sv
+  ls tb/cells/*.sv
   echo tests/unit/core_smoke_tb.sv
 } > "$files"
 
@@ -48,10 +50,10 @@ run "$build/workload_stalls.log" "$build/obj/core_smoke" +case=workload +gaps=20
 # a core reset in the second output burst ends it without tlast, and the case runs again
 run "$build/workload_reset.log" "$build/obj/core_smoke" +case=workload +midreset=5000
 
-for case in ${POPPY_CASES-$all_cases}; do
-  run "$build/poppy_$case.log" poppy sim -f "$files" --top core_smoke_tb --seed 1 --timescale 1ps/1ps +case="$case"
+for case in ${FOUR_STATE_CASES-$all_cases}; do
+  run "$build/four_state_$case.log" $FOUR_STATE_SIM -f "$files" --top core_smoke_tb --seed 1 --timescale 1ps/1ps +case="$case"
 done
-run "$build/poppy_workload_reset.log" poppy sim -f "$files" --top core_smoke_tb --seed 1 --timescale 1ps/1ps \
+run "$build/four_state_workload_reset.log" $FOUR_STATE_SIM -f "$files" --top core_smoke_tb --seed 1 --timescale 1ps/1ps \
   +case=workload +midreset=5000
 
 echo "core: $passed passed, $failed failed"
