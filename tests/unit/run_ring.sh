@@ -17,6 +17,8 @@ cat > "$build/ring.f" <<EOF
 --timescale 1ps/1ps
 $root/rtl/cfr_sync.sv
 $root/rtl/cfr_reset_sync.sv
+$root/tb/cells/INVx1_ASAP7_75t_L.sv
+$root/tb/cells/AO22x1_ASAP7_75t_L.sv
 $root/rtl/cfr_ring_node.sv
 $root/rtl/cfr_config_sync.sv
 $root/tests/unit/ring_tb.sv
