@@ -396,9 +396,12 @@ of them share an x range.
   macro-free vertical channel between the two grid pairs, which also holds
   the ring node, the strobe stage and the configuration crossing.
 - Macro halos are 4 um.
-- Routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that
-  also cross the macros' M4 pins, and M7 straps at a 10.8 um pitch as the
-  block's supply pins.
+- Routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+  every 2.7 um for each rail, M5 straps every 1.08 um over each memory down
+  to its M4 pins, and M7 straps every 2.7 um for each rail as the block's
+  supply pins. The chip's M8 lines, 43.2 um apart for each rail, feed the
+  M7 straps at their crossings, and the grid keeps the static drop under 2%
+  for any height of those lines against the block.
 
 The clock enters on the west edge at 0.47 of the height, the height of the
 L's centroid. The longest branch from a root at the sinks' centroid is about
