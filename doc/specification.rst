@@ -400,8 +400,9 @@ of them share an x range.
   every 2.7 um for each rail, M5 straps every 1.08 um over each memory down
   to its M4 pins, and M7 straps every 2.7 um for each rail as the block's
   supply pins. The chip's M8 lines, 43.2 um apart for each rail, feed the
-  M7 straps at their crossings, and the grid keeps the static drop under 2%
-  for any height of those lines against the block.
+  M7 straps at their crossings. The grid is sized for any height of those
+  lines against the block, and the analysis covers the worst height and the
+  one half a pitch from it.
 
 The clock enters on the west edge at 0.47 of the height, the height of the
 L's centroid. The longest branch from a root at the sinks' centroid is about
