@@ -109,3 +109,8 @@ max = 37900
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 37900
+
+# outline fixed at RTL freeze: bounding box of the L, 267.84 um by 191.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 51200.3

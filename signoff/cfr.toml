@@ -86,7 +86,3 @@ from = ["u_config_sync.status_set"]
 to = ["u_config_sync.ring_status", "u_config_sync.ring_strobe_count", "u_config_sync.ring_symbol_count"]
 reason = "status words, held from before the status request rises until 31 core cycles after it falls, captured by the synchronized request"
 
-# outline of the frozen RTL at 53% starting utilization, from flow/outline.py
-[[goal]]
-figure = "die_area_um2"
-max = 51200.3
