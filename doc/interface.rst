@@ -130,13 +130,23 @@ subcarrier ``n``, and the class of resource block ``r`` is the ``tuser`` of
 beat ``12r``. The symbol closes at the beat with ``tlast`` or at beat 3,275,
 whichever comes first. Gaps in ``tvalid`` are allowed anywhere.
 
-The closing beat is accepted only when the engine can start the symbol,
-which is when the output pass of the previous symbol has read its last bin.
-While the engine is busy, ``s_axis_tready`` is low in any cycle in which
-``s_axis_tvalid`` and ``s_axis_tlast`` are both high, and on beat 3,275. All
-other beats are accepted at once. As a result a source that sends symbols
-back to back settles at one symbol per processing schedule, and the latency
-below holds for every symbol.
+``s_axis_tready`` is driven by a register, so it never depends on the
+inputs of the same cycle. The engine is busy from the start of a symbol's
+processing until the output pass of that symbol has read its last bin, and
+it can start the next symbol once it is free. While the engine is busy,
+``s_axis_tready`` is low on beat 3,275, so that the closing beat of a
+normal or long symbol is accepted only when its processing can start.
+All other beats are accepted at once, with two exceptions:
+
+* ``s_axis_tready`` is low while ``rst_core_n`` is asserted and in the
+  first cycle after its release.
+* A short symbol whose ``tlast`` comes while the engine is busy is accepted
+  at once, since the ready cannot follow ``tlast``. Its processing is then
+  deferred until the engine is free, and ``s_axis_tready`` is low from the
+  cycle after its closing beat until the cycle after processing can start.
+
+As a result a source that sends symbols back to back settles at one symbol
+per processing schedule, and the latency below holds for every symbol.
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +168,15 @@ below holds for every symbol.
        ``STATUS.resync`` is set when a beat is dropped. A source aligns the
        block by sending a single beat with ``tlast``.
 
-Processing starts at most 8 cycles after the closing beat is accepted and
-follows a fixed schedule that does not depend on the data or on the
-iteration count. The last corrected subcarrier leaves at most 37,900 cycles
-after the closing beat was accepted, as long as ``m_axis_tready`` is low for
-at most 900 cycles of the output burst. A longer stall delays the output and
-the next symbol by its excess, and loses no data.
+Processing starts at most 8 cycles after the closing beat is accepted, or
+for a deferred short symbol at most 8 cycles after the cycle in which
+``s_axis_tready`` rises again. It follows a fixed schedule that does not
+depend on the data or on the iteration count. The last corrected subcarrier
+leaves at most 37,900 cycles after the closing beat was accepted (for a
+deferred short symbol, after ``s_axis_tready`` rises again), as long as
+``m_axis_tready`` is low for at most 900 cycles of the output burst. A longer
+stall delays the output and the next symbol by its excess, and loses no
+data.
 
 Output stream
 -------------

@@ -40,18 +40,57 @@ module cfr_ingress (
   logic [8:0]  block;
   logic [3:0]  offset;
 
-  // the closing beat waits while the engine is busy
-  // keep tlast within two gates of tready, the port leaves little of the period
-  logic hold_last;
+  // ready from a register: beat 3,275 waits while the engine is busy, and a
+  // short symbol closed while it is busy is held until the engine is free
+  logic ready;
+  logic pending;
   logic accept;
   logic keep;
   logic closing;
+  logic close_now;
+  logic close_later;
+  logic resume;
+  logic hold_next;
+  logic pending_next;
+  logic at_last_next;
 
-  assign hold_last = hold & at_last;
-  assign s_axis_tready = rst_n & ~(hold & s_axis_tlast) & ~hold_last;
-  assign accept = s_axis_tvalid & s_axis_tready;
+  assign s_axis_tready = ready & rst_n;
+  assign accept = s_axis_tvalid & ready;
   assign keep = accept & ~dropping;
   assign closing = s_axis_tlast | at_last;
+  assign close_later = keep & closing & hold & ~symbol_done;
+  assign close_now = keep & closing & ~close_later;
+  assign resume = pending & symbol_done;
+
+  always_comb begin
+    hold_next = hold;
+    if (close_now || close_later) begin
+      hold_next = 1'b1;
+    end else if (symbol_done && !pending) begin
+      hold_next = 1'b0;
+    end
+  end
+
+  always_comb begin
+    at_last_next = at_last;
+    if (keep && closing) begin
+      at_last_next = 1'b0;
+    end else if (keep) begin
+      at_last_next = beat == LAST_BEAT - 12'd1;
+    end
+  end
+
+  assign pending_next = close_later | (pending & ~symbol_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      ready <= ~pending_next & ~(hold_next & at_last_next);
+      pending <= pending_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,20 +105,17 @@ module cfr_ingress (
       block <= '0;
       offset <= '0;
     end else begin
-      if (keep && closing) begin
-        hold <= 1'b1;
-      end else if (symbol_done) begin
-        hold <= 1'b0;
-      end
+      hold <= hold_next;
 
       if (accept && dropping && s_axis_tlast) begin
         dropping <= 1'b0;
         resyncing <= 1'b0;
       end
 
+      at_last <= at_last_next;
+
       if (keep && closing) begin
         dropping <= ~s_axis_tlast;
-        at_last <= 1'b0;
         grid <= ~grid;
         beat <= '0;
         slot <= FIRST_SLOT;
@@ -87,7 +123,6 @@ module cfr_ingress (
         block <= '0;
         offset <= '0;
       end else if (keep) begin
-        at_last <= beat == LAST_BEAT - 12'd1;
         beat <= beat + 12'd1;
         slot <= slot + 3'd1;
         if (slot == 3'd7) begin
@@ -125,6 +160,7 @@ module cfr_ingress (
   // beat register
   logic        beat_valid;
   logic        beat_close;
+  logic        beat_deferred;
   logic        beat_grid;
   logic        beat_block_start;
   logic [2:0]  beat_slot;
@@ -144,6 +180,7 @@ module cfr_ingress (
 
   always_ff @(posedge clk) begin
     beat_close <= closing;
+    beat_deferred <= close_later;
     beat_grid <= grid;
     beat_block_start <= offset == 4'd0;
     beat_slot <= slot;
@@ -193,7 +230,7 @@ module cfr_ingress (
       symbol_close <= 1'b0;
     end else begin
       write_pending <= word_done;
-      symbol_close <= beat_valid & beat_close;
+      symbol_close <= (beat_valid & beat_close & ~beat_deferred) | resume;
       if (word_done) begin
         filled <= '0;
         write_mask <= filled | slot_bit;
