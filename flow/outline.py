@@ -16,6 +16,9 @@ GRID = 0.54
 MARGIN = 1.08
 MACROS = ("fakeram", "fakeregfile")
 
+# frozen at RTL freeze from the netlist of that commit: width, height, notch width and height
+FROZEN = (267.84, 191.16, 66.96, 63.72)
+
 
 def lef_size(master):
     path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", master + ".lef")
@@ -60,10 +63,14 @@ def main():
     width = snap(height * ASPECT)
     notch_width = snap(width * NOTCH_WIDTH)
     notch_height = snap(height * NOTCH_HEIGHT)
+    sized = (width, height, notch_width, notch_height)
+    width, height, notch_width, notch_height = FROZEN
     area = width * height - notch_width * notch_height
+    core = (width - 2 * MARGIN) * (height - 2 * MARGIN) - notch_width * notch_height
     with open(sys.argv[2], "w") as out:
         out.write(f"# {count} cells of {cells:.1f} um2, memories {macros:.1f} um2, "
-                  f"L area {area:.1f} um2 for {target:.1f}\n")
+                  f"L area {area:.1f} um2 for {target:.1f}, utilization {(cells + macros) / core:.3f}\n")
+        out.write("# sized from this netlist: " + " ".join(f"{value:.2f}" for value in sized) + "\n")
         out.write(f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n")
         out.write(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {width - MARGIN:.3f} {height - MARGIN:.3f}\n")
         out.write(f"export CFR_NOTCH = {width - notch_width:.3f} {height - notch_height:.3f} "
