@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 include tools/tools.mk
 
-BUILD = build/flow
+BUILD ?= build/flow
+CORES ?= 8
 STAMPS = $(BUILD)/stamps
 RESULTS = $(BUILD)/results/asap7/cfr/base
 NETLIST = $(BUILD)/synth/cfr.v
@@ -19,13 +20,13 @@ FINAL_SCRIPTS = flow/rc.tcl
 ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl
 VIEW_SCRIPTS = flow/views.tcl flow/view_sdc.tcl flow/pin_order.py scripts/gen_power_sources.py
 ECO_RESULTS = $(BUILD)/results/asap7/cfr/eco
-VIEWS = build/views
+VIEWS ?= build/views
 CORNERS = slow typical fast
 MODES = func shift
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
-	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=base NUM_CORES=8 $(ORFS_TOOLS) DONT_USE_CELLS='$(DONT_USE)'
+	WORK_HOME=$(CURDIR)/$(BUILD) CFR_BUILD=$(CURDIR)/$(BUILD) FLOW_VARIANT=base NUM_CORES=$(CORES) $(ORFS_TOOLS) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_BACK = $(subst $(FLOW_CONFIG),$(BACK_CONFIG),$(ORFS))
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_BACK))
 REPORT = $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(notdir $(1))_report \
