@@ -4,7 +4,7 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
 # place and route: laypnr in the stock ORFS flow, and for single scripts
 PNR_EXE = /usr/local/bin/laypnr
-PNR_RUN = $(PNR_EXE) -no_init -threads 8 -exit
+PNR_RUN = $(PNR_EXE) -no_init -threads $(CORES) -exit
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
 # equivalence: eqcheck of a netlist against the RTL (arguments: netlist, folder, synthesis stages, RTL files)
