@@ -42,3 +42,18 @@ puts "macros checked: [llength $macros]"
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# input to output paths in functional mode: every output must leave a register, so the top
+# times no path across two blocks. The resets are left out, since they clear the output registers
+# and the ready asynchronously, and the clocks only start register paths.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set inputs 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk_core clk_ring rst_core_n rst_ring_n}} continue
+  incr inputs
+  foreach path [find_timing_paths -from $port -to [all_outputs] -path_delay max -unconstrained -group_path_count 1000 -endpoint_path_count 1] {
+    puts "port to port: $name to [get_full_name [get_property $path endpoint]]"
+  }
+}
+puts "port to port paths checked from $inputs inputs"

@@ -7,6 +7,7 @@ FAULTS = [
     (re.compile(r"\b(not found|matches nothing|no match)", re.I), "a constraint matches nothing"),
     (re.compile(r"^macro .* (is not fixed|lies outside|off the manufacturing grid|overlaps)"), "illegal macro"),
     (re.compile(r"\[ERROR"), "error"),
+    (re.compile(r"^port to port: "), "combinational path from an input to an output"),
 ]
 
 
@@ -34,6 +35,10 @@ def main():
         if count != 9:
             faults.append(f"{count} macros found, 9 expected")
 
+    inputs = [line for line in log if re.fullmatch(r"port to port paths checked from [1-9]\d* inputs", line)]
+    if not inputs:
+        faults.append("the port to port check did not run")
+
     # every line of the constraint check is a warning with its count or a listed object
     for line in setup:
         if line.strip():
@@ -44,7 +49,7 @@ def main():
             print(fault)
         print(f"CHECK place: FAIL {len(faults)} faults")
         return 1
-    print("CHECK place: PASS no unconstrained endpoint, 9 legal macros, supplies joined")
+    print("CHECK place: PASS no unconstrained endpoint, 9 legal macros, supplies joined, no input to output path")
     return 0
 
 
