@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Usage: tests/unit/run_order.sh [SEED...]
+# FOUR_STATE_SIM is the simulator command, taking "-f FILE --top TOP --seed N".
+# SIM_FLAGS, when set, is added to every run (a plusarg, say).
+set -euo pipefail
+if [ -z "${FOUR_STATE_SIM:-}" ] || ! command -v "${FOUR_STATE_SIM%% *}" > /dev/null; then
+  echo "order_tb: simulator not found (FOUR_STATE_SIM='${FOUR_STATE_SIM:-}')"
+  echo "order_tb: FAIL"
+  exit 1
+fi
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit-b/order
+mkdir -p "$build"
+
+seeds=("$@")
+if [ ${#seeds[@]} -eq 0 ]; then
+  seeds=(1 2 3)
+fi
+
+cat > "$build/order.f" <<LIST
+--timescale 1ps/1ps
+$root/rtl/cfr_sync.sv
+$root/rtl/cfr_config_sync.sv
+$root/rtl/cfr_strobe.sv
+$root/rtl/cfr_sequencer.sv
+$root/tests/unit/order_tb.sv
+LIST
+
+status=0
+for seed in "${seeds[@]}"; do
+  log=$build/seed$seed.log
+  (cd "$build" && $FOUR_STATE_SIM -f "$build/order.f" --top order_tb --seed "$seed" ${SIM_FLAGS:-}) > "$log" 2>&1 || status=1
+  # a run passes only on its closing line with no failures and a clean exit
+  grep -Eq '^order_tb: [0-9]+ passed, 0 failed$' "$log" || status=1
+  grep -E '^order_tb: |FAIL' "$log" | tail -n 12 || true
+done
+
+if [ $status -eq 0 ]; then
+  echo "order_tb: PASS"
+else
+  echo "order_tb: FAIL"
+fi
+exit $status
