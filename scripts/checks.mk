@@ -12,13 +12,20 @@ COLUMN_CASES = tests/cases/column
 # measured clock insertion as CLOCK=PS words, used only where a view has none
 CHECK_INSERTION ?=
 
-.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases
+.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column
 
 checks: check-scan check-reset-x check-slvt check-column
 
 check-scan:
 	python3 scripts/check_scan.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --sim '$(SIM_GATE)' \
 		--cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --build $(CHECKS_BUILD)/scan
+
+# unit benches of the configuration crossing: the two order cases, and a column of 16 instances
+unit-order:
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_order.sh
+
+unit-column:
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_column.sh
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck

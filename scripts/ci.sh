@@ -35,6 +35,8 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/cases'
 step function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants
+step order make unit-order
+step column make unit-column
 step place make place
 step placed-design make check-place
 step equivalence make equiv-place

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/unit/run_order.sh [SEED...]
-# FOUR_STATE_SIM is the simulator command, taking "-f FILE --top TOP --seed N --threads N".
+# FOUR_STATE_SIM is the simulator command, taking "-f FILE --top TOP --seed N".
 # SIM_FLAGS, when set, is added to every run (a plusarg, say).
 set -euo pipefail
 if [ -z "${FOUR_STATE_SIM:-}" ] || ! command -v "${FOUR_STATE_SIM%% *}" > /dev/null; then
@@ -30,7 +30,7 @@ LIST
 status=0
 for seed in "${seeds[@]}"; do
   log=$build/seed$seed.log
-  (cd "$build" && timeout 600 $FOUR_STATE_SIM -f "$build/order.f" --top order_tb --seed "$seed" --threads 4 ${SIM_FLAGS:-}) > "$log" 2>&1 || status=1
+  (cd "$build" && timeout 600 $FOUR_STATE_SIM -f "$build/order.f" --top order_tb --seed "$seed" ${SIM_FLAGS:-}) > "$log" 2>&1 || status=1
   # a run passes only on its closing line with no failures and a clean exit
   grep -Eq '^order_tb: [0-9]+ passed, 0 failed$' "$log" || status=1
   grep -E '^order_tb: |FAIL' "$log" | tail -n 12 || true
