@@ -150,7 +150,8 @@ Each held for the plan as first written.
      - Header detection and the hop count are in the pass-through logic,
        which has no reset. Only a frame whose count selects the node in
        reset is marked, and no later node takes a marked frame.
-     - ``+test=ring_reset``, ``tests/unit/ring_tb.sv`` (four chained nodes)
+     - ``+test=ring_reset``, ``tests/unit/ring_tb.sv`` (four chained nodes),
+       ``tests/unit/column_tb.sv`` (16 instances, one in ring reset)
    * - S3
      - A symbol cut after 1,000 beats followed by a full one creates an
        extra symbol, and the next 35 symbols miss the fixed delay.
@@ -166,11 +167,15 @@ Each held for the plan as first written.
      - serious
      - The committed set is kept in the ring domain, updated only by a
        commit, and answers the core's reload request.
-     - ``+test=core_reset``, ``tests/unit/ring_tb.sv``
+     - ``+test=core_reset``, ``tests/unit/ring_tb.sv``,
+       ``tests/unit/column_tb.sv`` (core reset of one of 16 instances)
    * - S5
      - Sixteen commit frames take 512 ns, so a strobe inside that window
        splits the column across two symbols.
      - moderate
      - ``STROBE_COUNT`` is readable in every instance, and the interface
-       states when the controller commits and how it detects a split.
-     - ``+test=commit`` (reads ``STROBE_COUNT``)
+       states when the controller commits and how it detects a split. A
+       split lasts one symbol, since the later instances already hold the
+       set as pending.
+     - ``+test=commit`` (reads ``STROBE_COUNT``), ``tests/unit/column_tb.sv``
+       (a strobe among the 16 commits)

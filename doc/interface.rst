@@ -363,10 +363,18 @@ for the whole symbol.
 A column is updated with one commit frame per instance, 16 frames of four
 beats or about 512 ns. The strobe is asynchronous to the ring, so the
 controller sends the commits right after a strobe and completes them well
-before the next one (a symbol is about 35.7 us). It reads ``STROBE_COUNT``
-of every instance before and after the commits. When the counts differ from
-one instance to another, a strobe fell inside the window and the controller
-commits the set again for the next strobe.
+before the next one (a symbol is about 35.7 us). It waits 1 us after the
+strobe, reads ``STROBE_COUNT`` of every instance, sends the commits, waits
+1 us again and reads every count once more. The waits let each status copy
+reach the ring domain. When the count of any instance changed between its
+two reads, a strobe fell inside the window. The instances committed before
+that strobe then took the new set one symbol earlier than the rest, which no
+controller can prevent once the strobe has come. The others hold the new set
+as pending, so every instance runs on the new set from the next strobe on,
+and a second commit of the same set changes nothing. The controller reports
+the symbol in which the column was split. Each instance's counts are
+compared with its own earlier read, since a core reset restarts that
+instance's count at 0.
 
 Resets
 ------
