@@ -163,3 +163,10 @@ include scripts/checks.mk
 ci:
 	bash scripts/ci.sh
 .PHONY: ci
+
+# the floorplan for the README, cells coloured by unit
+FLOORPLAN_DEF ?= $(ECO_RESULTS)/6_final.def
+FLOORPLAN_PNG ?= doc/floorplan.png
+floorplan-picture: $(FLOORPLAN_DEF)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py -rd def=$< -rd png=$(FLOORPLAN_PNG)
+.PHONY: floorplan-picture
