@@ -146,13 +146,20 @@ def butterfly_plain(re, im, size, pair, stats=None):
             sat(new_im, 12, stats, "ifft bf2ii").reshape(GRID_SIZE))
 
 
+# fault hook for tests: None, or a function (pair, re * C) that returns the value used in its place
+rotator_fault = None
+
+
 def rotate_twiddle(re, im, size, pair, stats=None):
     quarter = size // 4
     re = re.reshape(-1, 4, quarter)
     im = im.reshape(-1, 4, quarter)
     exponent = np.outer([0, 2, 1, 3], np.arange(quarter))  # r * bitrev2(q)
     cosine, sine = twiddle(exponent * (GRID_SIZE // size))
-    new_re = rnd(re * cosine - im * sine, 11)
+    re_cosine = re * cosine
+    if rotator_fault is not None:
+        re_cosine = rotator_fault(pair, re_cosine)
+    new_re = rnd(re_cosine - im * sine, 11)
     new_im = rnd(re * sine + im * cosine, 11)
     if stats is not None:
         stats.observe(f"twiddle {2 * pair + 2}", new_re, new_im)

@@ -6,6 +6,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+import model.cfr_model as cfr_model  # noqa: E402
 from model.cfr_model import (  # noqa: E402
     A_SQUARED, BLOCKS, SUBCARRIERS, Config, Stats, bin_of_subcarrier, feed, find_peaks, ifft,
     output_times, papr, process_symbol, split_symbols)
@@ -173,6 +174,45 @@ def case_ties():
     return [(beats_of(data, classes), config)], note
 
 
+# bit 1 of re * C inverted in the rotator of pair 4
+def rotator_bit_fault(pair, re_cosine):
+    return re_cosine ^ 2 if pair == 4 else re_cosine
+
+
+def process_with_fault(fault, *arguments):
+    cfr_model.rotator_fault = fault
+    try:
+        return process_symbol(*arguments)
+    finally:
+        cfr_model.rotator_fault = None
+
+
+def case_rounding():
+    # The fault moves a product of pair 4 by 2 of the 2,048 that one step of its output is worth, so
+    # it reaches the ports only when a product within 2 of a rounding tie feeds a listed peak and the
+    # step changes that peak's coefficient. Symbols drawn like those of the thresholds case are tried
+    # from a fixed seed until the fault changes the output.
+    for seed in range(1100, 1200):
+        rng = np.random.default_rng(seed)
+        classes = allocate(rng)
+        data = plant_peak(rng, modulate(rng, classes), classes, int(rng.integers(0, 4096)), 0.1)
+        config = Config()
+        arguments = (data, classes, SUBCARRIERS, config)
+        normal = process_symbol(*arguments)
+        faulty = process_with_fault(rotator_bit_fault, *arguments)
+        if np.array_equal(normal["iq"], faulty["iq"]):
+            continue
+        # first listed peak that the fault changes
+        pairs = [(iteration, good, bad) for iteration, (goods, bads) in enumerate(zip(normal["peaks"], faulty["peaks"]))
+                 for good, bad in zip(goods, bads) if good != bad]
+        iteration, good, bad = pairs[0]
+        changed = int(np.count_nonzero(np.any(normal["iq"] != faulty["iq"], axis=1)))
+        note = (f"seed {seed}: the rotator fault moves peak t={good[1]} of pass {iteration + 1} from "
+                f"({good[2]}, {good[3]}) to ({bad[2]}, {bad[3]}) and changes {changed} output subcarriers")
+        return [(beats_of(data, classes), config)], note
+    raise SystemExit("rounding: no seed in range lets the rotator fault reach the output")
+
+
 CASES = {
     "workload": case_workload,
     "iterations": case_iterations,
@@ -182,6 +222,7 @@ CASES = {
     "longshort": case_longshort,
     "commit": case_commit,
     "ties": case_ties,
+    "rounding": case_rounding,
 }
 
 

@@ -5,6 +5,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
+import model.cfr_model as cfr_model  # noqa: E402
 from model.cfr_model import (  # noqa: E402
     EXCESS, SUBCARRIERS, Config, Stats, bitrev, find_peaks, frame_symbol, ifft, process_symbol,
     rnd, rotate_j, sat, split_symbols, time_order, twiddle, twiddle_direct)
@@ -86,6 +87,23 @@ def test_ifft_output_order():
     times = bitrev(np.arange(4096), 12)
     exact = 2047 / 64 * np.exp(2j * np.pi * 5 * times / 4096)
     assert np.max(np.abs(out_re - exact.real)) < 2 and np.max(np.abs(out_im - exact.imag)) < 2
+
+
+def test_rotator_fault_hook():
+    rng = np.random.default_rng(11)
+    x = rng.integers(-600, 601, (2, 4096))
+    assert cfr_model.rotator_fault is None
+    plain = ifft(x[0], x[1])
+    try:
+        cfr_model.rotator_fault = lambda pair, value: value
+        same = ifft(x[0], x[1])
+        cfr_model.rotator_fault = lambda pair, value: value ^ 2 if pair == 4 else value
+        faulty = ifft(x[0], x[1])
+    finally:
+        cfr_model.rotator_fault = None
+    assert all(np.array_equal(a, b) for a, b in zip(plain, same))
+    difference = np.concatenate([faulty[0] - plain[0], faulty[1] - plain[1]])
+    assert 0 < np.count_nonzero(difference) and np.max(np.abs(difference)) == 1
 
 
 def test_peak_finder_ties():
