@@ -203,7 +203,8 @@ def case_rounding():
         if np.array_equal(normal["iq"], faulty["iq"]):
             continue
         # first listed peak that the fault changes
-        pairs = [(iteration, good, bad) for iteration, (goods, bads) in enumerate(zip(normal["peaks"], faulty["peaks"]))
+        pairs = [(iteration, good, bad)
+                 for iteration, (goods, bads) in enumerate(zip(normal["peaks"], faulty["peaks"]))
                  for good, bad in zip(goods, bads) if good != bad]
         iteration, good, bad = pairs[0]
         changed = int(np.count_nonzero(np.any(normal["iq"] != faulty["iq"], axis=1)))
