@@ -14,7 +14,7 @@ FLOW_CONFIG = flow/config.mk
 FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/channel.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/report_place.tcl
 BACK_CONFIG = flow/backend.mk
-CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 ROUTE_SCRIPTS = flow/rc.tcl flow/fastroute.tcl
 FINAL_SCRIPTS = flow/rc.tcl
 ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl
@@ -133,7 +133,8 @@ signoff: $(VIEWS)/cfr.lef
 	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 > build/signoff/cfr.log 2>&1 \
 		|| (tail -n 40 build/signoff/cfr.log; exit 1)
 	tail -n 3 build/signoff/cfr.log
-	$(MAKE) --no-print-directory check check-place check-layout checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory check check-place check-layout checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
+		CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
 
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
 equiv-synth: $(NETLIST)
@@ -170,3 +171,11 @@ FLOORPLAN_PNG ?= doc/floorplan.png
 floorplan-picture: $(FLOORPLAN_DEF)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py -rd def=$< -rd png=$(FLOORPLAN_PNG)
 .PHONY: floorplan-picture
+
+# static IR drop at each height where an instance of the column meets the chip's M8 lines,
+# four runs of two threads side by side
+IR_COLUMN_DEF ?= $(ECO_RESULTS)/6_final.def
+IR_COLUMN_OUT ?= build/ir-column
+ir-column: $(IR_COLUMN_DEF)
+	python3 scripts/ir_column.py --def $(IR_COLUMN_DEF) --gds $(IR_COLUMN_DEF:.def=.gds) --out $(IR_COLUMN_OUT)
+.PHONY: ir-column

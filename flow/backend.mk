@@ -11,6 +11,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -ma
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
+export CFR_MEMORY_SETUP_FLOOR = 60
+export CFR_CHAIN_FILE_CTS = $(CFR_BUILD)/scan_chains_cts.txt
 
 # routing
 export FASTROUTE_TCL = $(CFR_ROOT)/flow/fastroute.tcl

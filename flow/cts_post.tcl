@@ -87,6 +87,62 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# A memory asks for 50 ps of hold, so clocked with the registers that feed it, each of its
+# inputs needs hold buffers. Its leaf moves up the tree, one level at a time, while the
+# memory's inputs miss hold and its inputs and outputs keep the setup margin.
+proc memory_slacks {memory} {
+  set hold 1e9
+  set setup 1e9
+  foreach pin [get_pins -of_objects [get_cells [$memory getName]]] {
+    if {[get_property $pin is_clock]} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+
+set setup_floor $::env(CFR_MEMORY_SETUP_FLOOR)
+foreach leaf [lsort [get_cells memory_clock_leaf_*]] {
+  set cell [$block findInst [get_full_name $leaf]]
+  set input [$cell findITerm A]
+  foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set memory [$iterm getInst] }
+  }
+  set clock_pin [get_pins [get_full_name $leaf]/Y]
+  lassign [memory_slacks $memory] hold setup
+  set start_arrival [get_property $clock_pin arrival_max_rise]
+  set levels 0
+  while {$hold < 0} {
+    set source [$input getNet]
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]] || [inverting [$driver getInst]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    lassign [memory_slacks $memory] next_hold next_setup
+    if {$next_setup < $setup_floor} {
+      $input disconnect
+      $input connect $source
+      estimate_parasitics -placement
+      break
+    }
+    set hold $next_hold
+    set setup $next_setup
+    incr levels
+  }
+  puts [format "memory clock %s: %d levels up, arrival %.1f to %.1f ps, hold slack %.1f, setup slack %.1f" \
+    [$memory getName] $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup]
+}
+
+source $::env(CFR_ROOT)/flow/scan_reorder.tcl
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose
