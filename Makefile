@@ -18,7 +18,8 @@ CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.t
 ROUTE_SCRIPTS = flow/rc.tcl flow/fastroute.tcl
 FINAL_SCRIPTS = flow/rc.tcl
 ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl
-VIEW_SCRIPTS = flow/views.tcl flow/view_sdc.tcl flow/pin_order.py scripts/gen_power_sources.py
+VIEW_SCRIPTS = flow/views.tcl flow/view_sdc.tcl flow/lef_notch.py flow/gds_notch.py flow/pin_order.py \
+	scripts/gen_power_sources.py
 ECO_RESULTS = $(BUILD)/results/asap7/cfr/eco
 VIEWS ?= build/views
 CORNERS = slow typical fast
@@ -104,28 +105,34 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	$(call REPORT,$(ECO_RESULTS)/6_final,eco_)
 
 # hand-off views: each corner's Liberty and SPEF in a session of its own, from the SDC
-# without its driving cells, and the supply feed points for sign-off
+# without its driving cells; the abstract and the GDS with the notch cut out of the L;
+# the supply feed points for sign-off
+VIEW_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 views: $(VIEWS)/cfr.lef
 $(VIEWS)/cfr.lef &: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEWS) $(BUILD)/views
 	grep -v '^set_driving_cell' $(SDC) > $(BUILD)/views/cfr_undriven.sdc
 	$(foreach corner,$(CORNERS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
 		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_VIEWS=$(CURDIR)/$(VIEWS) \
-		CFR_VIEW_SDC=$(CURDIR)/$(BUILD)/views/cfr_undriven.sdc CFR_FIGURES=$(CURDIR)/$(BUILD)/views/ports_$(corner).txt > /dev/null &&) true
+		CFR_VIEW_SDC=$(CURDIR)/$(BUILD)/views/cfr_undriven.sdc CFR_FIGURES=$(CURDIR)/$(BUILD)/views/ports_$(corner).txt \
+		CFR_ABSTRACT=$(CURDIR)/$(BUILD)/views/cfr_abstract.lef > /dev/null &&) true
 	$(foreach mode,$(MODES),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=views_$(mode) \
 		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_MODE_SDC=$(CURDIR)/constraints/$(mode)/cfr.sdc \
 		CFR_SDC_OUT=$(CURDIR)/$(VIEWS)/cfr_$(mode).sdc > /dev/null &&) true
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/cfr.gds
+	python3 flow/gds_notch.py $(ECO_RESULTS)/6_final.gds $(OUTLINE) $(VIEW_TECH) $(VIEWS)/cfr.gds
 	python3 flow/pin_order.py $(ECO_RESULTS)/6_final.def $(VIEWS)/cfr_pins.txt
+	python3 flow/lef_notch.py $(BUILD)/views/cfr_abstract.lef $(OUTLINE) $(VIEWS)/cfr.lef
 	python3 scripts/gen_power_sources.py $(ECO_RESULTS)/6_final.def signoff/cfr_power.toml
 
-# own checks of the routed block: insertion delay at slow, and the views against its timing
+# own checks of the routed block: insertion delay at slow, the views against its timing,
+# and the notch in the abstract and the GDS
 check-layout: $(VIEWS)/cfr.lef
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=insertion \
 		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_slow.spef \
 		CFR_REPORT=$(CURDIR)/$(BUILD)/insertion.rpt > /dev/null
 	python3 scripts/check_insertion.py $(BUILD)/insertion.rpt
 	python3 scripts/check_views.py --views $(VIEWS) --figures $(BUILD)/views --sdc $(SDC)
+	python3 scripts/check_notch.py --lef $(VIEWS)/cfr.lef --gds $(VIEWS)/cfr.gds --outline $(OUTLINE)
 
 # the whole sign-off, 45 minutes and up to 36 GB: nothing else heavy alongside
 signoff: $(VIEWS)/cfr.lef

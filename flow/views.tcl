@@ -80,6 +80,6 @@ close $figures
 
 # corner-free views, once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/cfr.lef
+  write_abstract_lef -bloat_occupied_layers $::env(CFR_ABSTRACT)
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $views/cfr.v
 }
