@@ -18,8 +18,8 @@ CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.t
 ROUTE_SCRIPTS = flow/rc.tcl flow/fastroute.tcl
 FINAL_SCRIPTS = flow/rc.tcl
 ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl
-VIEW_SCRIPTS = flow/views.tcl flow/view_sdc.tcl flow/lef_notch.py flow/gds_notch.py flow/pin_order.py \
-	scripts/gen_power_sources.py
+VIEW_SCRIPTS = flow/views.tcl flow/view_figures.tcl flow/view_sdc.tcl flow/lef_notch.py flow/gds_notch.py \
+	flow/pin_order.py scripts/gen_power_sources.py
 ECO_RESULTS = $(BUILD)/results/asap7/cfr/eco
 VIEWS ?= build/views
 CORNERS = slow typical fast

@@ -4,9 +4,11 @@
 usage: check_views.py --views DIR --figures DIR --sdc SDC [--corners slow typical fast] [--tolerance PS]
 
 For each corner, DIR/cfr_CORNER.lib is the view, and FIGURES/ports_CORNER.txt holds the
-routed block's own figures, one line a port and arc: 'port kind clock early|late ps',
-where kind is setup, hold or clock_to_output, as flow/views.tcl writes them. The Liberty
-tables are read at the edges of the undriven SDC and at the SDC's set_load of each output.
+routed block's own figures, one line an arc and edge: 'port kind related early|late rise|fall ps',
+as flow/view_figures.tcl writes them. Kind is setup, hold, clock_to_output, combinational,
+clock_tree, min_period or min_pulse_width. Every timing group of the view needs a figure and
+every figure an arc. The Liberty tables are read at the edges of the undriven SDC and at the
+SDC's set_load of each output.
 """
 import argparse
 import fnmatch
@@ -148,7 +150,20 @@ def lookup(table, templates, values):
     return first + share1 * (second - first)
 
 
-def liberty_arcs(path, loads):
+# timing_type: kind, early or late (None: by the sdf_cond), and the tables of each edge
+TIMING_TYPES = {
+    "setup_rising": ("setup", "late", ("rise_constraint", "fall_constraint")),
+    "hold_rising": ("hold", "early", ("rise_constraint", "fall_constraint")),
+    "rising_edge": ("clock_to_output", None, ("cell_rise", "cell_fall")),
+    "combinational": ("combinational", None, ("cell_rise", "cell_fall")),
+    "max_clock_tree_path": ("clock_tree", "late", ("cell_rise", "cell_fall")),
+    "min_clock_tree_path": ("clock_tree", "early", ("cell_rise", "cell_fall")),
+    "minimum_period": ("min_period", "late", ("rise_constraint", "fall_constraint")),
+    "min_pulse_width": ("min_pulse_width", "late", ("rise_constraint", "fall_constraint")),
+}
+
+
+def liberty_arcs(path, sdc):
     library = parse_liberty(path)
     time = unit_scale(library.attributes.get("time_unit", "1ns"), 1e-12)
     load_unit = library.attributes.get("capacitive_load_unit", ["1", "pf"])
@@ -163,6 +178,7 @@ def liberty_arcs(path, loads):
             pins.append(group)
         elif group.kind == "bus":
             pins.extend(group.find("pin"))
+    loads = sdc_loads(sdc, {pin.args[0] for pin in pins})
     arcs = {}
     for pin in pins:
         name = pin.args[0]
@@ -171,20 +187,24 @@ def liberty_arcs(path, loads):
         values = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
                   "input_net_transition": 0.0, "total_output_net_capacitance": load}
         for timing in pin.find("timing"):
-            kind = timing.attributes.get("timing_type", "combinational")
-            clock = timing.attributes.get("related_pin")
-            if kind in ("setup_rising", "hold_rising"):
-                tables = timing.find("rise_constraint") + timing.find("fall_constraint")
-                figure = max(lookup(table, templates, values) for table in tables) * time
-                arcs[(name, kind.split("_")[0], clock, "late" if kind.startswith("setup") else "early")] = figure
-            elif kind == "rising_edge":
+            timing_type = timing.attributes.get("timing_type", "combinational")
+            if timing_type not in TIMING_TYPES:
+                raise ValueError(f"{path}: {name} has a {timing_type} arc, which the check does not read")
+            kind, bound, tables = TIMING_TYPES[timing_type]
+            if bound is None:
                 # the early arcs are the groups with an sdf_cond
-                tables = timing.find("cell_rise") + timing.find("cell_fall")
-                figures = [lookup(table, templates, values) * time for table in tables]
-                if "sdf_cond" in timing.attributes:
-                    arcs[(name, "clock_to_output", clock, "early")] = min(figures)
-                else:
-                    arcs[(name, "clock_to_output", clock, "late")] = max(figures)
+                bound = "early" if "sdf_cond" in timing.attributes else "late"
+            related = timing.attributes.get("related_pin", name)
+            found = 0
+            for table_kind, edge in zip(tables, ("rise", "fall")):
+                for table in timing.find(table_kind):
+                    key = (name, kind, related, bound, edge)
+                    if key in arcs:
+                        raise ValueError(f"{path}: {' '.join(key)} stands twice")
+                    arcs[key] = lookup(table, templates, values) * time
+                    found += 1
+            if not found:
+                raise ValueError(f"{path}: {name} {timing_type} arc from {related} without tables")
     return arcs
 
 
@@ -203,6 +223,9 @@ def sdc_loads(path, ports):
     return loads
 
 
+KINDS = {"setup", "hold", "clock_to_output", "combinational", "clock_tree", "min_period", "min_pulse_width"}
+
+
 def read_figures(path):
     figures = {}
     with open(path) as text:
@@ -210,9 +233,13 @@ def read_figures(path):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
-            if len(words) != 5 or words[1] not in ("setup", "hold", "clock_to_output") or words[3] not in ("early", "late"):
+            if len(words) != 6 or words[1] not in KINDS or words[3] not in ("early", "late") \
+                    or words[4] not in ("rise", "fall"):
                 raise ValueError(f"{path} line {number} not understood: {line.strip()}")
-            figures[tuple(words[:4])] = float(words[4])
+            key = tuple(words[:5])
+            if key in figures:
+                raise ValueError(f"{path} line {number}: {' '.join(key)} stands twice")
+            figures[key] = float(words[5])
     if not figures:
         raise ValueError(f"{path}: no figures")
     return figures
@@ -230,33 +257,37 @@ def main():
     for corner in args.corners:
         try:
             figures = read_figures(f"{args.figures}/ports_{corner}.txt")
-            loads = sdc_loads(args.sdc, {key[0] for key in figures})
-            arcs = liberty_arcs(f"{args.views}/cfr_{corner}.lib", loads)
+            arcs = liberty_arcs(f"{args.views}/cfr_{corner}.lib", args.sdc)
         except (OSError, ValueError, KeyError, IndexError) as error:
             print(f"check_views: FAIL, {corner}: {error}")
             return 1
-        compared = 0
-        worst = (0.0, None)
-        for key, figure in sorted(figures.items()):
-            if key not in arcs:
-                print(f"  {corner} {' '.join(key)}: no arc in the view")
-                failures += 1
-                continue
-            gap = arcs[key] - figure
-            compared += 1
-            if abs(gap) > abs(worst[0]):
-                worst = (gap, key)
+        for key in sorted(set(figures) - set(arcs)):
+            print(f"  {corner} {' '.join(key)}: no arc in the view, layout {figures[key]:.1f} ps")
+            failures += 1
+        for key in sorted(set(arcs) - set(figures)):
+            print(f"  {corner} {' '.join(key)}: no figure from the layout, view {arcs[key]:.1f} ps")
+            failures += 1
+        compared = {}
+        for key in sorted(set(arcs) & set(figures)):
+            gap = arcs[key] - figures[key]
+            count, worst, where = compared.get(key[1], (0, 0.0, None))
+            if where is None or abs(gap) > abs(worst):
+                worst, where = gap, key
+            compared[key[1]] = (count + 1, worst, where)
             if abs(gap) > args.tolerance:
-                print(f"  {corner} {' '.join(key)}: view {arcs[key]:.1f} ps, layout {figure:.1f} ps")
+                print(f"  {corner} {' '.join(key)}: view {arcs[key]:.1f} ps, layout {figures[key]:.1f} ps")
                 failures += 1
-        if compared == 0:
+        if not compared:
             print(f"check_views: FAIL, {corner}: no arc compared")
             return 1
-        print(f"{corner}: {compared} arcs, largest gap {worst[0]:+.1f} ps at {' '.join(worst[1]) if worst[1] else '-'}")
+        total = sum(count for count, _, _ in compared.values())
+        print(f"{corner}: {total} arcs compared")
+        for kind, (count, worst, where) in sorted(compared.items()):
+            print(f"  {kind:16} {count:4} arcs, largest gap {worst:+6.1f} ps at {' '.join(where)}")
     if failures:
-        print(f"check_views: FAIL, {failures} arcs off by more than {args.tolerance:.1f} ps or missing")
+        print(f"check_views: FAIL, {failures} arcs off by more than {args.tolerance:.1f} ps or without a partner")
         return 1
-    print("check_views: PASS")
+    print("check_views: PASS, every arc of the views matches a figure of the layout")
     return 0
 
 
