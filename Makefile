@@ -124,13 +124,13 @@ $(VIEWS)/cfr.lef &: $(STAMPS)/views.sha256
 	python3 flow/lef_notch.py $(BUILD)/views/cfr_abstract.lef $(OUTLINE) $(VIEWS)/cfr.lef
 	python3 scripts/gen_power_sources.py $(ECO_RESULTS)/6_final.def signoff/cfr_power.toml
 
-# own checks of the routed block: insertion delay at slow, the views against its timing,
-# and the notch in the abstract and the GDS
+# own checks of the routed block: clock insertion at each corner, the views against its
+# timing, and the notch in the abstract and the GDS
 check-layout: $(VIEWS)/cfr.lef
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=insertion \
-		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_slow.spef \
-		CFR_REPORT=$(CURDIR)/$(BUILD)/insertion.rpt > /dev/null
-	python3 scripts/check_insertion.py $(BUILD)/insertion.rpt
+	$(foreach corner,$(CORNERS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=insertion_$(corner) \
+		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_$(corner).spef \
+		CFR_REPORT=$(CURDIR)/$(BUILD)/insertion_$(corner).rpt > /dev/null &&) true
+	python3 scripts/check_insertion.py $(foreach corner,$(CORNERS),$(BUILD)/insertion_$(corner).rpt)
 	python3 scripts/check_views.py --views $(VIEWS) --figures $(BUILD)/views --sdc $(SDC)
 	python3 scripts/check_notch.py --lef $(VIEWS)/cfr.lef --gds $(VIEWS)/cfr.gds --outline $(OUTLINE)
 
