@@ -19,7 +19,7 @@ ROUTE_SCRIPTS = flow/rc.tcl flow/fastroute.tcl
 FINAL_SCRIPTS = flow/rc.tcl
 ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl
 VIEW_SCRIPTS = flow/views.tcl flow/view_figures.tcl flow/view_sdc.tcl flow/lef_notch.py flow/gds_notch.py \
-	flow/pin_order.py scripts/gen_power_sources.py
+	flow/pin_order.py flow/manifest.py scripts/gen_power_sources.py
 ECO_RESULTS = $(BUILD)/results/asap7/cfr/eco
 VIEWS ?= build/views
 CORNERS = slow typical fast
@@ -106,8 +106,9 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
 # hand-off views: each corner's Liberty and SPEF in a session of its own, from the SDC
 # without its driving cells; the abstract and the GDS with the notch cut out of the L;
-# the supply feed points for sign-off
+# the manifest; the supply feed points for sign-off
 VIEW_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+POWER_SOURCES ?= signoff/cfr_power.toml
 views: $(VIEWS)/cfr.lef
 $(VIEWS)/cfr.lef &: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEWS) $(BUILD)/views
@@ -122,7 +123,9 @@ $(VIEWS)/cfr.lef &: $(STAMPS)/views.sha256
 	python3 flow/gds_notch.py $(ECO_RESULTS)/6_final.gds $(OUTLINE) $(VIEW_TECH) $(VIEWS)/cfr.gds
 	python3 flow/pin_order.py $(ECO_RESULTS)/6_final.def $(VIEWS)/cfr_pins.txt
 	python3 flow/lef_notch.py $(BUILD)/views/cfr_abstract.lef $(OUTLINE) $(VIEWS)/cfr.lef
-	python3 scripts/gen_power_sources.py $(ECO_RESULTS)/6_final.def signoff/cfr_power.toml
+	python3 flow/manifest.py $(VIEWS) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+		--corners $(CORNERS) --modes $(MODES)
+	python3 scripts/gen_power_sources.py $(ECO_RESULTS)/6_final.def $(POWER_SOURCES)
 
 # own checks of the routed block: clock insertion at each corner, the views against its
 # timing, and the notch in the abstract and the GDS
