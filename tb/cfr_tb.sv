@@ -11,6 +11,10 @@ module cfr_tb;
   localparam int SYMBOL_CYCLES_LIMIT = 37900;
   localparam int STALL_BUDGET = 850;
   localparam int STROBE_GUARD = 16;
+  // the egress FIFO and its output register hold at most 33 beats when the output pass ends, so with
+  // more beats of the last started symbol still to leave the engine is busy
+  localparam int ENGINE_SLACK = 64;
+  localparam int RISE_LIMIT = 2;
   localparam int IDLE_LIMIT = 60000;
   localparam int RUN_LIMIT = 400000;
   localparam int ALIGN_LIMIT = 64;
@@ -327,11 +331,40 @@ module cfr_tb;
     s_axis_tlast <= 1'($urandom());
   endtask
 
+  // engine state as far as the ports show it: busy while the last started symbol has more than
+  // ENGINE_SLACK beats to send, free once every started symbol has left and none is deferred
+  int closed_short = -1;
+  int closed_short_cycle = 0;
+  bit closed_short_busy = 1'b0;
+  bit closed_short_free = 1'b0;
+  int deferred_symbol = -1;
+  int deferred_close_cycle = 0;
+  int last_output_cycle = 0;
+  int deferrals = 0;
+  int shorts_at_once = 0;
+
+  function automatic bit engine_busy();
+    if (expect_queue.size() == 0) return 1'b0;
+    return expect_queue.size() > 1 || output_beat < SUBCARRIERS - ENGINE_SLACK;
+  endfunction
+
+  function automatic bit engine_free();
+    return expect_queue.size() == 0 && deferred_symbol < 0 && closed_short < 0;
+  endfunction
+
+  // beat 3,275 may wait while the engine can be busy, and every beat may wait while a deferred short
+  // symbol holds the ready low
+  function automatic bit must_accept(int index);
+    if (deferred_symbol >= 0 || closed_short >= 0) return 1'b0;
+    if (index == LAST_SUBCARRIER) return engine_free();
+    return 1'b1;
+  endfunction
+
   // offers a beat until it is accepted, aborted or over the limit
-  task automatic offer_beat(input logic [35:0] beat, input int symbol, input int index, input bit at_once,
-                            input int limit, output bit accepted);
-    int waited = 0;
+  task automatic offer_beat(input logic [35:0] beat, input int symbol, input int index, input bit checked,
+                            input int limit, output bit accepted, output int waited);
     bit refused = 1'b0;
+    waited = 0;
     core_fall_align();
     s_axis_tvalid <= 1'b1;
     s_axis_tdata <= beat[31:0];
@@ -344,7 +377,7 @@ module cfr_tb;
         accepted = 1'b1;
         last_activity = core_cycle;
       end else begin
-        if (at_once && ingress_up && !refused && rst_core_n === 1'b1) begin
+        if (checked && ingress_up && !refused && rst_core_n === 1'b1 && must_accept(index)) begin
           refused = 1'b1;
           fail($sformatf("case %s symbol %0d beat %0d: s_axis_tready low for a beat that must be accepted at once",
                          symbol_case[symbol], symbol_number[symbol], index));
@@ -355,25 +388,85 @@ module cfr_tb;
     end
   endtask
 
-  function automatic void start_symbol(int symbol);
-    logic [35:0] closing;
-    symbol_close_cycle[symbol] = core_cycle;
-    last_close_cycle = core_cycle;
-    if (core_cycle - last_strobe_cycle < STROBE_GUARD)
-      fail($sformatf("bench: closing beat of %s symbol %0d accepted %0d cycles after a strobe",
-                     symbol_case[symbol], symbol_number[symbol], core_cycle - last_strobe_cycle));
+  // processing start, from the closing beat or, for a deferred short symbol, from the rise of the ready
+  function automatic void start_symbol(int symbol, int cycle);
+    symbol_close_cycle[symbol] = cycle;
+    last_close_cycle = cycle;
+    if (cycle - last_strobe_cycle < STROBE_GUARD)
+      fail($sformatf("bench: %s symbol %0d started %0d cycles after a strobe",
+                     symbol_case[symbol], symbol_number[symbol], cycle - last_strobe_cycle));
     if (effective_set(symbol_config[symbol]) !== effective_set(active_model))
       fail($sformatf("bench: %s symbol %0d started on set %h, its case expects %h",
                      symbol_case[symbol], symbol_number[symbol], active_model, symbol_config[symbol]));
-    closing = input_store[symbol_input_base[symbol] + symbol_close[symbol]];
-    if (symbol_close[symbol] < LAST_SUBCARRIER) sticky_model |= STATUS_SHORT;
-    else if (!closing[34]) sticky_model |= STATUS_LONG;
     symbol_model++;
     expect_queue.push_back(symbol);
   endfunction
 
+  // a short symbol is started or deferred by the ready of the next cycle, which deferral_monitor reads
+  function automatic void close_symbol(int symbol);
+    logic [35:0] closing;
+    closing = input_store[symbol_input_base[symbol] + symbol_close[symbol]];
+    if (symbol_close[symbol] < LAST_SUBCARRIER) begin
+      sticky_model |= STATUS_SHORT;
+      closed_short = symbol;
+      closed_short_cycle = core_cycle;
+      closed_short_busy = engine_busy();
+      closed_short_free = engine_free();
+      return;
+    end
+    if (!closing[34]) sticky_model |= STATUS_LONG;
+    if (engine_busy() || deferred_symbol >= 0)
+      fail($sformatf("case %s symbol %0d: beat 3,275 accepted while the engine is busy, %0d beats ahead to send",
+                     symbol_case[symbol], symbol_number[symbol], SUBCARRIERS - output_beat));
+    start_symbol(symbol, core_cycle);
+  endfunction
+
+  // ready is a register, so on a falling edge it shows what the next rising edge samples
+  always @(negedge clk_core) begin : deferral_monitor
+    if (rst_core_n !== 1'b1) begin
+      closed_short = -1;
+    end else if (closed_short >= 0) begin
+      if (s_axis_tready === 1'b0) begin
+        if (closed_short_free)
+          fail($sformatf("case %s symbol %0d: closed while the engine is free, s_axis_tready low in the next cycle",
+                         symbol_case[closed_short], symbol_number[closed_short]));
+        deferred_symbol = closed_short;
+        deferred_close_cycle = closed_short_cycle;
+      end else begin
+        if (closed_short_busy)
+          fail($sformatf("case %s symbol %0d: closed while the engine is busy, s_axis_tready high in the next cycle",
+                         symbol_case[closed_short], symbol_number[closed_short]));
+        shorts_at_once++;
+        start_symbol(closed_short, closed_short_cycle);
+      end
+      closed_short = -1;
+    end else if (deferred_symbol >= 0) begin
+      if (s_axis_tready === 1'b1) begin
+        if (engine_busy())
+          fail($sformatf("case %s symbol %0d: s_axis_tready rose with %0d beats of the symbol ahead to send",
+                         symbol_case[deferred_symbol], symbol_number[deferred_symbol], SUBCARRIERS - output_beat));
+        if (expect_queue.size() == 0)
+          $display("NOTE %s symbol %0d deferred: s_axis_tready low for %0d cycles, high %0d after the last beat ahead",
+                   symbol_case[deferred_symbol], symbol_number[deferred_symbol], core_cycle - deferred_close_cycle - 1,
+                   core_cycle - last_output_cycle);
+        else
+          $display("NOTE %s symbol %0d deferred: s_axis_tready low for %0d cycles, high with %0d beats ahead to send",
+                   symbol_case[deferred_symbol], symbol_number[deferred_symbol], core_cycle - deferred_close_cycle - 1,
+                   SUBCARRIERS - output_beat);
+        deferrals++;
+        start_symbol(deferred_symbol, core_cycle);
+        deferred_symbol = -1;
+      end else if (expect_queue.size() == 0 && core_cycle - last_output_cycle > RISE_LIMIT) begin
+        fail($sformatf("case %s symbol %0d: s_axis_tready still low %0d cycles after the last beat ahead",
+                       symbol_case[deferred_symbol], symbol_number[deferred_symbol], core_cycle - last_output_cycle));
+        deferred_symbol = -1;
+      end
+    end
+  end
+
   task automatic send_symbol(input int symbol);
     bit accepted;
+    int waited;
     logic [35:0] beat;
     symbol_sent[symbol] = 0;
     symbol_close_cycle[symbol] = -1;
@@ -389,10 +482,10 @@ module cfr_tb;
         ingress_up = 1'b0;
         reset_beat = -1;
       end
-      offer_beat(beat, symbol, index, !(beat[34] || index == LAST_SUBCARRIER), 0, accepted);
+      offer_beat(beat, symbol, index, 1'b1, 0, accepted, waited);
       if (!accepted) return;
       symbol_sent[symbol] = index + 1;
-      if (index == symbol_close[symbol]) start_symbol(symbol);
+      if (index == symbol_close[symbol]) close_symbol(symbol);
     end
   endtask
 
@@ -433,8 +526,9 @@ module cfr_tb;
     if (rst_core_n !== 1'b1) begin
       if (core_outputs_known && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
         fail($sformatf("s_axis_tready %b m_axis_tvalid %b while rst_core_n is asserted", s_axis_tready, m_axis_tvalid));
-      symbols_lost += expect_queue.size();
+      symbols_lost += expect_queue.size() + (deferred_symbol >= 0);
       expect_queue.delete();
+      deferred_symbol = -1;
       stall_budget = STALL_BUDGET;
       output_beat = 0;
       output_held = 1'b0;
@@ -463,6 +557,7 @@ module cfr_tb;
               fail($sformatf("case %s symbol %0d: latency %0d cycles, limit %0d", symbol_case[symbol],
                              symbol_number[symbol], latency, LATENCY_LIMIT));
             void'(expect_queue.pop_front());
+            last_output_cycle = core_cycle;
             stall_budget = STALL_BUDGET;
             output_beat = 0;
             symbols_checked++;
@@ -491,7 +586,8 @@ module cfr_tb;
 
   task automatic pulse_strobe();
     core_fall_align();
-    while (core_cycle - last_close_cycle < STROBE_GUARD) @(negedge clk_core);
+    while (core_cycle - last_close_cycle < STROBE_GUARD || deferred_symbol >= 0 || closed_short >= 0)
+      @(negedge clk_core);
     sym_strobe_in <= 1'b1;
     last_strobe_cycle = core_cycle;
     @(negedge clk_core);
@@ -725,11 +821,13 @@ module cfr_tb;
   // the alignment beat is offered in the first cycle after the release
   task automatic release_core(input bit keep_valid);
     bit accepted;
+    int waited;
     @(negedge clk_core);
     rst_core_n <= 1'b1;
-    offer_beat({2'b01, 2'($urandom()), 32'($urandom())}, 0, -1, 1'b0, ALIGN_LIMIT, accepted);
+    offer_beat({2'b01, 2'($urandom()), 32'($urandom())}, 0, -1, 1'b0, ALIGN_LIMIT, accepted, waited);
     if (!accepted) fail($sformatf("alignment beat offered from the first cycle after release not accepted in %0d cycles",
                                   ALIGN_LIMIT));
+    else if (waited == 0) fail("s_axis_tready high in the first cycle after the core reset release");
     if (!keep_valid) drive_idle();
     ingress_up = 1'b1;
     active_model = DEFAULT_SET;
@@ -856,23 +954,49 @@ module cfr_tb;
     wait_drained(1);
   endtask
 
-  task automatic run_case(input string name, input bit configure_each, input bit stress);
-    int first;
-    int count;
+  task automatic play_case(input string name, input bit configure_each, output int first, output int count);
+    int checked;
     load_case(name, 1, first, count);
-    power_up(stress, 1'b0);
+    checked = symbols_checked;
     alias_iterations = configure_each;
-    input_gaps = stress;
-    output_stalls = stress;
     for (int symbol = first; symbol < first + count; symbol++) begin
       if (configure_each || effective_set(symbol_config[symbol]) !== effective_set(active_model))
         configure(symbol_config[symbol]);
       send_symbol(symbol);
       drive_idle();
-      expect_status(STATUS_STICKY, sticky_model, $sformatf("after symbol %0d entered", symbol - first + 1));
+      expect_status(STATUS_STICKY, sticky_model, $sformatf("after %s symbol %0d entered", name, symbol - first + 1));
       expect_register(REG_SYMBOL_COUNT, 8'hff, 8'(symbol_model), "SYMBOL_COUNT");
     end
-    wait_drained(count);
+    wait_drained(checked + count);
+  endtask
+
+  task automatic run_case(input string name, input bit configure_each, input bit stress, input string extra = "");
+    int first;
+    int count;
+    power_up(stress, 1'b0);
+    input_gaps = stress;
+    output_stalls = stress;
+    play_case(name, configure_each, first, count);
+    if (extra != "") play_case(extra, configure_each, first, count);
+    expect_status(STATUS_STICKY, sticky_model, "after the last output");
+  endtask
+
+  // the short symbol closes while the long one is processed and is deferred, the normal one waits
+  // behind it, and the short one is sent again once the engine is free
+  task automatic run_longshort();
+    int first;
+    int count;
+    power_up(1'b0, 1'b0);
+    play_case("longshort", 1'b0, first, count);
+    if (symbol_close[first + 1] >= LAST_SUBCARRIER) abandon("case longshort: symbol 2 is not short");
+    send_symbol(first + 1);
+    drive_idle();
+    expect_status(STATUS_STICKY, sticky_model, "after the short symbol entered again");
+    expect_register(REG_SYMBOL_COUNT, 8'hff, 8'(symbol_model), "SYMBOL_COUNT after the short symbol again");
+    wait_drained(count + 1);
+    if (deferrals != 1 || shorts_at_once != 1)
+      fail($sformatf("bench: %0d short symbols deferred and %0d started at once, 1 of each expected",
+                     deferrals, shorts_at_once));
     expect_status(STATUS_STICKY, sticky_model, "after the last output");
   endtask
 
@@ -1110,7 +1234,8 @@ module cfr_tb;
       "workload": run_workload();
       "iterations", "thresholds", "classes": run_case(test_name, 1'b1, 1'b0);
       "saturate": run_case(test_name, 1'b1, 1'b1);
-      "longshort", "ties": run_case(test_name, 1'b0, 1'b0);
+      "longshort": run_longshort();
+      "ties": run_case(test_name, 1'b0, 1'b0, "rounding");
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "commit": run_commit();
