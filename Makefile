@@ -124,7 +124,7 @@ $(VIEWS)/cfr.lef &: $(STAMPS)/views.sha256
 	python3 flow/pin_order.py $(ECO_RESULTS)/6_final.def $(VIEWS)/cfr_pins.txt
 	python3 flow/lef_notch.py $(BUILD)/views/cfr_abstract.lef $(OUTLINE) $(VIEWS)/cfr.lef
 	python3 flow/manifest.py $(VIEWS) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
-		--corners $(CORNERS) --modes $(MODES)
+		--corners $(CORNERS) --modes $(MODES) --stamps $(STAMPS)
 	python3 scripts/gen_power_sources.py $(ECO_RESULTS)/6_final.def $(POWER_SOURCES)
 
 # own checks of the routed block: clock insertion at each corner, the views against its

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""The manifest of the hand-off views: manifest.py VIEWS_DIR DATABASE... --corners C... --modes M...
+"""The manifest of the hand-off views:
+manifest.py VIEWS_DIR DATABASE... --corners C... --modes M... [--stamps DIR]
 
-Writes VIEWS_DIR/cfr_manifest.txt: the commit of the working tree, the sha256 of the
+Writes VIEWS_DIR/cfr_manifest.txt: the commit of the working tree, whether the inputs that
+the flow's stage stamps record are still as the layout was built, the sha256 of the
 databases that the views come from, and the sha256, size and corner or mode of each view.
 """
 import argparse
+import glob
 import hashlib
 import os
 import re
@@ -26,6 +29,26 @@ def git(*args):
     return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout
 
 
+def stamp_state(folder):
+    stamps = sorted(path for path in glob.glob(os.path.join(folder, "*.sha256"))
+                    if os.path.basename(path) != "views.sha256")
+    if not stamps:
+        return f"stamps none in {folder}"
+    changed = []
+    for stamp in stamps:
+        stage = os.path.basename(stamp)[:-len(".sha256")]
+        with open(stamp) as text:
+            for line in text:
+                digest, path = line.split(maxsplit=1)
+                path = path.strip()
+                if not os.path.isfile(path) or sha256(path) != digest:
+                    changed.append(f"{path} ({stage})")
+    names = " ".join(os.path.basename(stamp)[:-len(".sha256")] for stamp in stamps)
+    if not changed:
+        return f"stamps {names}: every input as the layout was built"
+    return f"stamps {names}: changed since the layout was built: " + " ".join(changed)
+
+
 def liberty_corner(path):
     with open(path) as liberty:
         head = liberty.read(4096)
@@ -44,6 +67,7 @@ def main():
     parser.add_argument("databases", nargs="+")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--stamps")
     args = parser.parse_args()
 
     views = [("cfr.gds", "-"), ("cfr.lef", "-"), ("cfr.v", "-"), ("cfr_pins.txt", "-")]
@@ -60,6 +84,8 @@ def main():
 
     lines = ["# hand-off views of cfr, written by flow/manifest.py in make views",
              f"commit {commit} {state}"]
+    if args.stamps:
+        lines.append(stamp_state(args.stamps))
     for database in args.databases:
         lines.append(f"source {os.path.basename(database)} {sha256(database)}")
     lines.append("# file sha256 bytes corner_or_mode [supply temperature]")
