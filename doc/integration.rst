@@ -5,45 +5,125 @@ The SoC top stacks 16 ``cfr`` instances in one column, one per transmit
 path, between the beamforming block on the west and the OFDM modulators on
 the east. Instance 0 is at the bottom. Each instance's north pins abut the
 south pins of the instance above, so the symbol strobe and the register ring
-climb the column one instance per cycle.
+climb the column one instance per cycle. The notch of each instance holds
+the path's gain and power-meter block, which belongs to the top.
+
+Figures that come from the layout are taken from the release run of
+``make views check-layout``. Until that run is recorded, they read
+*[release]* in this document.
 
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/views/`` from the routed
-database.
+``make views`` writes every view from the signed-off database
+(``build/flow/results/asap7/cfr/eco/6_final.*``) into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
+     - Corner or mode
    * - ``cfr.gds``
-     - layout, standard cells and macros merged
+     - layout with the standard cells merged, the outline drawn as the L on
+       235/0, the notch free on every layer
+     -
    * - ``cfr.lef``
-     - abstract with pins on M4 to M7, obstructions, and the notch
+     - abstract: pins on M4 and M5, supply pins on M7, obstructions over
+       the L on M1 to M7 and the threshold-voltage layers
+     -
    * - ``cfr.v``
-     - final netlist with the stitched scan chains
-   * - ``cfr_slow.spef``, ``cfr_typical.spef``, ``cfr_fast.spef``
-     - parasitics per corner
-   * - ``cfr_func.sdc``, ``cfr_shift.sdc``
-     - constraints of each mode
+     - final netlist with the stitched scan chains, without tap cells
+     -
    * - ``cfr_slow.lib``, ``cfr_typical.lib``, ``cfr_fast.lib``
-     - timing models at SS, TT and FF, each written in a session of its own
-   * - ``cfr.pins``
-     - pin order for stacking the column
+     - timing models, each written in a session of its own
+     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
+   * - ``cfr_slow.spef``, ``cfr_typical.spef``, ``cfr_fast.spef``
+     - parasitics of the routed block
+     - SS, TT, FF
+   * - ``cfr_func.sdc``, ``cfr_shift.sdc``
+     - constraints as read on the routed block, clocks propagated
+     - functional, scan shift
+   * - ``cfr_pins.txt``
+     - pin order, see Pins
+     -
+   * - ``cfr_manifest.txt``
+     - commit, sha256 of the databases and of every view
+     -
+
+The manifest names the commit of the working tree when the views were
+written and lists any uncommitted change to ``rtl/``, ``constraints/``,
+``flow/``, ``tools/`` or the ``Makefile``. It also checks each stage's
+stamp and lists every input that changed after the layout was built. A
+release manifest shows a clean commit and no changed input. The views of a
+release are the files whose sha256 the manifest gives.
+
+The timing models are written from the functional SDC without its driving
+cells, since a port's driving cell would otherwise be counted into every arc.
+Each pin has the following arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Pins
+     - Derates
+   * - setup and hold, against the rising clock
+     - data inputs, and the release of ``rst_core_n`` and ``rst_ring_n``
+       (recovery)
+     - the SDC's, 5% on cells and nets, 10% on the memories
+   * - clock to output
+     - every output
+     - none, the top applies its own
+   * - clock tree path, earliest and latest
+     - ``clk_core``, ``clk_ring``
+     - none
+   * - minimum period and minimum pulse width
+     - ``clk_core``, ``clk_ring``
+     - the SDC's
+   * - input to output
+     - none in the rebuilt layout, since ``s_axis_tready`` comes from a
+       register
+     -
+
+The early values of a delay arc stand in the timing groups that carry an
+``sdf_cond``. The setup and hold arcs hold no clock uncertainty, so the top
+applies its own.
+``scripts/check_views.py`` compares every arc of the views, edge by edge,
+with the routed block's own timing at the same pin transitions and loads. It
+fails on a gap over 10 ps, on an arc of a view that the layout does not
+have, and on a path of the layout that no arc models. The largest gap is
+*[release]* ps.
 
 Outline and notch
 -----------------
 
 The outline is an L inside a bounding box of 267.84 um by 191.16 um. The
-notch at the northeast corner, x from 200.88 um to 267.84 um and y from
-127.44 um to 191.16 um, belongs to the top, which places the path's gain and
-power-meter block there. The block keeps the notch free of cells, wires and
-pins. Because the technology LEF has no usable overlap layer, the abstract
-states the notch as obstructions on M1 to M7. The top's placer must treat
-that rectangle as free area, for example by cutting it from the macro's
-blockage when the gain block is placed.
+notch at the northeast corner spans x from 200.88 um to 267.84 um and y from
+127.44 um to 191.16 um in the block's coordinates. The block keeps the notch
+free of cells, wires, pins and obstructions.
+
+The abstract's ``SIZE`` is the bounding box. On every layer it names, its
+obstructions are the two rectangles of the L:
+
+.. code-block:: text
+
+   RECT 0 0 267.84 127.44
+   RECT 0 127.44 200.88 191.16
+
+The top places the gain block in the notch of each ``cfr`` instance, at
+(200.88 um, 127.44 um) from the instance's origin when the instance is not
+mirrored. Its placer and router see the notch as free area, and keep the
+technology's spacing to the obstruction edges along the notch's walls, as
+at any macro edge. The block uses M1 to M7 only. M8 and above are free over
+the whole outline for the chip's grid and the top's wires.
+
+In ``cfr.gds`` the die outline (layer 235/0) is the L polygon, and no shape
+of any layer lies inside the notch. The database's placement blockage and
+its region are not mask data and are left out (``flow/gds_notch.py``).
+``scripts/check_notch.py`` reads the LEF and the GDS and fails on any pin,
+obstruction, shape or label in the notch, and on any part of the L that an
+obstruction layer leaves open.
 
 Pins
 ----
@@ -52,21 +132,29 @@ Pins
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
    * - west
+     - M4
      - ``s_axis_*``, ``clk_core`` (at 0.47 of the height), ``clk_ring``,
        ``rst_core_n``, ``rst_ring_n``, ``scan_en``, ``test_mode``
    * - east, below the notch
+     - M4
      - ``m_axis_*``
    * - south
+     - M5
      - ``sym_strobe_in``, ``ring_in_*``, ``scan_in[7:0]``
    * - north, west of the notch
+     - M5
      - ``sym_strobe_out``, ``ring_out_*``, ``scan_out[7:0]``
 
-Each north pin sits at exactly the x offset of its south partner
-(``ring_in_data[i]`` and ``ring_out_data[i]``, ``scan_in[i]`` and
-``scan_out[i]``, and so on), in the macro-free channel between the two grid
-memory pairs. ``scripts/check_floorplan.py`` holds the offsets in CI.
+``cfr_pins.txt`` lists every signal pin as ``edge pin offset_um layer``.
+The offset runs along the edge from the die's lower left corner, and the
+file is sorted by edge and offset. Each north pin sits at the x offset of
+its south partner (``ring_in_data[i]`` and ``ring_out_data[i]``,
+``scan_in[i]`` and ``scan_out[i]``, and so on), in the macro-free channel
+between the two grid memory pairs, so abutted instances connect without
+wires. ``scripts/check_floorplan.py`` holds the offsets in CI.
 
 Timing at the boundary
 ----------------------
@@ -92,55 +180,227 @@ The port budgets count from the mean clock arrival at the block's registers.
      - 3.6 ns
      - 3.6 ns
 
-The strobe and ring budgets add up to exactly one period between two
-abutted instances, which leaves no room for the variation of two unshared
-clock trees. The block therefore holds itself to 370 ps and 470 ps, and
-``scripts/check_column.py`` times one instance's outputs into the next
-instance's inputs from the Liberty views, setup at SS and hold at FF, with
-5% of each instance's clock insertion as variation.
+The strobe and ring budgets add up to one period between two abutted
+instances, which leaves no room for the variation of two unshared clock
+trees. The block therefore holds itself to 370 ps and 470 ps.
+``scripts/check_column.py`` (``make check-column``) times one instance's
+outputs into the next instance's inputs from the Liberty views, setup at SS
+and hold at FF, with 5% of each instance's clock insertion as variation and
+a clock transition of 60 ps at the clock pins.
 
-The clock insertion of ``clk_core`` is at most 350 ps at SS to every sink,
-macro clock pins included, so the top can balance the 16 instances against
-each other. ``scripts/check_insertion.py`` measures it on the routed block.
+.. list-table::
+   :header-rows: 1
+
+   * - Path between abutted instances
+     - Setup slack at SS
+     - Hold slack at FF
+   * - ``sym_strobe_out`` to ``sym_strobe_in``
+     - *[release]*
+     - *[release]*
+   * - ``ring_out_*`` to ``ring_in_*``, worst bit
+     - *[release]*
+     - *[release]*
+
+Clock insertion
+---------------
+
+Every instance has the same tree, so the top balances the 16 instances by
+delivering ``clk_core`` to each instance's pin at the same time. The block's
+registers then see the clock one insertion later than the pin. A top
+register that exchanges data with the block is clocked at the pin's arrival
+plus the mean insertion below, which is the reference of the port budgets.
+
+The insertion is measured by ``flow/report_insertion.tcl``, one corner in a
+session of its own, on the routed block with the functional SDC (driving
+cell and derates included). A sink's arrival is the rising edge's, midway
+between its early and late arrival. The sinks are the clock pins of every
+``clk_core`` register and all clock pins of the nine memories, both clocks
+of each register file included. ``scripts/check_insertion.py`` holds the
+latest late arrival at SS to 350 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Smallest
+     - Mean
+     - Largest
+     - Memory pins, smallest to largest
+     - Latest late arrival
+   * - SS
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*, at most 350 ps
+   * - TT
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+   * - FF
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+     - *[release]*
+
+The memories are clocked ahead of the registers that feed them, to save hold
+buffers at their inputs, so their pins hold the smallest arrivals. The views
+give the same insertion without derates as the clock tree path arcs of
+``clk_core`` and ``clk_ring``, as a function of the clock pin's transition.
 
 Power
 -----
 
 The supply pins are the block's M7 straps, vertical, 0.544 um wide, VDD and
-VSS alternating at a pitch of 2.7 um for each rail. The chip grid's M8 straps
-run horizontally and feed the M7 straps at their crossings. The static
-IR-drop analysis assumes an M8 pitch of 43.2 um for each rail and feeds the
-block only at those crossings, so the block's 2% per rail is counted from the
-crossings to the cells. The drop in the chip's M8 and M9 is the top's budget.
+VSS alternating at a pitch of 2.7 um for each rail. The straps end below the
+notch. The chip grid's M8 straps run horizontally and feed the M7 straps at
+their crossings. The block is designed for M8 lines 43.2 um apart for each
+rail, with VSS half a pitch from VDD.
+
+The static IR-drop limit of the block is 2% per rail, counted from the
+crossings to the cells. The drop in the chip's M8 and M9 and in the bumps is
+the top's budget and comes on top of the block's share.
 
 The block is 191.16 um tall, which is no multiple of 43.2 um, so each
-instance of the column meets the M8 lines at another height. The worst case
-for a rail is a line a whole pitch above the south edge, because the cells
-and memories along that edge then hang 43.2 um from their nearest feed.
-``signoff/cfr_power.toml`` is written for that case on VSS (first VDD line
-21.6 um and first VSS line 43.2 um above the south edge), and the mirror case
-on VDD (first VDD line at 43.2 um) was checked to the same limit.
+instance of the column meets the M8 lines at another height. With instance
+0's south edge on a VDD line, instance ``k`` has its south edge
+(k x 191.16) mod 43.2 um above the VDD line below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Height above the VDD line below, um
+     - Instance
+     - Height above the VDD line below, um
+   * - 0
+     - 0.00
+     - 8
+     - 17.28
+   * - 1
+     - 18.36
+     - 9
+     - 35.64
+   * - 2
+     - 36.72
+     - 10
+     - 10.80
+   * - 3
+     - 11.88
+     - 11
+     - 29.16
+   * - 4
+     - 30.24
+     - 12
+     - 4.32
+   * - 5
+     - 5.40
+     - 13
+     - 22.68
+   * - 6
+     - 23.76
+     - 14
+     - 41.04
+   * - 7
+     - 42.12
+     - 15
+     - 16.20
+
+The worst case for a rail is its first line a whole pitch above the south
+edge, because the cells and memories along that edge then hang 43.2 um from
+their nearest feed. ``signoff/cfr_power.toml`` is written for that case on
+VSS (first VDD line 21.6 um and first VSS line 43.2 um above the south
+edge), and the mirror case on VDD (first VDD line at 43.2 um) was checked
+too. Both gave 1.74% on the worse rail (runs/ir-grid.rst, Result). Heights
+between those two cases were not swept.
 
 The SRAMs are modelled at 1.2 mW for each 256x256 and 0.5 mW for each
 smaller one, which is an estimate.
 
-Resets and the ring
--------------------
+Resets
+------
 
-Each instance has its own ``rst_core_n`` and ``rst_ring_n``. The strobe and
-ring pass-through registers have no reset, so an instance in reset never
-cuts the column. The ring controller at the bottom of the column addresses
-instance ``n`` with hop count ``n`` and receives every frame back from the
-top of the column with its status (done or refused). The controller commits
-a new set in all instances right after a strobe and checks ``STROBE_COUNT``
-of every instance, as :doc:`interface` describes.
+Each instance has its own ``rst_core_n`` and ``rst_ring_n``, asserted low.
+Each is asserted asynchronously and released through a two-stage
+synchronizer of its own domain, so the top may drive them from any clock.
+The views carry the release as a recovery arc at the synchronizer. The
+block's own SDC bounds the reset paths by ``set_max_delay`` of one
+``clk_core`` period instead, and a top can do the same. The strobe and ring
+pass-through registers have no reset, so an instance in reset never cuts the
+column. The outcome of each reset at the ports is given in
+:doc:`interface`, Resets.
+
+Register ring
+-------------
+
+The ring controller at the bottom of the column addresses instance ``n``
+with hop count ``n`` and receives every frame back from the top of the
+column with its status (done or refused). The controller commits a new set
+in all instances right after a strobe and checks ``STROBE_COUNT`` of every
+instance before and after the commits. The frame format and the procedure
+are given in :doc:`interface`, Register ring and Configuration activation.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the
-``clk_ring`` flip-flops and chains 1 to 7 the ``clk_core`` flip-flops. Every
-stage inverts, because the ASAP7 scan flip-flop has only an inverting output,
-so a chain of odd length returns the complement of what was shifted in. In
-shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
-The chain order is written to ``build/flow/scan_chains.txt`` by the flow.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Each chain
+shifts on the clock of its flip-flops. ``test_mode`` also bypasses the reset
+synchronizers, so that the reset pins control the flip-flops directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Data at ``scan_out``
+   * - 0
+     - ``clk_ring``
+     - 211
+     - inverted
+   * - 1
+     - ``clk_core``
+     - 2,009
+     - inverted
+   * - 2 to 7
+     - ``clk_core``
+     - 2,010 each
+     - as shifted in
+
+Every stage inverts, because the ASAP7 scan flip-flop has only an inverting
+output, so a chain of odd length returns the complement of what was shifted
+in. The lengths are those of the placement of commit ``6d65362``.
+``flow/scan_stitch.tcl`` stitches the chains by location after global
+placement and writes their order to ``build/flow/scan_chains.txt``, and
+``flow/scan_reorder.tcl`` orders each chain again once the clock tree is
+built and writes ``build/flow/scan_chains_cts.txt``. The final netlist
+``cfr.v`` holds the order that the layout has.
+
+Known weaknesses
+----------------
+
+- The memories are the kit's fakeram models. They have typical views only,
+  which sign-off derates by 10%, and they are empty cells in the GDS, so the
+  top's DRC and LVS cannot see inside them. Every figure that rests on them
+  (setup and hold at their pins, power, IR drop) is an estimate.
+- The strobe between abutted instances has 73 ps of budget for the
+  variation of two unshared trees, against 35 ps of it that the column check
+  assumes. A top whose trees vary more than 5% of the insertion must time
+  the column flat.
+- The insertion cap of 350 ps at SS leaves *[release]* ps of margin.
+- The abstract obstructs M1 to M7 over the whole L, so the top cannot route
+  over the block below M8.
+- The sign-off GDS, ``6_final.gds``, still carries the database's placement
+  blockage over the notch (layer 31/0) and the bounding box on 235/0. Only
+  ``cfr.gds`` is the hand-off layout.
+- The views' tables are checked at zero transition on the data pins, the
+  edges of the undriven SDC. Other transitions are the timer's
+  interpolation of the same model.
