@@ -110,7 +110,10 @@ foreach leaf [lsort [get_cells memory_clock_leaf_*]] {
   set cell [$block findInst [get_full_name $leaf]]
   set input [$cell findITerm A]
   foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { set memory [$iterm getInst] }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set memory [$iterm getInst]
+      set memory_pin [[$iterm getMTerm] getName]
+    }
   }
   set clock_pin [get_pins [get_full_name $leaf]/Y]
   lassign [memory_slacks $memory] hold setup
@@ -135,8 +138,8 @@ foreach leaf [lsort [get_cells memory_clock_leaf_*]] {
     set setup $next_setup
     incr levels
   }
-  puts [format "memory clock %s: %d levels up, arrival %.1f to %.1f ps, hold slack %.1f, setup slack %.1f" \
-    [$memory getName] $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup]
+  puts [format "memory clock %s/%s: %d levels up, arrival %.1f to %.1f ps, hold slack %.1f, setup slack %.1f" \
+    [$memory getName] $memory_pin $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup]
 }
 
 source $::env(CFR_ROOT)/flow/scan_reorder.tcl
