@@ -131,8 +131,9 @@ beat ``12r``. The symbol closes at the beat with ``tlast`` or at beat 3,275,
 whichever comes first. Gaps in ``tvalid`` are allowed anywhere.
 
 ``s_axis_tready`` is driven by a register, so it never depends on the
-inputs of the same cycle. The engine is busy from the start of a symbol's
-processing until the output pass of that symbol has read its last bin, and
+inputs of the same cycle. The engine is busy from the acceptance of a
+symbol's closing beat until the output pass of that symbol has read its
+last bin, and
 it can start the next symbol once it is free. While the engine is busy,
 ``s_axis_tready`` is low on beat 3,275, so that the closing beat of a
 normal or long symbol is accepted only when its processing can start.

@@ -12,7 +12,7 @@ COLUMN_CASES = tests/cases/column
 # measured clock insertion as CLOCK=PS words, used only where a view has none
 CHECK_INSERTION ?=
 
-.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column
+.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column unit-regfile
 
 checks: check-scan check-reset-x check-slvt check-column
 
@@ -26,6 +26,10 @@ unit-order:
 
 unit-column:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_column.sh
+
+# both register file wrappers with pins valid only around the rising edge
+unit-regfile:
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_regfile.sh
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck

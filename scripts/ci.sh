@@ -37,6 +37,7 @@ step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/c
 step function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants
 step order make unit-order
 step column make unit-column
+step regfile make unit-regfile
 step place make place
 step placed-design make check-place
 step equivalence make equiv-place
