@@ -138,9 +138,11 @@ check-layout: $(VIEWS)/cfr.lef
 	python3 scripts/check_notch.py --lef $(VIEWS)/cfr.lef --gds $(VIEWS)/cfr.gds --outline $(OUTLINE)
 
 # the whole sign-off, 45 minutes and up to 36 GB: nothing else heavy alongside
+# the release run records its figures in runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 signoff: $(VIEWS)/cfr.lef
 	@mkdir -p build/signoff
-	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 > build/signoff/cfr.log 2>&1 \
+	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 \
 		|| (tail -n 40 build/signoff/cfr.log; exit 1)
 	tail -n 3 build/signoff/cfr.log
 	$(MAKE) --no-print-directory check check-place check-layout checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
