@@ -549,13 +549,26 @@ def check_chains(design, chains, outputs, inputs):
                 loads[net].append((inst, pin))
 
     def through_buffers(net):
-        """The net and those behind buffers on it (ahead of the signal)."""
-        found = [net]
-        for net_behind in found:
-            for inst, pin in loads[net_behind]:
-                if components[inst]["master"].startswith(("BUF", "HB")) and pin == "A":
-                    found.append(pins[inst].get("Y"))
-        return set(filter(None, found))
+        """The net and those behind buffers and an even count of inverters on it (ahead of the signal)."""
+        found = set()
+        queue = [(net, 0)]
+        seen = set()
+        while queue:
+            net_behind, parity = queue.pop()
+            if net_behind is None or (net_behind, parity) in seen:
+                continue
+            seen.add((net_behind, parity))
+            if parity == 0:
+                found.add(net_behind)
+            for inst, pin in loads.get(net_behind, []):
+                master = components[inst]["master"]
+                if pin != "A":
+                    continue
+                if master.startswith(("BUF", "HB")):
+                    queue.append((pins[inst].get("Y"), parity))
+                elif master.startswith("INV"):
+                    queue.append((pins[inst].get("Y"), 1 - parity))
+        return found
 
     clock_of = {}
     port_nets = {net: port for port, net in ports.items()}
