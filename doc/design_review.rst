@@ -179,3 +179,61 @@ Each held for the plan as first written.
        set as pending.
      - ``+test=commit`` (reads ``STROBE_COUNT``), ``tests/unit/column_tb.sv``
        (a strobe among the 16 commits)
+
+Layout review
+-------------
+
+The signed-off layout of the previous RTL was read again as a block owner
+reads it before hand-off. Five cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``s_axis_tready`` followed ``s_axis_tlast`` through logic, a path
+       from the beamforming block's register through this block and back
+       in one cycle that the top must time across two blocks. It was also
+       the block's worst setup path, and the views check skipped it.
+     - serious
+     - ``s_axis_tready`` comes from a register. Beat 3,275 still waits
+       while the engine is busy. A short symbol that closes while the
+       engine is busy is accepted and held until the engine is free, and
+       its latency counts from the rise of the ready.
+     - placed-design check (``make check-place``), which fails on any
+       input-to-output path in functional mode; ``+test=longshort``
+   * - L2
+     - About 7,400 hold buffers, a tenth of the routed cells. The
+       memories were clocked with the registers that feed them while they
+       ask for 50 ps of hold, and scan chains stitched by location shifted
+       between flops on different leaves of the tree.
+     - serious
+     - Each memory's clock leaf moves up the tree while its inputs miss
+       hold and its paths keep 60 ps of setup. Scan chains are ordered
+       again after the tree, latest clock first.
+     - ``runs/hold-repair.rst``
+   * - L3
+     - Three mutants survived: a bit of the rotator's product, a clock
+       gate's test enable stuck at 1, and an inverted clock of the 128x64
+       register file.
+     - moderate
+     - Better tests, see the record. The design is unchanged.
+     - ``runs/mutants-survivors.rst``
+   * - L4
+     - Two order cases of the interface (a snapshot in the strobe's cycle,
+       a strobe in the processing-start cycle) were reached by no test.
+     - moderate
+     - A unit bench drives each case and the cycles on either side.
+     - ``tests/unit/order_tb.sv`` (``make unit-order``)
+   * - L5
+     - The denser grid raised the deck's markers from 48,682 in 13 rules
+       to 121,821 in 15, with no record of their causes.
+     - moderate
+     - Markers are counted per rule and cause, and the grid's own are
+       fixed at their cause.
+     - ``runs/drc-markers.rst``
