@@ -9,8 +9,7 @@ climb the column one instance per cycle. The notch of each instance holds
 the path's gain and power-meter block, which belongs to the top.
 
 Figures that come from the layout are taken from the release run of
-``make views check-layout``. Until that run is recorded, they read
-*[release]* in this document.
+``make signoff`` on commit ``e6664a8`` (runs/release-1.0.rst).
 
 Hand-off views
 --------------
@@ -93,7 +92,7 @@ applies its own.
 with the routed block's own timing at the same pin transitions and loads. It
 fails on a gap over 10 ps, on an arc of a view that the layout does not
 have, and on a path of the layout that no arc models. The largest gap is
-*[release]* ps.
+0.7 ps, at the clock-to-output arc of ``s_axis_tready`` at SS and TT.
 
 Outline and notch
 -----------------
@@ -195,11 +194,11 @@ a clock transition of 60 ps at the clock pins.
      - Setup slack at SS
      - Hold slack at FF
    * - ``sym_strobe_out`` to ``sym_strobe_in``
-     - *[release]*
-     - *[release]*
+     - 530.7 ps
+     - 108.0 ps
    * - ``ring_out_*`` to ``ring_in_*``, worst bit
-     - *[release]*
-     - *[release]*
+     - 7,347.9 ps (``ring_out_valid``)
+     - 61.8 ps (``ring_out_data[4]``)
 
 Clock insertion
 ---------------
@@ -229,26 +228,26 @@ latest late arrival at SS to 350 ps.
      - Memory pins, smallest to largest
      - Latest late arrival
    * - SS
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*, at most 350 ps
+     - 14,082
+     - 217.1 ps
+     - 266.3 ps
+     - 302.6 ps
+     - 217.1 to 272.1 ps
+     - 326.9 ps, at most 350 ps
    * - TT
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
+     - 14,082
+     - 165.2 ps
+     - 197.8 ps
+     - 222.6 ps
+     - 165.2 to 199.9 ps
+     - 239.8 ps
    * - FF
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
-     - *[release]*
+     - 14,082
+     - 135.6 ps
+     - 159.4 ps
+     - 178.1 ps
+     - 135.6 to 159.6 ps
+     - 191.4 ps
 
 The memories are clocked ahead of the registers that feed them, to save hold
 buffers at their inputs, so their pins hold the smallest arrivals. The views
@@ -395,7 +394,7 @@ Known weaknesses
   variation of two unshared trees, against 35 ps of it that the column check
   assumes. A top whose trees vary more than 5% of the insertion must time
   the column flat.
-- The insertion cap of 350 ps at SS leaves *[release]* ps of margin.
+- The insertion cap of 350 ps at SS leaves 23.1 ps of margin.
 - The abstract obstructs M1 to M7 over the whole L, so the top cannot route
   over the block below M8.
 - The sign-off GDS, ``6_final.gds``, still carries the database's placement

@@ -1,16 +1,16 @@
 name,figure,value
 cfr,bench_latency_cycles,36861
 cfr,bench_symbol_cycles,36862
-cfr,cell_area_um2,10385.7
+cfr,cell_area_um2,9890.74
 cfr,core_area_um2,50213.5
 cfr,die_area_um2,51200.3
 cfr,excepted_endpoints,332
 cfr,exceptions,14
-cfr,hold_slack_ns,0.007179
+cfr,hold_slack_ns,0.009062
 cfr,max_delays_ns,0.941
 cfr,period_ns,0.941
-cfr,power_mw,70.3819
-cfr,setup_slack_ns,0.059707
-cfr,synth_cells,56307
-cfr,timed_endpoints,60318
-cfr,wire_length_um,499347
+cfr,power_mw,69.4449
+cfr,setup_slack_ns,0.035856
+cfr,synth_cells,56277
+cfr,timed_endpoints,60330
+cfr,wire_length_um,496025

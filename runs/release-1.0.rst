@@ -1,0 +1,103 @@
+Release 1.0
+===========
+
+Release 1.0 was built by ``make signoff`` from a clean clone of commit
+``e6664a8``, with ``build/`` a link to an empty folder. The one command ran
+synthesis, floorplan, placement, the clock tree, routing, fill, the ECO
+stage, the hand-off views, the whole ``signoff run signoff/cfr.toml -j 8
+--record`` and every check of the project's own. It started at
+00:06:33 UTC and ended at 01:08:58 UTC on 2026-12-21, 62 minutes, with
+other runs beside it on the machine, and exited 0.
+
+The layout is the same as that of the main checkout at the same commit:
+both ``6_final.def`` files have the sha256 ``93eccb15...``, which the views'
+manifest also records, with the commit marked clean and every stage's
+inputs as the layout was built.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 559 s
+   PASS  ir           2 of 2 items passed, 2790 s
+   PASS  mutants      2 of 2 items passed, 2804 s
+           note: survivor 23 (all): rtl/cfr_clock_gate.sv:8: u_ifft.g_pair[0].u_pair.u_gate.test_enable stuck at 1 ...
+           note: survivor 28 (all): rtl/cfr_sram_rf128x64.sv:13: ... clk inverted at pin wclk of ...g_regfile128...
+   PASS  drc          3 of 3 items passed, 2842 s
+           note: 86088 markers lie in 13 rules that stock blocks break too, and are not judged
+   figures: ... cell_area_um2=9890.7 wire_length_um=4.9602e+05 power_mw=69.445 period_ns=0.941
+            setup_slack_ns=0.035856 hold_slack_ns=0.009062 timed_endpoints=60330 ...
+   SIGNOFF PASS cfr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone had no ``../shared`` beside it, so the ``lock`` check found no
+locked limits to compare and stood as not applicable. It was then run alone
+in the same clone with the locked limits beside it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+
+``record`` wrote the run's 15 figures to ``runs/signoff.csv``, which this
+commit carries.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS scan chains
+   CHECK place: PASS no unconstrained endpoint, 9 legal macros, supplies joined, no input to output path
+   check_insertion: PASS  (latest late arrival at SS 326.9 ps, limit 350.0 ps)
+   check_views: PASS, every arc of the views matches a figure of the layout
+   check_notch: PASS, notch 200.88 127.44 267.84 191.16 free in the LEF and the GDS
+   CHECK scan: PASS 8 chains, 14280 flops, 18008 bits
+   CHECK reset_x: PASS 0 unknown of 10238 samples
+   CHECK slvt: PASS 5.40% SLVT (3305 of 61148 standard cells)
+   CHECK column: PASS setup 530.7 ps (sym_strobe_out), hold 61.8 ps (ring_out_data[4])
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off layout of ``82a33d5``
+     - Release 1.0
+   * - Setup slack, worst mode and corner
+     - 59.7 ps
+     - 35.9 ps
+   * - Hold slack, worst
+     - 7.2 ps
+     - 9.1 ps
+   * - Power, workload at TT
+     - 70.4 mW
+     - 69.4 mW
+   * - IR drop, committed feed points, worst rail
+     - 1.74 %
+     - 1.56 % (VSS, 10.9 mV)
+   * - Standard cells, routed
+     - 67,687
+     - 61,148
+   * - Hold buffers
+     - 7,398
+     - 1,456
+   * - Cell area
+     - 10,386 um2
+     - 9,891 um2
+   * - Signal wire
+     - 499,347 um
+     - 496,020 um
+   * - DRC markers in rules not judged
+     - 121,821 in 15 rules
+     - 86,088 in 13 rules
+
+The setup slack fell from the 63.4 ps of the layout of
+``runs/hold-repair.rst`` to 35.9 ps with the wider M5 straps of the grid
+(``runs/drc-markers.rst``), which take routing tracks, and the hold buffers
+rose from 1,206 to 1,456 with it. Both still meet their limits.
+
+Not run in this release run: the static IR drop at the 16 heights of the
+column, which ``make ir-column`` runs on the same layout
+(``runs/ir-column.rst``).
