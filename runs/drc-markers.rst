@@ -417,12 +417,13 @@ capacity.
 Open
 ----
 
-The IR drop of the grid of ``accd79e`` was not judged. Its M5 straps carry
-1.8 times the metal, and each rail stack has a 216 x 24 nm V4 bar in place
-of two 24 nm cuts, but two V2 cuts and one V3 in place of three and two.
-``signoff run signoff/cfr.toml --only power,ir`` on a routed layout of this
-grid, at the M8 heights that ``runs/ir-grid.rst`` covers, is still to be
-run.
+The grid of ``accd79e`` was judged for IR drop only at the committed feed
+points, in the release run of commit ``e6664a8`` (``runs/release-1.0.rst``),
+whose layout is the ``accd79e`` build above: 1.56% on VSS (10.9 mV), against
+1.74% with the former grid. Its M5 straps carry 1.8 times the metal, and
+each rail stack has a 216 x 24 nm V4 bar in place of two 24 nm cuts, but
+two V2 cuts and one V3 in place of three and two. The other heights of the
+chip's M8 lines (``make ir-column``) were not run on it.
 
 The deck's windows are drawn again for each layout, from its own signal
 wires, so counts of different layouts come from different windows. The
