@@ -215,14 +215,17 @@ reads it before hand-off. Five cases came out of it.
      - serious
      - Each memory's clock leaf moves up the tree while its inputs miss
        hold and its paths keep 60 ps of setup. Scan chains are ordered
-       again after the tree, latest clock first.
-     - ``runs/hold-repair.rst``
+       again after the tree, latest clock first. The release layout holds
+       1,456 hold buffers.
+     - ``runs/hold-repair.rst``, ``runs/release-1.0.rst``
    * - L3
      - Three mutants survived: a bit of the rotator's product, a clock
        gate's test enable stuck at 1, and an inverted clock of the 128x64
        register file.
      - moderate
-     - Better tests, see the record. The design is unchanged.
+     - A model case with a peak one step from a rounding tie catches the
+       rotator bit. The other two change no port, so unit benches of the
+       IFFT and of the register files catch them. The design is unchanged.
      - ``runs/mutants-survivors.rst``
    * - L4
      - Two order cases of the interface (a snapshot in the strobe's cycle,
@@ -234,6 +237,10 @@ reads it before hand-off. Five cases came out of it.
      - The denser grid raised the deck's markers from 48,682 in 13 rules
        to 121,821 in 15, with no record of their causes.
      - moderate
-     - Markers are counted per rule and cause, and the grid's own are
-       fixed at their cause.
+     - Markers are counted per rule and cause. The M5 straps are as wide
+       as the kit's bar via and the rail stacks take two V2 cuts, so the
+       grid's V4 and V2 markers are gone (86,088 markers in 13 rules on the
+       release layout). The grid's V6 markers would need narrower M7
+       straps, which change the supply pins and crowd M6, and were not
+       taken. V5 cuts not at an M6 line end are flagged whoever draws them.
      - ``runs/drc-markers.rst``

@@ -101,6 +101,7 @@ paths whose ends lie under 5 ps of the margin after extraction. The
 kit's delay cells (``HB*xp67``), which the platform bars with all
 fractional-drive cells, were not needed and stay barred.
 
-With the grid of ``runs/drc-markers.rst``, whose wider M5 straps take
-routing tracks, the release layout of commit ``e6664a8`` holds 1,456 hold
-buffers, with setup 35.9 ps and hold 9.1 ps (runs/release-1.0.rst).
+With the grid of ``runs/drc-markers.rst`` the release layout of commit
+``e6664a8`` holds 1,456 hold buffers, with setup 35.9 ps and hold 9.1 ps
+(runs/release-1.0.rst). Builds of one grid differ by up to 34 ps of setup
+slack (runs/drc-markers.rst, Routing and timing).

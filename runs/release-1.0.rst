@@ -93,10 +93,12 @@ Figures
      - 121,821 in 15 rules
      - 86,088 in 13 rules
 
-The setup slack fell from the 63.4 ps of the layout of
-``runs/hold-repair.rst`` to 35.9 ps with the wider M5 straps of the grid
-(``runs/drc-markers.rst``), which take routing tracks, and the hold buffers
-rose from 1,206 to 1,456 with it. Both still meet their limits.
+The setup slack is lower than the 63.4 ps of the layout of
+``runs/hold-repair.rst``, and the hold buffers are more (1,456 against
+1,206). Two builds of each grid, the second with the M5 straps moved
+48 nm, gave 63.4 and 29.3 ps with the former grid and 35.9 and 31.8 ps
+with the grid of ``runs/drc-markers.rst``, so the change lies within the
+spread between builds and shows no cost of the grid.
 
 Not run in this release run: the static IR drop at the 16 heights of the
 column, which ``make ir-column`` runs on the same layout
