@@ -316,9 +316,11 @@ The worst case for a rail is its first line a whole pitch above the south
 edge, because the cells and memories along that edge then hang 43.2 um from
 their nearest feed. ``signoff/cfr_power.toml`` is written for that case on
 VSS (first VDD line 21.6 um and first VSS line 43.2 um above the south
-edge), and the mirror case on VDD (first VDD line at 43.2 um) was checked
-too. Both gave 1.74% on the worse rail (runs/ir-grid.rst, Result). Heights
-between those two cases were not swept.
+edge), where the release run read 1.56% on VSS. All 16 heights of the
+table were run on the release layout (``make ir-column``,
+runs/ir-column.rst). The worst is instance 0 on VDD at 1.55%, and every
+height passes on both rails. The chip grid's own drop comes on top of
+these figures.
 
 The SRAMs are modelled at 1.2 mW for each 256x256 and 0.5 mW for each
 smaller one, which is an estimate.

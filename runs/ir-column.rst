@@ -117,3 +117,44 @@ The heights assume instance 0's south edge on a VDD line and the column
 stacked upwards from it. Another origin of the chip grid shifts all 16 edge
 heights by the same amount, and a column stacked downwards gives the other
 set of the two earlier runs.
+
+Figures of the release layout
+-----------------------------
+
+All 16 heights ran with ``make ir-column`` on the layout of the release run
+of commit ``e6664a8`` (DEF sha256 ``93eccb15``, runs/release-1.0.rst), four
+runs of two threads side by side, from 00:06 to 01:35 UTC on 2026-12-21
+(89 minutes, with the release run beside them). Every height passes:
+
+.. code-block:: text
+
+     k  edge um VDD line um VSS line um   VDD %  VDD mV   VSS %  VSS mV power mW  ir
+     0    0.000      43.200      21.600   1.551   10.90   0.482    3.38    69.44  pass
+     1   18.360      24.840       3.240   0.707    4.95   0.597    4.18    69.44  pass
+     2   36.720       6.480      28.080   0.660    4.62   0.575    4.03    69.44  pass
+     3   11.880      31.320       9.720   0.816    5.71   0.463    3.24    69.44  pass
+     4   30.240      12.960      34.560   0.682    4.77   1.030    7.21    69.44  pass
+     5    5.400      37.800      16.200   1.246    8.72   0.485    3.39    69.44  pass
+     6   23.760      19.440      41.040   0.715    5.00   1.452   10.20    69.44  pass
+     7   42.120       1.080      22.680   0.720    5.04   0.477    3.34    69.44  pass
+     8   17.280      25.920       4.320   0.696    4.87   0.501    3.51    69.44  pass
+     9   35.640       7.560      29.160   0.661    4.63   0.636    4.45    69.44  pass
+    10   10.800      32.400      10.800   0.877    6.14   0.483    3.38    69.44  pass
+    11   29.160      14.040      35.640   0.701    4.91   1.114    7.80    69.44  pass
+    12    4.320      38.880      17.280   1.313    9.19   0.476    3.33    69.44  pass
+    13   22.680      20.520      42.120   0.706    4.94   1.495   10.50    69.44  pass
+    14   41.040       2.160      23.760   0.694    4.86   0.477    3.34    69.44  pass
+    15   16.200      27.000       5.400   0.689    4.82   0.508    3.56    69.44  pass
+
+.. code-block:: text
+
+   worst VDD: 1.551 % (10.90 mV, at most 2 %) at k = 0, VDD line 43.200 um, u_ifft.g_pair[2].u_pair.u_halving.u_delay.g_regfile64.u_ram.g_dual_port.g_regfile64.u_sram.u_macro (162.184, 16.08)
+   worst VSS: 1.495 % (10.50 mV, at most 2 %) at k = 13, VDD line 20.520 um, u_ifft.g_pair[2].u_pair.u_halving.u_delay.g_regfile64.u_ram.g_dual_port.g_regfile64.u_sram.u_macro (162.184, 16.08)
+
+The worst height of the column is instance 0 on VDD, 1.55%, whose first VDD
+line lies a whole pitch above the south edge. On both rails the worst point
+is the 64x64 register file on the south edge. The committed feed points of
+``signoff/cfr.toml`` put the first VSS line a whole pitch above the south
+edge, a case that no instance of this column meets (instance 13 comes
+closest at 42.12 um), and the release run read 1.56% on VSS there. The
+grid of runs/drc-markers.rst lowered the worst drop from 1.75% to 1.55%.

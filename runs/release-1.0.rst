@@ -100,6 +100,6 @@ The setup slack is lower than the 63.4 ps of the layout of
 with the grid of ``runs/drc-markers.rst``, so the change lies within the
 spread between builds and shows no cost of the grid.
 
-Not run in this release run: the static IR drop at the 16 heights of the
-column, which ``make ir-column`` runs on the same layout
-(``runs/ir-column.rst``).
+The static IR drop at the 16 heights of the column is not part of
+``make signoff``. ``make ir-column`` ran it beside the release run on the
+same layout: every height passes, the worst at 1.55% (runs/ir-column.rst).

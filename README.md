@@ -8,71 +8,104 @@ largest time-domain peaks with a 12-bit detection IFFT, subtracts weighted
 cancellation tones in up to four iterations, and streams the corrected grid
 out with a fixed latency. It runs at 1.0625 GHz (941 ps) at the SS corner.
 
-![Routed layout](doc/layout.png)
+![Floorplan](doc/floorplan.png)
 
-The routed block: grid memories along the north edge in two facing pairs,
-the IFFT's large memories under the notch, the small ones on the south edge,
-and the ring and strobe channel between the grid pairs. The hatched notch
-belongs to the top.
+The four grid memories stand along the north edge in two facing pairs, with
+the ring and strobe channel between them. The IFFT's two large delay-line
+memories sit under the notch, which belongs to the top, and the three small
+ones on the south edge. Cells are coloured by unit. The routed layout is in
+`doc/layout.png`. Both pictures come from the layout of e6664a8.
 
 ## Status
 
-**Signed off.** `signoff run signoff/cfr.toml` gave SIGNOFF PASS on the
-routed block of commit 69826d3 (28 checks passed, six had nothing to judge:
-frozen, antenna, rebuilt, levels, faults, record), and the project's own
-checks passed on the same layout (runs/signoff.rst). `signoff/pending` is
+**Signed off, release 1.0.** `make signoff` from a clean checkout of commit
+e6664a8, with `build/` empty, ran synthesis to GDS, the ECO stage, the
+hand-off views and the whole `signoff run --record`, and gave
+`SIGNOFF PASS` with 27 checks passed and none failed. Every check of the
+project's own passed on the same layout (runs/release-1.0.rst). The clone
+had no locked limits beside it, so `lock` was not applicable in that run.
+Run alone in the same clone with them, it passed. `signoff/pending` is
 empty and no item of the sign-off command is open as a tool fault.
 
-Known weaknesses that no check fails on:
+Closed since the first sign-off:
 
-- Three mutants survive the bench (a product bit of one IFFT rotator, which
-  needs a case with a peak one step from a tie or a table boundary, and two
-  power-only faults), listed in runs/mutants-part-select.rst.
+- `s_axis_tready` comes from a register, so no input reaches an output
+  through logic (runs/ready-register.rst).
+- Hold repair takes 1,456 buffers instead of 7,398 (runs/hold-repair.rst).
+- The hand-off abstract and GDS leave the notch free.
+- The views are compared with the routed block on every arc.
+- The static IR drop is run at all 16 heights of the column
+  (runs/ir-column.rst).
+- The order cases and the column's commit procedure have unit benches.
+
+Open, with the reason for each:
+
+- Two mutants of the sign-off's draw survive, a clock gate's test enable
+  stuck at 1 and an inverted write clock of the 128x64 register file. Both
+  leave every port unchanged, so no top-level test can catch them. The IFFT
+  and register file unit benches catch them (runs/mutants-survivors.rst).
+  The bars are met at 28 of 30 and 20 of 20.
 - The sign-off's mutant chain misreads a variable part-select into a wide
-  word; `cfr_cancel` writes its grid word by constant slot indices for that
-  reason.
-- Hold repair needs about 7,400 buffers, four times the plan's 1,800,
-  because the platform bars the delay cells. They are part of the 72,167
-  routed cells.
-- The static IR drop was checked at two offsets of the chip's M8 lines (the
-  worst case and half a pitch from it), not at every offset.
-- The LEF abstract states the notch as obstructions on M1 to M7 over the
-  whole bounding box, so the top must cut the notch out when it places its
-  block there (doc/integration.rst).
-- Every figure that rests on the memories' typical-only views is an
-  estimate.
+  word, so `cfr_cancel` writes its grid word by constant slot indices
+  (runs/mutants-part-select.rst).
+- The DRC deck reports 86,088 markers in 13 rules that stock blocks
+  break too, which the sign-off does not judge. Their causes are counted in
+  runs/drc-markers.rst. The grid's own V2 and V4 markers were removed at
+  their cause. Its V6 markers (56,468 on a routed build) would need
+  narrower M7 straps, which change the supply pins and crowd M6, so they
+  stay.
+- The sign-off GDS keeps the DEF's outline, placement blockage and channel
+  region as marker layers over the notch. The hand-off GDS in
+  `build/views/` drops them and draws the outline as the L.
+- A strobe that falls among the 16 commit frames splits the column for one
+  symbol, which no controller can prevent (doc/interface.rst,
+  Configuration activation).
+- Crest-factor reduction at the default weights is modest, about 0.5 dB on
+  the workload case (model report).
+- Every figure that rests on the memories' typical-only views (setup and
+  hold at memory pins, power, IR drop) is an estimate.
+
+## Release 1.0
+
+Release 1.0 is commit e6664a8, tagged `v1.0`. Its run is recorded in
+runs/release-1.0.rst with excerpts of its log, and took 62 minutes. The
+hand-off views, with their manifest, come from `make views` on that run's
+database and are listed in doc/integration.rst.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2e8763d. The outline computed from its netlist
+The RTL was frozen at commit 2e8763d. The outline computed from its netlist
 at 53% starting utilization is a bounding box of 267.84 um by 191.16 um
-(51,200 um2, held by a goal on ``die_area_um2`` in `signoff/cfr.toml`),
-with a 66.96 um by 63.72 um notch at the northeast corner, so the L covers
-46,934 um2. A later RTL change needs a reason from a report, a review or a
-failing test.
+(51,200 um2, the limit of `die_area_um2`), with a 66.96 um by 63.72 um notch
+at the northeast corner, so the L covers 46,934 um2. `flow/outline.py` keeps
+that outline for every later netlist. One change followed the freeze, from
+the layout review (doc/design_review.rst, L1): `s_axis_tready` is driven by
+a register.
 
 The block is one level, so there is no flat timing across a hierarchy: the
 sign-off's own timing of the flat layout is the block's timing.
 
 ## Targets and results
 
+Figures are from the release run of commit e6664a8 unless the source
+says otherwise.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, both modes | >= 0 | 59.7 ps | sign-off, runs/signoff.rst, layout of commit 82a33d5 |
-| Hold slack, SS and FF | >= 0 | 7.2 ps | same run |
-| Clock insertion, SS, every sink | <= 350 ps | 327.8 ps | `scripts/check_insertion.py`, same layout |
-| Static IR drop per rail, worst M8 offset | <= 2% | 1.74% | sign-off and runs/ir-grid.rst, same layout |
-| Symbol throughput | <= 37,900 cycles | 36,862 cycles | bench `+test=workload`, commit 2e8763d |
-| Latency, tlast to last output | <= 37,900 cycles | 36,861 (37,711 with stalls) | bench, all runs, commit 2e8763d |
-| SLVT share of cells | <= 25% | 6.0% | `scripts/check_slvt.py`, final netlist |
-| Liberty views against routed timing | <= 10 ps | 0.5 ps | `scripts/check_views.py`, same layout |
-| Strobe and ring between abutted instances | >= 0 | setup 534 ps, hold 67 ps | `scripts/check_column.py`, same layout |
-| Cells | about 50,000 | 56,316 synthesized, 72,167 routed | runs/synthesis-p.rst, runs/ir-grid.rst |
-| Utilization over the L | 53% at start | 53.0% synthesized | `flow/outline.py` |
-| Power, workload at TT | | 70.4 mW | sign-off, same layout |
-
-Figures that rest on the memories' typical-only views (setup and hold at
-memory pins, power, IR drop) are estimates.
+| Setup slack, SS, both modes | >= 0 | 35.9 ps | sign-off `slack` |
+| Hold slack, SS and FF | >= 0 | 9.1 ps | sign-off `slack` |
+| Clock insertion, SS, every sink | <= 350 ps | 326.9 ps | `scripts/check_insertion.py` |
+| Static IR drop per rail, all 16 heights | <= 2% | 1.55% (VDD, instance 0) | runs/ir-column.rst |
+| Symbol throughput | <= 37,900 cycles | 36,862 cycles | bench `+test=workload` |
+| Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | bench, all runs |
+| SLVT share of cells | <= 25% | 5.4% | `scripts/check_slvt.py` |
+| Liberty views against routed timing, every arc | <= 10 ps | 0.7 ps | `scripts/check_views.py` |
+| Strobe and ring between abutted instances | >= 0 | setup 530.7 ps, hold 61.8 ps | `scripts/check_column.py` |
+| Outline | 51,200.3 um2 | 51,200 um2 | sign-off `goals` |
+| Cells | about 50,000 | 56,277 synthesized, 61,148 routed | sign-off `size`, runs/hold-repair.rst |
+| Utilization over the L | 53% at start | 54% | `flow/outline.py` |
+| Static IR drop, committed feed points | <= 2% | 1.56% (VSS) | sign-off `ir` |
+| Power, workload at TT | | 69.4 mW | sign-off `power` |
 
 ## Layout of the repository
 
@@ -87,7 +120,7 @@ memory pins, power, IR drop) are estimates.
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, power feed points, open items |
 | `scripts/` | the project's own checks and CI |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, pictures |
 | `runs/` | run table and records |
 
 ## Building and testing
@@ -97,11 +130,13 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage`, the flow through global placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan check |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column and register file unit benches, the flow through placement, the placed-design check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan check |
 | `make place` | synthesis, floorplan and placement |
-| `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views in `build/views/` |
-| `make signoff` | the whole sign-off run on the routed block |
-| `make checks check-layout` | the project's own checks: scan shift, four-state reset, SLVT, column, insertion, views |
+| `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
+| `make signoff` | everything above, the whole sign-off run with `--record`, and the project's own checks |
+| `make checks check-layout` | the project's own checks: scan shift, four-state reset, SLVT, column, insertion, views, notch |
+| `make ir-column` | the static IR drop at the 16 heights of the column, outside CI (about two hours) |
+| `make floorplan-picture picture` | `doc/floorplan.png` and `doc/layout.png` from the final DEF and GDS |
 | `make cases` | the test cases from the reference model |
 
 Each stage restarts from the saved result of the stage before and runs again
