@@ -361,7 +361,16 @@ shift mode ``shift`` has both at 1 and both clocks at 10 ns. There are eight
 chains: chain 0 holds the 211 ``clk_ring`` flip-flops and chains 1 to 7 the
 ``clk_core`` flip-flops, about 2,010 each. The flow swaps the flip-flops for
 scan flip-flops after the floorplan and stitches the chains by location
-after global placement.
+after global placement. Once the clock tree is built, each chain keeps its
+flip-flops, its first and its last, and is ordered again so that it visits
+the flip-flops of one clock net together, the latest clock first. A shift
+step then seldom launches from a flip-flop clocked before the one that
+captures it, which would need hold buffers.
+
+Each memory asks for 50 ps of hold. Its clock pin has a leaf buffer of its
+own, which the flow moves up the tree one level at a time while the
+memory's inputs miss hold and its paths keep 60 ps of setup, so the
+memories are clocked ahead of the registers that feed them.
 
 Floorplan
 ---------
@@ -396,13 +405,14 @@ of them share an x range.
   macro-free vertical channel between the two grid pairs, which also holds
   the ring node, the strobe stage and the configuration crossing.
 - Macro halos are 4 um.
-- Routing uses M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
-  every 2.7 um for each rail, M5 straps every 1.08 um over each memory down
-  to its M4 pins, and M7 straps every 2.7 um for each rail as the block's
-  supply pins. The chip's M8 lines, 43.2 um apart for each rail, feed the
-  M7 straps at their crossings. The grid is sized for any height of those
-  lines against the block, and the analysis covers the worst height and the
-  one half a pitch from it.
+- Routing uses M1 to M7. The grid has M1 and M2 rails, M5 straps 0.216 um
+  wide and M6 straps every 2.7 um for each rail, M5 straps every 1.08 um
+  over each memory down to its M4 pins, and M7 straps 0.544 um wide every
+  2.7 um for each rail as the block's supply pins. The M5 straps are as
+  wide as the bar cut of the kit's wide M4 to M5 via. The chip's M8 lines,
+  43.2 um apart for each rail, feed the M7 straps at their crossings. The
+  grid is sized for any height of those lines against the block, and the
+  analysis covers the 16 heights of the column.
 
 The clock enters on the west edge at 0.47 of the height, the height of the
 L's centroid. The longest branch from a root at the sinks' centroid is about

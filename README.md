@@ -67,10 +67,11 @@ Open, with the reason for each:
 
 ## Release 1.0
 
-Release 1.0 is commit e6664a8, tagged `v1.0`. Its run is recorded in
-runs/release-1.0.rst with excerpts of its log, and took 62 minutes. The
+Release 1.0 is the commit tagged `v1.0`, whose clean `make signoff` run is
+recorded in runs/release-1.0.rst with excerpts of its log and its time. The
 hand-off views, with their manifest, come from `make views` on that run's
-database and are listed in doc/integration.rst.
+database and are listed in doc/integration.rst. Every item that stays open
+is listed above under Status with its figure and reason.
 
 ## RTL freeze
 
