@@ -15,3 +15,6 @@ hold-memory-taps,6d65362,eco,15.0,0.0,9.8,0,,26796,63769
 hold-scan-order,6d65362,eco,66.1,0.0,8.6,0,,26602,60845
 hold-scan-order-timing,6d65362,signoff-timing,63.4,0.0,8.5,0,,26602,60845
 release-1.0,e6664a8,signoff,35.9,0.0,9.1,0,86088,26608,61148
+drc-former-grid,7e674bf,signoff-drc,63.4,0.0,8.5,0,124407,,
+drc-grid-m5-bar,accd79e,signoff-drc,35.9,0.0,9.1,0,86088,,
+ir-column,e6664a8,ir-column,,,,,,,
