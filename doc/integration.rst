@@ -9,7 +9,8 @@ climb the column one instance per cycle. The notch of each instance holds
 the path's gain and power-meter block, which belongs to the top.
 
 Figures that come from the layout are taken from the release run of
-``make signoff`` on commit ``e6664a8`` (runs/release-1.0.rst).
+``make signoff`` on commit ``11e4479``, tagged ``v1.0`` (runs/release-1.0.rst),
+whose layout is that of the first clean run at ``e6664a8``.
 
 Hand-off views
 --------------

@@ -1,18 +1,35 @@
 Release 1.0
 ===========
 
-Release 1.0 was built by ``make signoff`` from a clean clone of commit
-``e6664a8``, with ``build/`` a link to an empty folder. The one command ran
-synthesis, floorplan, placement, the clock tree, routing, fill, the ECO
-stage, the hand-off views, the whole ``signoff run signoff/cfr.toml -j 8
---record`` and every check of the project's own. It started at
-00:06:33 UTC and ended at 01:08:58 UTC on 2026-12-21, 62 minutes, with
-other runs beside it on the machine, and exited 0.
+Release 1.0 is commit ``11e4479``, tagged ``v1.0``. ``make signoff`` ran
+from a clean clone of it, with ``build/`` a link to an empty folder and the
+locked limits beside the clone. The one command ran synthesis, floorplan,
+placement, the clock tree, routing, fill, the ECO stage, the hand-off views,
+the whole ``signoff run signoff/cfr.toml -j 8 --record`` and every check of
+the project's own. It started at 01:42:51 UTC and ended at 02:31:17 UTC on
+2026-12-21, 48 minutes, and exited 0:
 
-The layout is the same as that of the main checkout at the same commit:
-both ``6_final.def`` files have the sha256 ``93eccb15...``, which the views'
-manifest also records, with the commit marked clean and every stage's
-inputs as the layout was built.
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2355 s
+           note: 86088 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2408 s
+   SIGNOFF PASS cfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures and its own checks are those of the first clean run below, to
+the last digit, and its layout is the same: every ``6_final.def`` of these
+runs has the sha256 ``93eccb15...``. The views' manifest records commit
+``11e4479``, clean, with every stage's inputs as the layout was built.
+
+First clean run
+---------------
+
+The first clean run was made from commit ``e6664a8``, whose layout and
+flow inputs are those of the release, in the same way. It started at
+00:06:33 UTC and ended at 01:08:58 UTC, 62 minutes, with other runs beside
+it on the machine, and exited 0. The layout is the same as that of the main
+checkout at the same commit.
 
 Sign-off
 --------
@@ -30,9 +47,9 @@ Sign-off
             setup_slack_ns=0.035856 hold_slack_ns=0.009062 timed_endpoints=60330 ...
    SIGNOFF PASS cfr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone had no ``../shared`` beside it, so the ``lock`` check found no
-locked limits to compare and stood as not applicable. It was then run alone
-in the same clone with the locked limits beside it:
+That clone had no locked limits beside it, so the ``lock`` check found
+nothing to compare and stood as not applicable. It was then run alone in
+the same clone with the locked limits beside it:
 
 .. code-block:: text
 
@@ -64,7 +81,7 @@ Figures
 
    * - Figure
      - Signed-off layout of ``82a33d5``
-     - Release 1.0
+     - Release 1.0 (both runs)
    * - Setup slack, worst mode and corner
      - 59.7 ps
      - 35.9 ps

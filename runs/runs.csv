@@ -18,3 +18,4 @@ release-1.0,e6664a8,signoff,35.9,0.0,9.1,0,86088,26608,61148
 drc-former-grid,7e674bf,signoff-drc,63.4,0.0,8.5,0,124407,,
 drc-grid-m5-bar,accd79e,signoff-drc,35.9,0.0,9.1,0,86088,,
 ir-column,e6664a8,ir-column,,,,,,,
+release-1.0-tag,11e4479,signoff,35.9,0.0,9.1,0,86088,26608,61148

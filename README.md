@@ -14,18 +14,18 @@ The four grid memories stand along the north edge in two facing pairs, with
 the ring and strobe channel between them. The IFFT's two large delay-line
 memories sit under the notch, which belongs to the top, and the three small
 ones on the south edge. Cells are coloured by unit. The routed layout is in
-`doc/layout.png`. Both pictures come from the layout of e6664a8.
+`doc/layout.png`. Both pictures come from the release layout, which the
+clean runs of commits e6664a8 and 11e4479 built alike.
 
 ## Status
 
 **Signed off, release 1.0.** `make signoff` from a clean checkout of commit
-e6664a8, with `build/` empty, ran synthesis to GDS, the ECO stage, the
-hand-off views and the whole `signoff run --record`, and gave
-`SIGNOFF PASS` with 27 checks passed and none failed. Every check of the
-project's own passed on the same layout (runs/release-1.0.rst). The clone
-had no locked limits beside it, so `lock` was not applicable in that run.
-Run alone in the same clone with them, it passed. `signoff/pending` is
-empty and no item of the sign-off command is open as a tool fault.
+11e4479 (tag `v1.0`), with `build/` empty and the locked limits beside it,
+ran synthesis to GDS, the ECO stage, the hand-off views and the whole
+`signoff run --record` in 48 minutes, and gave `SIGNOFF PASS` with 28
+checks passed and none failed. Every check of the project's own passed on
+the same layout (runs/release-1.0.rst). `signoff/pending` is empty and no
+item of the sign-off command is open as a tool fault.
 
 Closed since the first sign-off:
 
@@ -88,7 +88,7 @@ sign-off's own timing of the flat layout is the block's timing.
 
 ## Targets and results
 
-Figures are from the release run of commit e6664a8 unless the source
+Figures are from the release run of commit 11e4479 unless the source
 says otherwise.
 
 | Target | Limit | Measured | Source |
