@@ -21,7 +21,27 @@ ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl
 VIEW_SCRIPTS = flow/views.tcl flow/view_figures.tcl flow/view_sdc.tcl flow/lef_notch.py flow/gds_notch.py \
 	flow/pin_order.py flow/manifest.py scripts/gen_power_sources.py
 ECO_RESULTS = $(BUILD)/results/asap7/cfr/eco
+
+# release 1.1: the activation change, a patch applied to a copy of the frozen sources,
+# resynthesized and spliced into the release 1.0 database
+ECO_PATCH = eco/activation.patch
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_NETLIST = $(ECO_BUILD)/synth/cfr.v
+ECO_TESTS = $(sort $(shell git ls-files tb tests 2>/dev/null))
+ACTIVATION_RESULTS = $(BUILD)/results/asap7/cfr/activation
+ACTIVATION_SCRIPTS = flow/eco_patch.py flow/eco_function.tcl flow/rc.tcl flow/fastroute.tcl
+# the units that the patch changes, whose registers are compared by proof
+ECO_EXACT = u_ring_node. u_config_sync. u_strobe.
+CELL_LIBERTY = $(foreach group,AO_LVT AO_SLVT INVBUF_LVT INVBUF_SLVT OA_LVT OA_SLVT SIMPLE_LVT SIMPLE_SLVT SEQ_LVT SEQ_SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_SS_nldm_2*.lib*))
+CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,\
+	$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 VIEWS ?= build/views
+LAYOUT ?= $(ECO_RESULTS)
+VIEW_WORK = $(BUILD)/$(notdir $(VIEWS))
 CORNERS = slow typical fast
 MODES = func shift
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -30,11 +50,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(BUILD) CFR_BUILD=$(CURDIR)/$(BUILD) FLOW_VARIANT=base NUM_CORES=$(CORES) $(ORFS_TOOLS) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_BACK = $(subst $(FLOW_CONFIG),$(BACK_CONFIG),$(ORFS))
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_BACK))
+ORFS_ACTIVATION = $(subst FLOW_VARIANT=base,FLOW_VARIANT=activation,$(ORFS_BACK))
 REPORT = $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(notdir $(1))_report \
 	CFR_DB=$(CURDIR)/$(1).odb CFR_REPORT=$(CURDIR)/$(BUILD)/$(notdir $(1))_$(2)timing.rpt > /dev/null
 WRITE_DEF = CFR_DB=$(CURDIR)/$(1).odb CFR_DEF=$(CURDIR)/$(1).def CFR_NETLIST=$(CURDIR)/$(1).v $(PNR_RUN) flow/write_def.tcl
 
 .PHONY: all synth floorplan place cts route final eco views signoff check check-layout equiv-synth equiv-place picture cases FORCE
+.PHONY: eco-src eco-synth activation
 all: place
 
 # the stamp of a stage holds the sha256 of its inputs and changes only with them
@@ -52,7 +74,11 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(SDC) $(FLOW_CONFIG) $(BACK_CONF
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(ROUTE_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(FINAL_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(SDC) constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ECO_SCRIPTS) tools/tools.mk))
-$(eval $(call stamp,views,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+$(eval $(call stamp,eco-src,$(ECO_PATCH) design.json $(RTL) $(ECO_TESTS)))
+$(eval $(call stamp,eco-synth,$(ECO_PATCH) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp,activation,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(NETLIST) $(ECO_NETLIST) $(SDC) \
+	constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ACTIVATION_SCRIPTS) tools/tools.mk))
+$(eval $(call stamp,$(notdir $(VIEWS)),$(LAYOUT)/6_final.odb $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds \
 	$(foreach mode,$(MODES),constraints/$(mode)/cfr.sdc) $(VIEW_SCRIPTS) tools/tools.mk))
 
 synth: $(NETLIST) $(OUTLINE)
@@ -104,49 +130,118 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	$(ORFS_ECO) do-6_report do-gds
 	$(call REPORT,$(ECO_RESULTS)/6_final,eco_)
 
+# the patched copy of the sources; its design.json names the copy's RTL, bench and cases
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(STAMPS)/eco-src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	sed -i -E 's#"(rtl|tb|tests)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(STAMPS)/eco-synth.sha256 $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_BUILD)/synth
+	$(SYNTH_RUN) $(ECO_BUILD)/synth $(SDC) $(ECO_SRC)/rtl/*.sv > $(ECO_BUILD)/synth/synth.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
+
+# the changed registers' cones of the new netlist spliced into the routed release database,
+# placed and routed incrementally; written as the fill stage of a variant of its own
+activation: $(ACTIVATION_RESULTS)/6_final.def
+$(ACTIVATION_RESULTS)/6_final.odb $(ACTIVATION_RESULTS)/6_final.def $(ACTIVATION_RESULTS)/6_final.gds &: $(STAMPS)/activation.sha256
+	@mkdir -p $(ACTIVATION_RESULTS)
+	python3 flow/eco_patch.py $(NETLIST) $(ECO_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/patch.tcl \
+		--lef $(CELL_LEFS) --liberty $(CELL_LIBERTY) --exact $(ECO_EXACT) > $(ECO_BUILD)/patch.log \
+		|| (tail -5 $(ECO_BUILD)/patch.log; exit 1)
+	$(ORFS_ACTIVATION) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_activation \
+		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_PATCH=$(CURDIR)/$(ECO_BUILD)/patch.tcl \
+		CFR_ECO_DB=$(CURDIR)/$(ACTIVATION_RESULTS)/6_1_fill.odb CFR_ECO_RECORD=$(CURDIR)/$(ECO_BUILD)/record.txt \
+		> $(ECO_BUILD)/activation.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/activation.log; exit 1)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ACTIVATION_RESULTS)/6_1_fill.sdc
+	$(ORFS_ACTIVATION) do-6_report do-gds
+	$(call REPORT,$(ACTIVATION_RESULTS)/6_final,activation_)
+	python3 flow/eco_frozen.py $(ECO_BUILD)/record.txt $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/frozen.toml
+	@cmp -s $(ECO_BUILD)/frozen.toml signoff/cfr_activation_frozen.toml \
+		|| (echo "the removed cells differ from signoff/cfr_activation_frozen.toml: see $(ECO_BUILD)/frozen.toml"; exit 1)
+
+# the change's views, with the release's feed points, and its pins held to the release's
+ACTIVATION_VIEWS = build/views-activation
+views-activation: $(ACTIVATION_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory views LAYOUT=$(ACTIVATION_RESULTS) VIEWS=$(ACTIVATION_VIEWS) \
+		POWER_SOURCES=$(ACTIVATION_VIEWS)/power_sources.toml
+	cmp signoff/cfr_power.toml $(ACTIVATION_VIEWS)/power_sources.toml
+
+check-pins: views-activation $(VIEWS)/cfr.lef
+	python3 scripts/check_pins.py --lef $(VIEWS)/cfr.lef $(ACTIVATION_VIEWS)/cfr.lef \
+		--order $(VIEWS)/cfr_pins.txt $(ACTIVATION_VIEWS)/cfr_pins.txt
+
+# the pin check on altered copies: a moved pin shape, a changed layer in the pin order
+check-pins-cases: $(VIEWS)/cfr.lef
+	@mkdir -p build/checks/pins
+	sed -E '0,/^ *RECT/s/RECT +[0-9.]+ /RECT  0.5 /' $(VIEWS)/cfr.lef > build/checks/pins/moved.lef
+	! python3 scripts/check_pins.py --lef $(VIEWS)/cfr.lef build/checks/pins/moved.lef \
+		--order $(VIEWS)/cfr_pins.txt $(VIEWS)/cfr_pins.txt > build/checks/pins/moved.log
+	grep -q '^CHECK pins: FAIL 1 differences' build/checks/pins/moved.log
+	sed '3s/ M4$$/ M5/' $(VIEWS)/cfr_pins.txt > build/checks/pins/layer.txt
+	! python3 scripts/check_pins.py --lef $(VIEWS)/cfr.lef $(VIEWS)/cfr.lef \
+		--order $(VIEWS)/cfr_pins.txt build/checks/pins/layer.txt > build/checks/pins/layer.log
+	grep -q '^CHECK pins: FAIL 1 differences' build/checks/pins/layer.log
+	@echo "pin cases: pass"
+.PHONY: views-activation check-pins check-pins-cases
+
 # hand-off views: each corner's Liberty and SPEF in a session of its own, from the SDC
 # without its driving cells; the abstract and the GDS with the notch cut out of the L;
 # the manifest; the supply feed points for sign-off
 VIEW_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 POWER_SOURCES ?= signoff/cfr_power.toml
 views: $(VIEWS)/cfr.lef
-$(VIEWS)/cfr.lef &: $(STAMPS)/views.sha256
-	@mkdir -p $(VIEWS) $(BUILD)/views
-	grep -v '^set_driving_cell' $(SDC) > $(BUILD)/views/cfr_undriven.sdc
+$(VIEWS)/cfr.lef &: $(STAMPS)/$(notdir $(VIEWS)).sha256
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	grep -v '^set_driving_cell' $(SDC) > $(VIEW_WORK)/cfr_undriven.sdc
 	$(foreach corner,$(CORNERS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_VIEWS=$(CURDIR)/$(VIEWS) \
-		CFR_VIEW_SDC=$(CURDIR)/$(BUILD)/views/cfr_undriven.sdc CFR_FIGURES=$(CURDIR)/$(BUILD)/views/ports_$(corner).txt \
-		CFR_ABSTRACT=$(CURDIR)/$(BUILD)/views/cfr_abstract.lef > /dev/null &&) true
+		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(LAYOUT)/6_final.odb CFR_VIEWS=$(CURDIR)/$(VIEWS) \
+		CFR_VIEW_SDC=$(CURDIR)/$(VIEW_WORK)/cfr_undriven.sdc CFR_FIGURES=$(CURDIR)/$(VIEW_WORK)/ports_$(corner).txt \
+		CFR_ABSTRACT=$(CURDIR)/$(VIEW_WORK)/cfr_abstract.lef > /dev/null &&) true
 	$(foreach mode,$(MODES),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/view_sdc.tcl RUN_LOG_NAME_STEM=views_$(mode) \
-		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_MODE_SDC=$(CURDIR)/constraints/$(mode)/cfr.sdc \
+		CFR_DB=$(CURDIR)/$(LAYOUT)/6_final.odb CFR_MODE_SDC=$(CURDIR)/constraints/$(mode)/cfr.sdc \
 		CFR_SDC_OUT=$(CURDIR)/$(VIEWS)/cfr_$(mode).sdc > /dev/null &&) true
-	python3 flow/gds_notch.py $(ECO_RESULTS)/6_final.gds $(OUTLINE) $(VIEW_TECH) $(VIEWS)/cfr.gds
-	python3 flow/pin_order.py $(ECO_RESULTS)/6_final.def $(VIEWS)/cfr_pins.txt
-	python3 flow/lef_notch.py $(BUILD)/views/cfr_abstract.lef $(OUTLINE) $(VIEWS)/cfr.lef
-	python3 flow/manifest.py $(VIEWS) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+	python3 flow/gds_notch.py $(LAYOUT)/6_final.gds $(OUTLINE) $(VIEW_TECH) $(VIEWS)/cfr.gds
+	python3 flow/pin_order.py $(LAYOUT)/6_final.def $(VIEWS)/cfr_pins.txt
+	python3 flow/lef_notch.py $(VIEW_WORK)/cfr_abstract.lef $(OUTLINE) $(VIEWS)/cfr.lef
+	python3 flow/manifest.py $(VIEWS) $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds \
 		--corners $(CORNERS) --modes $(MODES) --stamps $(STAMPS)
-	python3 scripts/gen_power_sources.py $(ECO_RESULTS)/6_final.def $(POWER_SOURCES)
+	python3 scripts/gen_power_sources.py $(LAYOUT)/6_final.def $(POWER_SOURCES)
 
 # own checks of the routed block: clock insertion at each corner, the views against its
 # timing, and the notch in the abstract and the GDS
 check-layout: $(VIEWS)/cfr.lef
 	$(foreach corner,$(CORNERS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=insertion_$(corner) \
-		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_$(corner).spef \
-		CFR_REPORT=$(CURDIR)/$(BUILD)/insertion_$(corner).rpt > /dev/null &&) true
-	python3 scripts/check_insertion.py $(foreach corner,$(CORNERS),$(BUILD)/insertion_$(corner).rpt)
-	python3 scripts/check_views.py --views $(VIEWS) --figures $(BUILD)/views --sdc $(SDC)
+		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(LAYOUT)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_$(corner).spef \
+		CFR_REPORT=$(CURDIR)/$(VIEW_WORK)/insertion_$(corner).rpt > /dev/null &&) true
+	python3 scripts/check_insertion.py $(foreach corner,$(CORNERS),$(VIEW_WORK)/insertion_$(corner).rpt)
+	python3 scripts/check_views.py --views $(VIEWS) --figures $(VIEW_WORK) --sdc $(SDC)
 	python3 scripts/check_notch.py --lef $(VIEWS)/cfr.lef --gds $(VIEWS)/cfr.gds --outline $(OUTLINE)
 
-# the whole sign-off, 45 minutes and up to 36 GB: nothing else heavy alongside
-# the release run records its figures in runs/signoff.csv
+# the whole sign-off of release 1.0 and of the activation change, 45 minutes and up to 36 GB
+# each: nothing else heavy alongside. Each run records its figures in runs/signoff.csv, and
+# a failing run stops make only after the own checks of both layouts have run.
 SIGNOFF_FLAGS ?= --record
-signoff: $(VIEWS)/cfr.lef
+signoff: $(VIEWS)/cfr.lef views-activation
 	@mkdir -p build/signoff
-	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1 \
-		|| (tail -n 40 build/signoff/cfr.log; exit 1)
+	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1; \
+		echo $$? > build/signoff/cfr.status
 	tail -n 3 build/signoff/cfr.log
 	$(MAKE) --no-print-directory check check-place check-layout checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
 		CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
+	signoff run signoff/cfr_activation.toml --out build/signoff/cfr_activation -j 8 $(SIGNOFF_FLAGS) \
+		> build/signoff/cfr_activation.log 2>&1; echo $$? > build/signoff/cfr_activation.status
+	tail -n 3 build/signoff/cfr_activation.log
+	$(MAKE) --no-print-directory check-pins check-pins-cases
+	$(MAKE) --no-print-directory check-layout checks LAYOUT=$(ACTIVATION_RESULTS) VIEWS=$(ACTIVATION_VIEWS) \
+		CHECK_NETLIST=$(ACTIVATION_RESULTS)/6_final.v CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt \
+		CHECK_RTL=$(ECO_SRC)/rtl CHECK_VIEW_SS=$(ACTIVATION_VIEWS)/cfr_slow.lib CHECK_VIEW_FF=$(ACTIVATION_VIEWS)/cfr_fast.lib
+	test "$$(cat build/signoff/cfr.status)" = 0 && test "$$(cat build/signoff/cfr_activation.status)" = 0
 
 # equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
 equiv-synth: $(NETLIST)

@@ -7,12 +7,13 @@ CHECK_CHAINS ?= build/flow/scan_chains.txt
 CHECK_VIEW_SS ?= build/views/cfr_slow.lib
 CHECK_VIEW_FF ?= build/views/cfr_fast.lib
 CHECK_SDC = constraints/func/cfr.sdc
+CHECK_RTL ?= rtl
 COLUMN_CASES = tests/cases/column
 
 # measured clock insertion as CLOCK=PS words, used only where a view has none
 CHECK_INSERTION ?=
 
-.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column unit-regfile
+.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column unit-regfile unit-activation
 
 checks: check-scan check-reset-x check-slvt check-column
 
@@ -31,8 +32,14 @@ unit-column:
 unit-regfile:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_regfile.sh
 
+# the unit benches of the patched copy: the activation cases, and the crossing's benches again
+unit-activation: $(ECO_SRC)/design.json
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash $(ECO_SRC)/tests/unit/run_activation.sh
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash $(ECO_SRC)/tests/unit/run_order.sh
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash $(ECO_SRC)/tests/unit/run_column.sh
+
 check-reset-x:
-	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck
+	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck --rtl $(CHECK_RTL)
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)

@@ -22,9 +22,10 @@ step() {
 }
 
 signoff_verdict() {
-  local out=$1
-  shift
-  signoff run signoff/cfr.toml --out "$out" "$@" | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)( |$)'
@@ -34,10 +35,15 @@ mkdir -p build/ci
 
 step model python3 model/test_model.py
 step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/cases'
-step function signoff_verdict build/ci/function --only lock,design,bench,coverage,mutants
+step function signoff_verdict signoff/cfr.toml build/ci/function --only lock,design,bench,coverage,mutants
 step order make unit-order
 step column make unit-column
 step regfile make unit-regfile
+
+# release 1.1: the patched copy's bench and unit benches
+step activation-source make eco-src
+step activation-function signoff_verdict signoff/cfr_activation.toml build/ci/function-activation --only lock,design,bench
+step activation-units make unit-activation
 step place make place
 step placed-design make check-place
 step equivalence make equiv-place
