@@ -244,3 +244,93 @@ reads it before hand-off. Five cases came out of it.
        straps, which change the supply pins and crowd M6, and were not
        taken. V5 cuts not at an M6 line end are flagged whoever draws them.
      - ``runs/drc-markers.rst``
+
+Review of the activation change
+-------------------------------
+
+The plan of the release 1.1 change was reviewed before the patch was written
+by a reader who had no part in it, received only the requirements and the
+plan, and reported only faults shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A core reset between the controller's count reads and its
+       ``COMMIT_AT`` restarts the instance's count at 0, so with
+       ``A = c + 2`` the timed set would wait up to 125 symbols with
+       ``pending`` = 1 and ``late`` = 0, and nothing would show it.
+     - serious
+     - The in-time window is one to four strobes ahead, so such a set is
+       late and active at the next strobe. The procedure checks after the
+       commit that ``(A - STROBE_COUNT) mod 256`` is 1 or 2.
+     - ``tests/unit/activation_tb.sv`` (``d`` = 5, ``d`` >= 128, core reset
+       cases), the timed update of ``tests/unit/column_tb.sv``
+   * - F2
+     - The procedure's check cannot see an untimed set that replaced the
+       timed one (the reload after a core reset, or the default set after a
+       ring reset before or after the commit).
+     - moderate
+     - ``STATUS`` bit 7 ``timed``, and a reload of a timed set is late. The
+       procedure reads back registers 0x00 to 0x06 after the commit, and
+       checks ``STATUS`` and the shadow registers again after the
+       activating strobe.
+     - reset cases of ``tests/unit/activation_tb.sv``, the read-back of the
+       timed update in ``tests/unit/column_tb.sv``
+   * - F3
+     - The budget ignored the status lag. A commit written just under one
+       symbol after the read can arrive after the second strobe and be late.
+     - moderate
+     - The budget is 30 us from the start of the last read pass until the
+       last commit has arrived.
+     - the timed update of ``tests/unit/column_tb.sv`` (budget check), the
+       ``d`` = 0 cases of ``tests/unit/activation_tb.sv``
+   * - F4
+     - A ``STATUS`` read 1 us after the last commit frame can be stale,
+       since the frame crosses the ring and then the crossing.
+     - moderate
+     - The procedure polls ``COMMIT_AT`` bit 0 until it reads 0 and then
+       waits more than 1 us.
+     - the polling of the timed update in ``tests/unit/column_tb.sv``, the
+       busy-read checks of ``tests/unit/activation_tb.sv``
+   * - F5
+     - A second update started before the first is active splits the
+       column.
+     - moderate
+     - One update at a time. The procedure starts only when every instance
+       reads ``pending`` = 0. The hardware keeps the rule that a new
+       snapshot replaces the pending one.
+     - second-commit cases of ``tests/unit/activation_tb.sv``, the
+       ``pending`` check before each timed update in
+       ``tests/unit/column_tb.sv``
+   * - F6
+     - Processing start is common to the column but the strobe reaches
+       instance ``k`` ``k`` cycles late, so instances could disagree on the
+       symbol at which a set starts.
+     - moderate
+     - None. The release 1.0 rule keeps the strobe at least 16 cycles from
+       the closing beat of a symbol, and processing start follows the
+       closing beat by at most 8 cycles, so every instance's strobe lies on
+       the same side of its processing start.
+     - strobe-at-processing-start cases of ``tests/unit/activation_tb.sv``,
+       run with the sequencer
+   * - F7
+     - The ``STROBE_COUNT`` read as 0 after a reset might last a whole
+       symbol and make two read passes agree on a wrong count.
+     - moderate
+     - None. The status words are copied continually, every few hundred
+       nanoseconds, so the blank lasts until the reload arrives after a
+       core reset and under 1 us after a ring reset. Two passes 2 us apart
+       then disagree and are repeated.
+     - the read passes of the timed update in ``tests/unit/column_tb.sv``,
+       the status checks of ``+test=core_reset`` and ``+test=ring_reset``
+
+The tests named are those of ``eco/activation.patch``, run on the patched
+copy of the sources by ``make unit-activation`` and by the testbench with
+``+test=activation``. The change answers case S5 of the second review.

@@ -8,15 +8,20 @@ south pins of the instance above, so the symbol strobe and the register ring
 climb the column one instance per cycle. The notch of each instance holds
 the path's gain and power-meter block, which belongs to the top.
 
-Figures that come from the layout are taken from the release run of
-``make signoff`` on commit ``11e4479``, tagged ``v1.0`` (runs/release-1.0.rst),
-whose layout is that of the first clean run at ``e6664a8``.
+A release is named by its commit. Figures that come from the layout are
+those of release 1.0, the run of ``make signoff`` on commit ``11e4479``
+(runs/release-1.0.rst), whose layout is that of the first clean run at
+``e6664a8``. Release 1.1 and what it changes for the top are described in
+Release 1.1 below.
 
 Hand-off views
 --------------
 
 ``make views`` writes every view from the signed-off database
 (``build/flow/results/asap7/cfr/eco/6_final.*``) into ``build/views/``.
+``make views-activation`` writes the same files for release 1.1 from
+``build/flow/results/asap7/cfr/activation/6_final.*`` into
+``build/views-activation/``.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +55,11 @@ Hand-off views
    * - ``cfr_manifest.txt``
      - commit, sha256 of the databases and of every view
      -
+
+Sign-off runs DRC and LVS on ``cfr.gds`` itself, so the GDS handed over is
+the file that passed them, for both releases. The database's
+``6_final.gds``, which still carries the placement blockage over the notch
+(layer 31/0) and the bounding box on 235/0, is not handed over.
 
 The manifest names the commit of the working tree when the views were
 written and lists any uncommitted change to ``rtl/``, ``constraints/``,
@@ -344,10 +354,9 @@ Register ring
 
 The ring controller at the bottom of the column addresses instance ``n``
 with hop count ``n`` and receives every frame back from the top of the
-column with its status (done or refused). The controller commits a new set
-in all instances right after a strobe and checks ``STROBE_COUNT`` of every
-instance before and after the commits. The frame format and the procedure
-are given in :doc:`interface`, Register ring and Configuration activation.
+column with its status (done or refused). The frame format is given in
+:doc:`interface`, Register ring, and the update of a column's configuration
+in Release 1.1 below.
 
 Scan
 ----
@@ -386,6 +395,58 @@ placement and writes their order to ``build/flow/scan_chains.txt``, and
 built and writes ``build/flow/scan_chains_cts.txt``. The final netlist
 ``cfr.v`` holds the order that the layout has.
 
+Release 1.1
+-----------
+
+Release 1.1 adds timed configuration activation, so that the 16 instances
+of a column take a new set at the same strobe wherever that strobe falls
+among the commit frames. It was made as an engineering change order on the
+release 1.0 layout (:doc:`specification`, Release 1.1 change).
+
+The controller updates a column by the procedure of :doc:`interface`,
+Configuration activation, Column update. It reads ``STROBE_COUNT`` of every
+instance in passes at least 2 us apart until two agree, writes ``COMMIT_AT``
+with each instance's count plus 2, and checks ``STATUS``, the counts and the
+shadow registers after the commits and again after the activating strobe.
+The untimed form with ``COMMIT`` works as in release 1.0 and can split the
+column for one symbol when a strobe falls among the commit frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - register 0x0B
+     - reads 0, writes ignored
+     - ``COMMIT_AT``, a write commits with an activation count
+   * - ``STATUS`` bits 6 and 7
+     - read 0
+     - ``late`` and ``timed``
+   * - ports, pin order, outline, LEF pins, supply pins
+     - as in this document
+     - unchanged
+   * - views
+     - ``make views``, ``build/views/``
+     - ``make views-activation``, ``build/views-activation/``
+   * - scan chains
+     - as in Scan
+     - unchanged, the new flip-flops on no chain
+
+A controller written for release 1.0 must no longer write address 0x0B,
+since such a write now commits. ``scripts/check_pins.py`` compares every
+pin of both abstracts with its shapes, the abstracts' size and the pin order
+of both releases, as part of ``make signoff``.
+
+The timing views must be refreshed. The change adds cells and nets to the
+ring node, the strobe stage and the crossing, which lie beside the ring and
+strobe pins, and the Liberty models, parasitics and netlist of release 1.0
+do not describe them. The top reads every view of ``build/views-activation/``
+and times the column again with them. ``make signoff`` runs the column check
+and the views check on the release 1.1 views. The boundary, insertion and
+IR figures of this document are those of release 1.0, and those of the
+release 1.1 layout are not repeated here (see runs/eco-activation.rst).
+
 Known weaknesses
 ----------------
 
@@ -400,9 +461,8 @@ Known weaknesses
 - The insertion cap of 350 ps at SS leaves 23.1 ps of margin.
 - The abstract obstructs M1 to M7 over the whole L, so the top cannot route
   over the block below M8.
-- The sign-off GDS, ``6_final.gds``, still carries the database's placement
-  blockage over the notch (layer 31/0) and the bounding box on 235/0. Only
-  ``cfr.gds`` is the hand-off layout.
+- The flip-flops added in release 1.1 are on no scan chain, so scan tests
+  do not reach them.
 - The views' tables are checked at zero transition on the data pins, the
   edges of the undriven SDC. Other transitions are the timer's
   interpolation of the same model.

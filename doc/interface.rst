@@ -193,12 +193,15 @@ Symbol strobe
 -------------
 
 ``sym_strobe_in`` is registered once, without reset, and drives
-``sym_strobe_out`` and the block. The registered strobe is the point at which
-a committed configuration becomes active (see below). A column of 16
-instances sees the strobe spread over 15 cycles, far less than the
-schedule's idle time before processing start, so every instance changes
-configuration at the same symbol as long as the controller keeps the strobe
-at least 16 cycles away from the closing beat of a symbol.
+``sym_strobe_out`` and the block. The registered strobe advances
+``STROBE_COUNT`` and is the point at which a committed set becomes active
+(see Configuration activation). Instance ``k`` of a column sees the strobe
+``k`` cycles after instance 0, so the 16 instances see it spread over 15
+cycles. Processing starts at most 8 cycles after the closing beat of a
+symbol. The controller must keep the strobe at least 16 cycles away from the
+closing beat of a symbol, so that every instance's strobe lies on the same
+side of its processing start and every instance changes configuration at the
+same symbol.
 
 Register ring
 -------------
@@ -310,16 +313,14 @@ Registers
      - ``COMMIT``
      - W, R
      - 0x00
-     - a write of any value commits; reads bit 0 = transfer to the core in
+     - a write of any value commits, and the set becomes active at the next
+       strobe after it arrives; reads bit 0 = transfer to the core in
        progress
    * - 0x08
      - ``STATUS``
      - R
      - 0x00
-     - bit 0 ``long``, bit 1 ``short``, bit 2 ``resync``, bit 3 ``stall``
-       (output stall over 900 cycles), bit 4 ``default`` (the core runs on
-       the default set), bit 5 ``pending`` (a set waits for the strobe);
-       bits 0 to 3 are sticky until ``rst_core_n``
+     - status bits, see below
    * - 0x09
      - ``STROBE_COUNT``
      - R
@@ -330,52 +331,223 @@ Registers
      - R
      - 0x00
      - symbols started by the core, modulo 256
+   * - 0x0B
+     - ``COMMIT_AT``
+     - W, R
+     - 0x00
+     - a write of value ``A`` commits like ``COMMIT``, and the set becomes
+       active at the strobe that brings ``STROBE_COUNT`` to ``A``; reads
+       bit 0 = transfer to the core in progress
 
-Other addresses read 0 and ignore writes. Registers 0x00 to 0x06 are shadow
-registers. A write to ``COMMIT`` copies them into the committed set, which is
-kept in the ring domain, and sends the committed set to the core as one
-snapshot. A commit written while a transfer is in progress is sent when that
-transfer ends. The status registers reach the ring domain within 1 us
-of a change in the core. From a core reset until the core has received its
-set again, ``STATUS``, ``STROBE_COUNT`` and ``SYMBOL_COUNT`` read 0.
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit
+     - Name
+     - Meaning
+   * - 0
+     - ``long``
+     - a long symbol was received
+   * - 1
+     - ``short``
+     - a short symbol was received
+   * - 2
+     - ``resync``
+     - a beat was dropped after ``rst_core_n``
+   * - 3
+     - ``stall``
+     - the output stalled for over 900 cycles
+   * - 4
+     - ``default``
+     - the core runs on the default set
+   * - 5
+     - ``pending``
+     - a set has arrived and waits for its activating strobe
+   * - 6
+     - ``late``
+     - written at each snapshot arrival, 1 for a timed snapshot that was
+       not taken for its count (outside the window, or the first snapshot
+       after a core reset) and 0 for any other snapshot
+   * - 7
+     - ``timed``
+     - the pending set is timed and waits for the strobe that brings
+       ``STROBE_COUNT`` to its ``A``
+
+Bits 0 to 3 are sticky until ``rst_core_n``, and ``rst_core_n`` also clears
+``late``. Addresses 0x0C and above read 0 and ignore writes. In release 1.0,
+address 0x0B read 0 and ignored writes as well.
+
+Registers 0x00 to 0x06 are shadow registers. A write to ``COMMIT`` or
+``COMMIT_AT`` copies them into the committed set, which is kept in the ring
+domain with the kind of the commit (timed after ``COMMIT_AT``, untimed after
+``COMMIT`` and after a ring reset) and the written ``A``. The committed set is
+then sent to the core as one snapshot that carries the kind and ``A``. A
+commit written while a transfer is in progress is sent when that transfer
+ends. The status registers are copied from the core continually, every few
+hundred nanoseconds, and a change in the core reaches the ring domain within
+1 us. From a core reset until the core has received its set again,
+``STATUS``, ``STROBE_COUNT`` and ``SYMBOL_COUNT`` read 0. After a ring reset
+they read 0 for less than 1 us.
 
 Configuration activation
 ------------------------
 
-The core holds an active set and at most one pending set. A snapshot that
-arrives becomes the pending set, replacing any earlier pending set. The next
-strobe makes the pending set active. Processing start latches the active set
-for the whole symbol.
+The core holds an active set and at most one pending set. Processing start
+latches the active set for the whole symbol. A snapshot that arrives becomes
+the pending set, replacing any earlier pending set together with its timing,
+and a later strobe makes the pending set active. Which strobe that is depends
+on the kind of the snapshot. Let ``n`` be the strobe count after the arrival
+cycle (the count plus one when a registered strobe falls in that cycle) and
+``d = (A - n) mod 256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Snapshot
+     - Becomes active at
+     - ``late``
+     - ``timed`` while pending
+   * - untimed (``COMMIT``, or the default set after a ring reset)
+     - the next strobe after the arrival cycle
+     - 0
+     - 0
+   * - timed, ``1 <= d <= 4`` (in time)
+     - the strobe that brings ``STROBE_COUNT`` to ``A``, the ``d``\ th strobe
+       after the arrival cycle
+     - 0
+     - 1
+   * - timed, ``d = 0`` or ``d >= 5`` (late)
+     - the next strobe after the arrival cycle
+     - 1
+     - 0
+   * - timed, first snapshot after a core reset
+     - the next strobe after the arrival cycle
+     - 1
+     - 0
+
+A strobe that does not bring the count to ``A`` leaves an in-time set
+pending. An ``A`` more than four strobes ahead is treated as late rather than
+waited for, so that an instance whose count restarted after a core reset
+takes the set at the next strobe and shows ``late``, instead of holding it
+for many symbols.
+
+After a core reset the core runs on the default set, its count restarts at 0,
+and it asks the ring domain for the committed set again. The first snapshot
+after the reset, normally this reload, becomes active at the next strobe after
+it arrives whatever its kind, because its ``A`` refers to the count from
+before the reset. A timed reload sets ``late``.
 
 .. list-table::
    :header-rows: 1
 
    * - Requests that meet
      - Outcome
-   * - snapshot arrives in the cycle of a strobe
-     - the snapshot waits for the next strobe
+   * - timed snapshot arrives in the cycle of the strobe that brings the
+       count to ``A``
+     - late (``n = A``, ``d = 0``), active at the next strobe
+   * - timed snapshot arrives one cycle before that strobe
+     - in time (``d = 1``), active at that strobe
+   * - timed snapshot arrives one cycle after that strobe
+     - late (``d = 0``), active at the next strobe
+   * - ``A`` already reached or passed at the arrival
+     - late (``d = 0``, or ``d >= 5`` for an ``A`` behind ``n``), active at
+       the next strobe
+   * - ``A`` four strobes ahead (``d = 4``)
+     - in time, active at the fourth strobe after the arrival cycle
+   * - ``A`` five strobes ahead (``d = 5``)
+     - late, active at the next strobe
+   * - ``A`` far ahead (``d >= 128``), for instance after a core reset
+       restarted the count
+     - late, active at the next strobe
+   * - timed commit over a pending timed set
+     - the second replaces the first, which is never active, and is judged
+       against the count at its own arrival
+   * - untimed commit over a pending timed set
+     - the untimed set replaces the timed one and is active at the next
+       strobe after it arrives, with ``timed`` = 0
+   * - timed commit over a pending untimed set
+     - the timed set replaces the untimed one, which is never active, and
+       waits for its ``A`` when in time
+   * - commit while a transfer is in progress
+     - the latest commit is sent, with its kind and ``A``, when the current
+       transfer ends
+   * - ``rst_core_n`` between a timed commit and its activation
+     - the core runs on the default set, the pending set is lost and the
+       count restarts at 0. The reload is active at the next strobe after it
+       arrives, with ``late`` = 1 and ``timed`` = 0.
+   * - ``rst_ring_n`` between a timed commit and its activation
+     - the default set is sent untimed, replaces the pending set and is
+       active at the next strobe after it arrives, with ``late`` = 0 and
+       ``timed`` = 0
+   * - count wraps around (count 254, ``A`` = 0)
+     - in time (``d`` = 2, taken modulo 256), active at the strobe that
+       brings the count from 255 to 0
    * - strobe in the cycle of processing start
      - the symbol uses the set that was active before the strobe
-   * - commit while a transfer is in progress
-     - sent after the current transfer
+   * - untimed snapshot arrives in the cycle of a strobe
+     - the snapshot waits for the next strobe, and the strobe takes the set
+       that was pending before
    * - ring write to a shadow register during a transfer
-     - the transfer carries the committed set, unaffected
+     - the transfer carries the committed set, its kind and ``A``,
+       unaffected
+
+Column update
+~~~~~~~~~~~~~
 
 A column is updated with one commit frame per instance, 16 frames of four
-beats or about 512 ns. The strobe is asynchronous to the ring, so the
-controller sends the commits right after a strobe and completes them well
-before the next one (a symbol is about 35.7 us). It waits 1 us after the
-strobe, reads ``STROBE_COUNT`` of every instance, sends the commits, waits
-1 us again and reads every count once more. The waits let each status copy
-reach the ring domain. When the count of any instance changed between its
-two reads, a strobe fell inside the window. The instances committed before
-that strobe then took the new set one symbol earlier than the rest, which no
-controller can prevent once the strobe has come. The others hold the new set
-as pending, so every instance runs on the new set from the next strobe on,
-and a second commit of the same set changes nothing. The controller reports
-the symbol in which the column was split. Each instance's counts are
-compared with its own earlier read, since a core reset restarts that
-instance's count at 0.
+beats or about 512 ns, and the strobe is asynchronous to the ring. With
+``COMMIT_AT`` every instance takes the new set at the same strobe, wherever
+the strobe falls among the frames. The controller updates the column as
+follows.
+
+#. Write registers 0x00 to 0x06 of every instance. This can be done at any
+   time, since the core sees the shadow registers only through a commit.
+#. Read ``STATUS`` of every instance and go on only when every instance
+   reads ``pending`` = 0. Only one update is made at a time, because a commit
+   that replaces the pending set of an earlier update can split the column.
+#. Read ``STROBE_COUNT`` of all 16 instances (a pass). Wait at least 2 us
+   after the end of the pass and read all 16 again. Repeat until two
+   consecutive passes agree in every instance, and keep the counts ``c_i`` of
+   the last pass. A status copy lags the core by at most 1 us, so equal reads
+   2 us apart mean that no strobe reached the instance between them, and the
+   counts ``c_i`` refer to one common moment outside the spread of a strobe
+   up the column. A pass that reads the blank after a reset normally
+   disagrees with the next one, and a blank that lasts through both passes
+   fails the checks of step 5.
+#. Write ``COMMIT_AT`` to every instance ``i`` with
+   ``A_i = (c_i + 2) mod 256``. At most 30 us may pass from the start of the
+   last read pass until the last commit has arrived in its core. Strobes
+   come about 35.7 us apart, so at most one strobe passes before every
+   commit has arrived. The budget runs to the arrival and not to the write,
+   because a commit written shortly before a second strobe can arrive after
+   it and be late.
+#. Read ``COMMIT_AT`` of every instance until bit 0 reads 0, then wait more
+   than 1 us, because a status copy taken before the arrival can still be in
+   the ring domain. Read ``STATUS`` and ``STROBE_COUNT`` of every instance and
+   check ``pending`` = 1, ``timed`` = 1, ``late`` = 0 and
+   ``(A_i - STROBE_COUNT) mod 256`` = 1 or 2. Read back registers 0x00 to
+   0x06 and compare them with what was written. The column then changes at
+   one common strobe, the second after the last pass of step 3. An instance
+   that fails a check had a reset or missed the budget. It is reported and
+   committed again.
+#. More than 1 us after the activating strobe, read ``STATUS`` of every
+   instance (``pending``, ``late`` and ``timed`` = 0) and registers 0x00 to
+   0x06 again. This shows a reset that came after step 5.
+
+The read-back in step 5 shows a ring reset between steps 1 and 4, which
+leaves the status bits as expected but commits the reset values. A ring
+reset after the commit sends the default set untimed, which clears
+``timed``.
+
+The release 1.0 procedure with ``COMMIT`` is the untimed form. The controller
+waits 1 us after a strobe, reads ``STROBE_COUNT`` of every instance, writes
+``COMMIT`` to every instance, waits 1 us and reads every count again. This
+form can split the column. When a strobe falls among the 16 commit frames,
+the instances committed before it take the new set one symbol earlier than
+the rest. A count that changed between an instance's two reads shows the
+split. The split lasts one symbol, since the later instances hold the set as
+pending. Each instance's counts are compared with its own earlier read,
+since a core reset restarts that instance's count at 0.
 
 Resets
 ------
@@ -389,15 +561,16 @@ Resets
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low while it is asserted.
        The symbols in the block are lost and an output burst in progress ends
        without ``tlast``. After the release the ingress drops beats up to and
-       including the next ``tlast``, the core runs on the default set, asks
-       the ring domain for the committed set, and activates it at the next
-       strobe. The ring and its registers are unaffected.
+       including the next ``tlast``, the core runs on the default set with
+       ``STROBE_COUNT`` at 0, asks the ring domain for the committed set, and
+       activates it at the next strobe after it arrives. The ring and its
+       registers are unaffected.
    * - ``rst_ring_n`` alone
      - Shadow and committed registers return to their reset values. Frames
        for other instances pass through. Frames for this instance are
        refused until the node is ready. The ring domain then sends the
-       default set to the core, which activates it at the next strobe.
-       Processing and the streams are unaffected.
+       default set to the core, untimed, and the core activates it at the
+       next strobe. Processing and the streams are unaffected.
    * - both
      - both of the above; the core activates the default set at the first
        strobe after both releases
@@ -412,5 +585,6 @@ Scan and test
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
 are 1 and both clocks run at 10 ns. There are eight chains: chain 0 holds the
 ``clk_ring`` flip-flops and chains 1 to 7 the ``clk_core`` flip-flops.
+The flip-flops added in release 1.1 are on no chain.
 ``test_mode`` bypasses the reset synchronizers so that the reset pins control
 the flip-flops directly.

@@ -242,6 +242,25 @@ with entry 0 in the low bits. Latencies are fixed and named by a
    * - ``cfr_tone_sum``
      - ``tone_re``, ``tone_im`` [12P-1:0], ``weight`` [7:0], aligned
      - ``delta_re``, ``delta_im`` [15:0], ``LATENCY`` cycles later
+   * - ``cfr_ring_node`` (``clk_ring``)
+     - ``ring_in_valid``, ``ring_in_data`` [7:0], ``commit_busy``, the
+       ring's copies of the status words
+     - ``ring_out_valid``, ``ring_out_data`` [7:0], the shadow registers,
+       ``commit`` (pulse after a write to ``COMMIT`` or ``COMMIT_AT``),
+       ``commit_timed`` (1 for ``COMMIT_AT``), ``commit_count`` [7:0] (the
+       written ``A``)
+   * - ``cfr_config_sync`` (both clocks and both resets)
+     - ``commit``, ``commit_timed``, ``commit_count``, the shadow registers,
+       the core's status words
+     - ``commit_busy``, the ring's copies of the status words,
+       ``cfg_valid`` (pulse at a snapshot's arrival), ``cfg_reload`` (first
+       snapshot after a core reset), ``cfg_timed``, ``cfg_count`` [7:0] and
+       the set, held from the arrival
+   * - ``cfr_strobe``
+     - ``strobe_in``, ``cfg_valid``, ``cfg_reload``, ``cfg_timed``,
+       ``cfg_count``, the set
+     - ``strobe_out``, the active set, ``running_default``, ``set_pending``,
+       ``set_timed``, ``set_late``, ``strobe_count`` [7:0]
 
 Symbol schedule
 ---------------
@@ -325,6 +344,39 @@ the macros have typical views only and a real SS access would be slower.
 Sign-off derates the macros by 10%, and every figure that rests on their
 views is an estimate.
 
+Configuration path
+------------------
+
+The ring node holds the shadow registers of :doc:`interface`, Registers. A
+write to ``COMMIT`` or ``COMMIT_AT`` pulses ``commit`` and records the commit
+kind (timed for ``COMMIT_AT``) and the written byte ``A``. The configuration
+crossing keeps the committed set in the ring domain with its timed flag and
+``A``. A ring reset returns it to the default set, untimed with ``A`` = 0,
+and sends it. The set, the flag and ``A`` travel to the core together as one
+snapshot on a four-phase handshake, and the core side marks the first
+snapshot after a core reset as a reload. The status words travel back on a
+second handshake, which starts again once the previous transfer has ended and
+31 core cycles have passed, so the ring's copies are refreshed every few
+hundred nanoseconds and not only on a change.
+
+The strobe stage registers the strobe, counts it in ``strobe_count`` and
+holds the active set and the pending set. With the pending set it keeps the
+snapshot's ``A`` as the pending count and a flag that the set waits for it.
+At a snapshot's arrival it forms ``n = strobe_count + strobe_out`` and
+``d = (A - n) mod 256``. The set waits for its count when the snapshot is
+timed, is not a reload and has ``1 <= d <= 4`` (the window). Any other
+snapshot is active at the next strobe. ``set_late`` is written at each
+arrival, 1 for a timed snapshot that does not wait for its count and 0
+otherwise, and is cleared by the core reset. A registered strobe makes the
+pending set active when the set does not wait for a count, or when
+``strobe_count + 1`` equals the pending count. A snapshot in the cycle of a
+strobe becomes pending after that strobe has taken the set pending before
+it.
+
+The status word holds, from bit 7 down, ``timed`` (a set is pending and waits
+for its count), ``late``, ``pending``, ``default``, ``stall``, ``resync``,
+``short`` and ``long``.
+
 Clocks, resets and modes
 ------------------------
 
@@ -350,16 +402,17 @@ Each reset has its own synchronizer (``cfr_reset_sync``), asserted
 asynchronously and released after two clock edges, and acts synchronously
 inside its domain, because ASAP7 has no scan flip-flop with an asynchronous
 reset. In test mode the synchronizer is bypassed. The crossings are the
-configuration snapshot from ``clk_ring`` to ``clk_core``, the status words
-back, the handshake bits through ``cfr_sync``, and the two resets. Each
-crossing's data path is bounded by ``set_max_delay`` of one ``clk_core``
-period, so that a word has settled before its synchronized qualifier
-arrives.
+configuration snapshot (the set with its timed flag and ``A``) from
+``clk_ring`` to ``clk_core``, the status words back, the handshake bits
+through ``cfr_sync``, and the two resets. Each crossing's data path is
+bounded by ``set_max_delay`` of one ``clk_core`` period, so that a word has
+settled before its synchronized qualifier arrives.
 
 The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0. The
 shift mode ``shift`` has both at 1 and both clocks at 10 ns. There are eight
 chains: chain 0 holds the 211 ``clk_ring`` flip-flops and chains 1 to 7 the
-``clk_core`` flip-flops, about 2,010 each. The flow swaps the flip-flops for
+``clk_core`` flip-flops, about 2,010 each. The flip-flops added by the
+release 1.1 change are on no chain. The flow swaps the flip-flops for
 scan flip-flops after the floorplan and stitches the chains by location
 after global placement. Once the clock tree is built, each chain keeps its
 flip-flops, its first and its last, and is ordered again so that it visits
@@ -451,3 +504,39 @@ Budgets
    * - timing views
      - within 10 ps of the routed block on every boundary arc at SS, TT and
        FF
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds timed activation (``COMMIT_AT`` and ``STATUS`` bits 6 and
+7, see :doc:`interface`) and changes only the ring node, the configuration
+crossing and the strobe stage. It adds no port, and the pins, their order and
+the outline are those of release 1.0.
+
+The change was made as an engineering change order on the routed release 1.0
+database. The sources of release 1.0 stay frozen, and the change is kept as
+a patch, ``eco/activation.patch``, on ``rtl/``, ``tb/``, ``tests/`` and
+``design.json``. ``make`` applies it to a copy under ``build/eco/src`` and
+synthesizes the copy. ``flow/eco_patch.py`` compares the netlists before and
+after the change, proving the registers of the three changed units and
+simulating the rest on random values, and writes the logic cones of the
+registers whose next state changed and the new registers.
+``flow/eco_function.tcl`` splices these cones into the release 1.0 database
+and rewires the changed registers. It then sweeps the gates left without a
+load and places the new cells with every start cell held in place and size.
+Each new register takes the clock leaf of the nearest register of its clock.
+Finally it repairs the new paths and routes incrementally the nets whose pins
+changed. The fill cells make way for the new cells and are placed again. The
+flip-flops added by the change are plain flip-flops, so the scan chains keep
+their release 1.0 cells and order.
+
+The change has a sign-off configuration of its own,
+``signoff/cfr_activation.toml``. It reads the patched copy's design
+description, takes the synthesized netlist of the patched RTL as the
+reference for equivalence, and holds moved and resized start cells at zero.
+Its ``[frozen]`` table, ``signoff/cfr_activation_frozen.toml``, keeps the
+ports, pins, pin order, outline and placement of the release 1.0 database,
+except for the swept cells and the fill. ``flow/eco_frozen.py`` writes the
+table from the record of the change, and ``make`` fails when a rebuild
+removes a different set of cells. For the cells added and removed, the nets
+rerouted and the timing of the new layout, see runs/eco-activation.rst.
