@@ -77,6 +77,7 @@ $(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(SDC) constraints/shift/cfr.sdc 
 $(eval $(call stamp,eco-src,$(ECO_PATCH) design.json $(RTL) $(ECO_TESTS)))
 $(eval $(call stamp,eco-synth,$(ECO_PATCH) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
 $(eval $(call stamp,activation,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(NETLIST) $(ECO_NETLIST) $(SDC) \
+	$(BUILD)/scan_chains_cts.txt \
 	constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ACTIVATION_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,$(notdir $(VIEWS)),$(LAYOUT)/6_final.odb $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds \
 	$(foreach mode,$(MODES),constraints/$(mode)/cfr.sdc) $(VIEW_SCRIPTS) tools/tools.mk))
@@ -156,6 +157,7 @@ $(ACTIVATION_RESULTS)/6_final.odb $(ACTIVATION_RESULTS)/6_final.def $(ACTIVATION
 	$(ORFS_ACTIVATION) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_activation \
 		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_PATCH=$(CURDIR)/$(ECO_BUILD)/patch.tcl \
 		CFR_ECO_DB=$(CURDIR)/$(ACTIVATION_RESULTS)/6_1_fill.odb CFR_ECO_RECORD=$(CURDIR)/$(ECO_BUILD)/record.txt \
+		CFR_ECO_CHAINS=$(CURDIR)/$(ECO_BUILD)/scan_chains.txt \
 		> $(ECO_BUILD)/activation.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/activation.log; exit 1)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ACTIVATION_RESULTS)/6_1_fill.sdc
@@ -237,9 +239,9 @@ signoff: $(VIEWS)/cfr.lef views-activation
 	signoff run signoff/cfr_activation.toml --out build/signoff/cfr_activation -j 8 $(SIGNOFF_FLAGS) \
 		> build/signoff/cfr_activation.log 2>&1; echo $$? > build/signoff/cfr_activation.status
 	tail -n 3 build/signoff/cfr_activation.log
-	$(MAKE) --no-print-directory check-pins check-pins-cases
+	$(MAKE) --no-print-directory check-pins check-pins-cases equiv-activation
 	$(MAKE) --no-print-directory check-layout checks LAYOUT=$(ACTIVATION_RESULTS) VIEWS=$(ACTIVATION_VIEWS) \
-		CHECK_NETLIST=$(ACTIVATION_RESULTS)/6_final.v CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt \
+		CHECK_NETLIST=$(ACTIVATION_RESULTS)/6_final.v CHECK_CHAINS=$(ECO_BUILD)/scan_chains.txt \
 		CHECK_RTL=$(ECO_SRC)/rtl CHECK_VIEW_SS=$(ACTIVATION_VIEWS)/cfr_slow.lib CHECK_VIEW_FF=$(ACTIVATION_VIEWS)/cfr_fast.lib
 	test "$$(cat build/signoff/cfr.status)" = 0 && test "$$(cat build/signoff/cfr_activation.status)" = 0
 
@@ -253,6 +255,13 @@ equiv-place: $(RESULTS)/3_place.def
 	$(EQUIV_RUN) $(RESULTS)/3_place.v $(BUILD)/equiv/place $(BUILD)/synth/stages $(RTL) > $(BUILD)/equiv-place.log 2>&1 \
 		|| (tail -5 $(BUILD)/equiv-place.log; exit 1)
 	tail -1 $(BUILD)/equiv-place.log
+
+# the activation change's routed netlist against the patched RTL
+equiv-activation: $(ACTIVATION_RESULTS)/6_final.def
+	$(EQUIV_RUN) $(ACTIVATION_RESULTS)/6_final.v $(ECO_BUILD)/equiv $(ECO_BUILD)/synth/stages $(ECO_SRC)/rtl/*.sv \
+		> $(ECO_BUILD)/equiv.log 2>&1 || (tail -5 $(ECO_BUILD)/equiv.log; exit 1)
+	tail -1 $(ECO_BUILD)/equiv.log
+.PHONY: equiv-activation
 
 check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --outline $(OUTLINE) \
@@ -283,6 +292,14 @@ floorplan-picture: $(FLOORPLAN_DEF)
 # four runs of two threads side by side
 IR_COLUMN_DEF ?= $(ECO_RESULTS)/6_final.def
 IR_COLUMN_OUT ?= build/ir-column
+IR_COLUMN_CONFIG ?= signoff/cfr.toml
 ir-column: $(IR_COLUMN_DEF)
-	python3 scripts/ir_column.py --def $(IR_COLUMN_DEF) --gds $(IR_COLUMN_DEF:.def=.gds) --out $(IR_COLUMN_OUT)
+	python3 scripts/ir_column.py --def $(IR_COLUMN_DEF) --gds $(IR_COLUMN_DEF:.def=.gds) --out $(IR_COLUMN_OUT) \
+		--config $(IR_COLUMN_CONFIG)
+
+# the same on the activation change's layout
+ir-column-activation: $(ACTIVATION_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory ir-column IR_COLUMN_DEF=$(ACTIVATION_RESULTS)/6_final.def \
+		IR_COLUMN_CONFIG=signoff/cfr_activation.toml IR_COLUMN_OUT=build/ir-column-activation
+.PHONY: ir-column-activation
 .PHONY: ir-column

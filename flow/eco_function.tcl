@@ -20,12 +20,13 @@ report_worst_slack -min -digits 1
 remove_fillers
 global_route -start_incremental
 
-# start cells, which keep their places and sizes
+# start cells, which keep their places and sizes, and start nets
 set start_cells [llength [$block getInsts]]
 set start_status [dict create]
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
+set start_nets [lmap net [$block getNets] {$net getName}]
 
 proc eco_find_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -67,10 +68,14 @@ foreach cell $eco_cells {
   eco_connect $inst $pins
   lappend new_insts $inst
 }
+# new registers are the scan twins of the synthesized flops, stitched into the chains below
 set new_registers {}
 foreach register $eco_new_registers {
   lassign $register name master clock pins
-  set inst [eco_create $name $master]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+    error "eco: no scan twin for $master of $name"
+  }
+  set inst [eco_create $name SDFHx${drive}_ASAP7_75t_$flavour]
   eco_connect $inst $pins
   lappend new_insts $inst
   lappend new_registers [list $inst $clock]
@@ -210,7 +215,19 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# a new register takes the clock leaf of the nearest register of its clock
+# the chains as stitched after the tree; a new flop takes its clock leaf and scan enable
+# from the nearest register of its clock that is on a chain
+set chain_of [dict create]
+set chain_file [open $::env(CFR_CHAIN_FILE_CTS)]
+set header [gets $chain_file]
+while {[gets $chain_file line] >= 0} {
+  lassign $line chain position name clock
+  dict lappend chains $chain $name
+  dict set chain_of $name $chain
+  dict set chain_clock $chain $clock
+}
+close $chain_file
+
 foreach entry $new_registers {
   lassign $entry inst clock
   lassign [$inst getLocation] x y
@@ -218,7 +235,7 @@ foreach entry $new_registers {
   set best_distance 0
   foreach sink [get_cells -quiet [all_registers -clock $clock -cells]] {
     set other [sta::sta_to_db_inst $sink]
-    if {![$other isDoNotTouch] || ![[$other getMaster] isSequential]} {
+    if {![$other isDoNotTouch] || ![dict exists $chain_of [$other getName]]} {
       continue
     }
     lassign [$other getLocation] other_x other_y
@@ -234,15 +251,81 @@ foreach entry $new_registers {
   set leaf [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
   lappend touched_names [$leaf getName]
+  set enable [[$best findITerm SE] getNet]
+  if {$enable == "NULL"} {
+    error "eco: [$best getName] has no scan enable"
+  }
+  [$inst findITerm SE] connect $enable
+  lappend touched_names [$enable getName]
+  dict set nearest [$inst getName] [$best getName]
 }
+
+# each new flop joins the chain of its nearest register, right after it, unless that
+# register ends its chain; the chain file follows
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  set name [$inst getName]
+  set anchor [dict get $nearest $name]
+  if {![dict exists $chain_of $anchor]} {
+    error "eco: $anchor, nearest to $name, is on no chain"
+  }
+  set chain [dict get $chain_of $anchor]
+  set members [dict get $chains $chain]
+  set position [lsearch -exact $members $anchor]
+  if {$position == [llength $members] - 1} {
+    set position [expr {$position - 1}]
+    set anchor [lindex $members $position]
+  }
+  set successor [$block findInst [lindex $members [expr {$position + 1}]]]
+  set scan_in [$successor findITerm SI]
+  set path [$scan_in getNet]
+  $successor setDoNotTouch 0
+  $scan_in disconnect
+  [$inst findITerm SI] connect $path
+  $scan_in connect [[$inst findITerm QN] getNet]
+  $successor setDoNotTouch 1
+  lappend touched_names [$path getName] [[[$inst findITerm QN] getNet] getName]
+  dict set chains $chain [linsert $members [expr {$position + 1}] $name]
+  dict set chain_of $name $chain
+}
+set chain_file [open $::env(CFR_ECO_CHAINS) w]
+puts $chain_file $header
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [dict get $chains $chain] {
+    puts $chain_file "$chain $position $name [dict get $chain_clock $chain]"
+    incr position
+  }
+}
+close $chain_file
 
 # timing of the new paths; start cells are not touched
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -setup -setup_margin 0
+
+# timing repair keeps to the new cells and nets, so that the rest stays as released
+set held_nets {}
+foreach name $start_nets {
+  set net [$block findNet $name]
+  if {$net != "NULL" && [$net getSigType] == "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# scan shift: the new links between chain neighbours get their hold repair there
+set_mode shift
+read_sdc $::env(CFR_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 

@@ -52,7 +52,7 @@ def write_config(k, offset, args):
     subprocess.run([sys.executable, "scripts/gen_power_sources.py", args.def_file, power, "--offset", f"{offset:.3f}"],
                    check=True, stdout=subprocess.DEVNULL)
 
-    with open(CONFIG) as source:
+    with open(args.config) as source:
         text = source.read()
     replacements = [
         (re.escape(f'"{POWER}"'), f'"{power}"'),
@@ -62,7 +62,7 @@ def write_config(k, offset, args):
     for pattern, value in replacements:
         text, count = re.subn(pattern, value, text, flags=re.M)
         if count != 1:
-            sys.exit(f"ir_column: {CONFIG} has {count} matches of {pattern}, expected one")
+            sys.exit(f"ir_column: {args.config} has {count} matches of {pattern}, expected one")
     config = os.path.join(folder, "cfr.toml")
     with open(config, "w") as out:
         out.write(text)
@@ -139,6 +139,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/results/asap7/cfr/eco/6_final.def")
     parser.add_argument("--gds", default="build/flow/results/asap7/cfr/eco/6_final.gds")
     parser.add_argument("--out", default="build/ir-column")
+    parser.add_argument("--config", default=CONFIG, help=f"sign-off configuration to copy (default {CONFIG})")
     parser.add_argument("--instances", default=",".join(str(k) for k in range(COLUMN)),
                         help="instances of the column to run, e.g. 0,7,12 (default all)")
     parser.add_argument("--parallel", type=int, default=4, help=f"runs side by side, each of -j {THREADS} (default 4)")
