@@ -431,7 +431,9 @@ column for one symbol when a strobe falls among the commit frames.
      - ``make views-activation``, ``build/views-activation/``
    * - scan chains
      - as in Scan
-     - unchanged, the new flip-flops on no chain
+     - the 27 new ``clk_ring`` flip-flops join chain 0 and the 20 new
+       ``clk_core`` flip-flops join a ``clk_core`` chain, each after its
+       nearest chained flip-flop
 
 A controller written for release 1.0 must no longer write address 0x0B,
 since such a write now commits. ``scripts/check_pins.py`` compares every
@@ -461,8 +463,6 @@ Known weaknesses
 - The insertion cap of 350 ps at SS leaves 23.1 ps of margin.
 - The abstract obstructs M1 to M7 over the whole L, so the top cannot route
   over the block below M8.
-- The flip-flops added in release 1.1 are on no scan chain, so scan tests
-  do not reach them.
 - The views' tables are checked at zero transition on the data pins, the
   edges of the undriven SDC. Other transitions are the timer's
   interpolation of the same model.

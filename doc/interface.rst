@@ -585,6 +585,6 @@ Scan and test
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
 are 1 and both clocks run at 10 ns. There are eight chains: chain 0 holds the
 ``clk_ring`` flip-flops and chains 1 to 7 the ``clk_core`` flip-flops.
-The flip-flops added in release 1.1 are on no chain.
+The flip-flops added in release 1.1 are on the chain of their clock domain.
 ``test_mode`` bypasses the reset synchronizers so that the reset pins control
 the flip-flops directly.

@@ -361,15 +361,18 @@ hundred nanoseconds and not only on a change.
 
 The strobe stage registers the strobe, counts it in ``strobe_count`` and
 holds the active set and the pending set. With the pending set it keeps the
-snapshot's ``A`` as the pending count and a flag that the set waits for it.
-At a snapshot's arrival it forms ``n = strobe_count + strobe_out`` and
-``d = (A - n) mod 256``. The set waits for its count when the snapshot is
-timed, is not a reload and has ``1 <= d <= 4`` (the window). Any other
+count before activation, ``A - 1``, and a flag that the set waits for it.
+At a snapshot's arrival the window is judged on ``d = (A - n) mod 256`` with
+``n = strobe_count + strobe_out``. The stage forms ``A - strobe_count`` and
+takes 2 to 5 in the cycle of a strobe and 1 to 4 otherwise, so that the
+strobe only selects the window and stays off the subtraction. The set waits
+for its count when the snapshot is timed, is not a reload and has
+``1 <= d <= 4`` (the window). Any other
 snapshot is active at the next strobe. ``set_late`` is written at each
 arrival, 1 for a timed snapshot that does not wait for its count and 0
 otherwise, and is cleared by the core reset. A registered strobe makes the
 pending set active when the set does not wait for a count, or when
-``strobe_count + 1`` equals the pending count. A snapshot in the cycle of a
+``strobe_count`` equals the count kept before activation. A snapshot in the cycle of a
 strobe becomes pending after that strobe has taken the set pending before
 it.
 
@@ -412,7 +415,7 @@ The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0. The
 shift mode ``shift`` has both at 1 and both clocks at 10 ns. There are eight
 chains: chain 0 holds the 211 ``clk_ring`` flip-flops and chains 1 to 7 the
 ``clk_core`` flip-flops, about 2,010 each. The flip-flops added by the
-release 1.1 change are on no chain. The flow swaps the flip-flops for
+release 1.1 change are stitched into chains 0 and 3 (see below). The flow swaps the flip-flops for
 scan flip-flops after the floorplan and stitches the chains by location
 after global placement. Once the clock tree is built, each chain keeps its
 flip-flops, its first and its last, and is ordered again so that it visits
@@ -524,11 +527,13 @@ registers whose next state changed and the new registers.
 ``flow/eco_function.tcl`` splices these cones into the release 1.0 database
 and rewires the changed registers. It then sweeps the gates left without a
 load and places the new cells with every start cell held in place and size.
-Each new register takes the clock leaf of the nearest register of its clock.
+Each new register is the scan twin of the synthesized flip-flop and takes the
+clock leaf and scan enable of the nearest chained register of its clock. It
+joins that register's chain right after it, and the script writes the
+chain file of the change.
 Finally it repairs the new paths and routes incrementally the nets whose pins
 changed. The fill cells make way for the new cells and are placed again. The
-flip-flops added by the change are plain flip-flops, so the scan chains keep
-their release 1.0 cells and order.
+scan shift check runs on the change's chain file.
 
 The change has a sign-off configuration of its own,
 ``signoff/cfr_activation.toml``. It reads the patched copy's design
