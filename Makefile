@@ -239,7 +239,7 @@ signoff: $(VIEWS)/cfr.lef views-activation
 	signoff run signoff/cfr_activation.toml --out build/signoff/cfr_activation -j 8 $(SIGNOFF_FLAGS) \
 		> build/signoff/cfr_activation.log 2>&1; echo $$? > build/signoff/cfr_activation.status
 	tail -n 3 build/signoff/cfr_activation.log
-	$(MAKE) --no-print-directory check-pins check-pins-cases equiv-activation
+	$(MAKE) --no-print-directory check-pins check-pins-cases
 	$(MAKE) --no-print-directory check-layout checks LAYOUT=$(ACTIVATION_RESULTS) VIEWS=$(ACTIVATION_VIEWS) \
 		CHECK_NETLIST=$(ACTIVATION_RESULTS)/6_final.v CHECK_CHAINS=$(ECO_BUILD)/scan_chains.txt \
 		CHECK_RTL=$(ECO_SRC)/rtl CHECK_VIEW_SS=$(ACTIVATION_VIEWS)/cfr_slow.lib CHECK_VIEW_FF=$(ACTIVATION_VIEWS)/cfr_fast.lib

@@ -216,7 +216,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # the chains as stitched after the tree; a new flop takes its clock leaf and scan enable
-# from the nearest register of its clock that is on a chain
+# from the nearest chained register of its unit on the same ungated clock
 set chain_of [dict create]
 set chain_file [open $::env(CFR_CHAIN_FILE_CTS)]
 set header [gets $chain_file]
@@ -233,9 +233,9 @@ foreach entry $new_registers {
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
-  foreach sink [get_cells -quiet [all_registers -clock $clock -cells]] {
-    set other [sta::sta_to_db_inst $sink]
-    if {![$other isDoNotTouch] || ![dict exists $chain_of [$other getName]]} {
+  foreach peer [dict get $eco_clock_peers [$inst getName]] {
+    set other [$block findInst $peer]
+    if {$other == "NULL" || ![dict exists $chain_of [string map {\\ {}} [$other getName]]]} {
       continue
     }
     lassign [$other getLocation] other_x other_y
@@ -257,15 +257,15 @@ foreach entry $new_registers {
   }
   [$inst findITerm SE] connect $enable
   lappend touched_names [$enable getName]
-  dict set nearest [$inst getName] [$best getName]
+  dict set nearest [$inst getName] [string map {\\ {}} [$best getName]]
 }
 
 # each new flop joins the chain of its nearest register, right after it, unless that
 # register ends its chain; the chain file follows
 foreach entry $new_registers {
   set inst [lindex $entry 0]
-  set name [$inst getName]
-  set anchor [dict get $nearest $name]
+  set anchor [dict get $nearest [$inst getName]]
+  set name [string map {\\ {}} [$inst getName]]
   if {![dict exists $chain_of $anchor]} {
     error "eco: $anchor, nearest to $name, is on no chain"
   }
@@ -314,7 +314,7 @@ foreach name $start_nets {
     lappend held_nets $net
   }
 }
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # scan shift: the new links between chain neighbours get their hold repair there

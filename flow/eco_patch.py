@@ -375,6 +375,11 @@ def prove_equal(pairs, old_formulas, new_formulas, folder):
     return [key for (key, _, _), answer in zip(pairs, answers) if answer == "sat"]
 
 
+def database_name(name):
+    """The database escapes the brackets of a register's name, which are no bus index."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def data_pins(master, pins):
     return [pin for pin in sorted(pins) if pin not in ("CLK", "clk", "QN", "Q")]
 
@@ -414,6 +419,7 @@ def main():
     old_formulas = Formulas(old, directions, functions, "old")
     new_formulas = Formulas(new, directions, functions, "new")
     pairs = []
+    simulated = 0
     for key, name in sorted(new_registers.items()):
         master, pins = new.cells[name]
         if key not in old_registers:
@@ -425,15 +431,16 @@ def main():
                 changed.add(key)
             elif any(key.startswith(prefix) for prefix in arguments.exact):
                 pairs.append((key, old_formulas.term(old_pins[pin][0]), new_formulas.term(pins[pin][0])))
-            elif new_cones.value(pins[pin][0]) != old_cones.value(old_pins[pin][0]):
-                changed.add(key)
+            else:
+                simulated += 1
+                if new_cones.value(pins[pin][0]) != old_cones.value(old_pins[pin][0]):
+                    changed.add(key)
     for port, direction in sorted(new.ports.items()):
         if direction == "output":
             pairs.append((f"port {port}", old_formulas.term(port), new_formulas.term(port)))
     changed.update(prove_equal(pairs, old_formulas, new_formulas, os.path.dirname(os.path.abspath(out_path))))
-    print(f"eco_patch: {len(pairs)} cones proved by the SMT solver, "
-          f"{len(new_registers) - len(added) - len(pairs) + len([p for p in pairs if p[0].startswith('port ')])} "
-          f"compared on {Simulator.WIDTH} random patterns")
+    print(f"eco_patch: {len(pairs)} cones proved by the SMT solver, {simulated} compared on "
+          f"{Simulator.WIDTH} random patterns")
     for key in sorted(changed):
         if key.startswith("port "):
             sys.exit(f"eco_patch: the cone of output {key[5:]} changed, which is not handled")
@@ -542,7 +549,20 @@ def main():
             output_pin, output_net = new_output[key]
             connections = " ".join(f"{pin} {layout_net(pins[pin][0])}" for pin in data_pins(master, pins))
             connections += f" {output_pin} {output_net}"
-            out.write(f"  {{{{{name}}} {master} {pins['CLK'][0]} {{{connections}}}}}\n")
+            out.write(f"  {{{{{database_name(name)}}} {master} {pins['CLK'][0]} {{{connections}}}}}\n")
+        out.write("}\n")
+        # clock peers: registers of the same unit on the same synthesized clock, so that a new
+        # register never lands on a leaf behind a clock gate
+        out.write("set eco_clock_peers {\n")
+        for key in added:
+            master, pins = new.cells[new_registers[key]]
+            unit = key.split(".")[0] + "."
+            peers = sorted(layout_registers[other] for other, name in new_registers.items()
+                           if other.startswith(unit) and other not in added and other in layout_registers
+                           and new.cells[name][1].get("CLK", [None])[0] == pins["CLK"][0])
+            if not peers:
+                sys.exit(f"eco_patch: no register of {unit[:-1]} shares the clock of {key}")
+            out.write(f"  {{{database_name(new_registers[key])}}} {{{' '.join('{' + peer + '}' for peer in peers)}}}\n")
         out.write("}\n")
         out.write("set eco_changed_registers {\n")
         for key in changed:
