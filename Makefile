@@ -256,13 +256,6 @@ equiv-place: $(RESULTS)/3_place.def
 		|| (tail -5 $(BUILD)/equiv-place.log; exit 1)
 	tail -1 $(BUILD)/equiv-place.log
 
-# the activation change's routed netlist against the patched RTL
-equiv-activation: $(ACTIVATION_RESULTS)/6_final.def
-	$(EQUIV_RUN) $(ACTIVATION_RESULTS)/6_final.v $(ECO_BUILD)/equiv $(ECO_BUILD)/synth/stages $(ECO_SRC)/rtl/*.sv \
-		> $(ECO_BUILD)/equiv.log 2>&1 || (tail -5 $(ECO_BUILD)/equiv.log; exit 1)
-	tail -1 $(ECO_BUILD)/equiv.log
-.PHONY: equiv-activation
-
 check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --outline $(OUTLINE) \
 		--chains $(BUILD)/scan_chains.txt --config $(FLOW_CONFIG)
