@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``11e4479``, tagged ``v1.0``. ``make signoff`` ran
+Release 1.0 is commit ``11e4479``. ``make signoff`` ran
 from a clean clone of it, with ``build/`` a link to an empty folder and the
 locked limits beside the clone. The one command ran synthesis, floorplan,
 placement, the clock tree, routing, fill, the ECO stage, the hand-off views,

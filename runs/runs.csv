@@ -19,3 +19,8 @@ drc-former-grid,7e674bf,signoff-drc,63.4,0.0,8.5,0,124407,,
 drc-grid-m5-bar,accd79e,signoff-drc,35.9,0.0,9.1,0,86088,,
 ir-column,e6664a8,ir-column,,,,,,,
 release-1.0-tag,11e4479,signoff,35.9,0.0,9.1,0,86088,26608,61148
+activation-first-splice,24aedb9,eco-route,-21.1,-21.1,8.8,,,,
+activation-signoff-first,24aedb9,signoff,35.9,0.0,6.9,0,86882,,61478
+release-1.0-rebuilt,1e290c2,signoff,35.9,0.0,9.1,0,86088,26608,61148
+release-1.1,1e290c2,signoff,35.9,0.0,6.9,0,87021,26646,61454
+ir-column-activation,1e290c2,ir-column,,,,,,,
