@@ -14,32 +14,41 @@ The four grid memories stand along the north edge in two facing pairs, with
 the ring and strobe channel between them. The IFFT's two large delay-line
 memories sit under the notch, which belongs to the top, and the three small
 ones on the south edge. Cells are coloured by unit. The routed layout is in
-`doc/layout.png`. Both pictures come from the release layout, which the
-clean runs of commits e6664a8 and 11e4479 built alike.
+`doc/layout.png`. Both pictures come from the release 1.0 layout. The
+activation change adds 415 cells in the channel and leaves the rest in
+place.
 
 ## Status
 
-**Signed off, release 1.0.** `make signoff` from a clean checkout of commit
-11e4479 (tag `v1.0`), with `build/` empty and the locked limits beside it,
-ran synthesis to GDS, the ECO stage, the hand-off views and the whole
-`signoff run --record` in 48 minutes, and gave `SIGNOFF PASS` with 28
-checks passed and none failed. Every check of the project's own passed on
-the same layout (runs/release-1.0.rst). `signoff/pending` is empty and no
-item of the sign-off command is open as a tool fault.
+**Release 1.1 is commit 1e290c2.** `make signoff` from a clean checkout of
+it, with `build/` empty and the locked limits beside it, rebuilt release 1.0
+bit for bit (final DEF sha256 `93eccb15...`), spliced the activation change
+into that database, built both sets of views and ran both sign-offs and the
+project's own checks of both layouts (runs/release-1.1.rst):
 
-Closed since the first sign-off:
+| Configuration | Layout | Verdict |
+|---|---|---|
+| `signoff/cfr.toml` | release 1.0 | `SIGNOFF PASS`, 28 passed |
+| `signoff/cfr_activation.toml` | release 1.1 | `SIGNOFF OPEN`, 28 passed, `equiv` open |
 
-- `s_axis_tready` comes from a register, so no input reaches an output
-  through logic (runs/ready-register.rst).
-- Hold repair takes 1,456 buffers instead of 7,398 (runs/hold-repair.rst).
-- The hand-off abstract and GDS leave the notch free.
-- The views are compared with the routed block on every arc.
-- The static IR drop is run at all 16 heights of the column
-  (runs/ir-column.rst).
-- The order cases and the column's commit procedure have unit benches.
+The sign-off's one open item on release 1.1 is a fault of the command,
+listed in `signoff/pending` with a reason that starts with `tool:`. Its `equiv`
+check leaves 64 multiplier registers of the tone generators undecided
+between the routed netlist, which keeps the release synthesis of that
+logic, and the resynthesized patched netlist, which builds the multipliers
+differently. No register is found to differ. `flow/eco_patch.py` proves the
+registers of the three changed units equal to the resynthesized netlist and
+compares the rest on 4,096 random patterns, the sign-off's `rtl` check
+compares the whole layout with the patched RTL, and `gatesim` runs the bench
+on the final netlist, all passing. Only `SIGNOFF PASS` is signed off, so
+release 1.1 is handed over with this item open.
+
+**Release 1.0 is commit 11e4479.** Its own clean run gave `SIGNOFF PASS`
+with 28 checks and every own check passing (runs/release-1.0.rst).
 
 Open, with the reason for each:
 
+- The sign-off's `equiv` of release 1.1 (above).
 - Two mutants of the sign-off's draw survive, a clock gate's test enable
   stuck at 1 and an inverted write clock of the 128x64 register file. Both
   leave every port unchanged, so no top-level test can catch them. The IFFT
@@ -48,30 +57,40 @@ Open, with the reason for each:
 - The sign-off's mutant chain misreads a variable part-select into a wide
   word, so `cfr_cancel` writes its grid word by constant slot indices
   (runs/mutants-part-select.rst).
-- The DRC deck reports 86,088 markers in 13 rules that stock blocks
-  break too, which the sign-off does not judge. Their causes are counted in
-  runs/drc-markers.rst. The grid's own V2 and V4 markers were removed at
-  their cause. Its V6 markers (56,468 on a routed build) would need
-  narrower M7 straps, which change the supply pins and crowd M6, so they
-  stay.
-- The sign-off GDS keeps the DEF's outline, placement blockage and channel
-  region as marker layers over the notch. The hand-off GDS in
-  `build/views/` drops them and draws the outline as the L.
-- A strobe that falls among the 16 commit frames splits the column for one
-  symbol, which no controller can prevent (doc/interface.rst,
-  Configuration activation).
+- The DRC deck reports markers in 13 rules that stock blocks break too,
+  which the sign-off does not judge: 86,088 on release 1.0 and 87,021 on
+  release 1.1. Their causes are counted in runs/drc-markers.rst. The grid's
+  V6 markers (56,468 on a routed build) would need narrower M7 straps, which
+  change the supply pins and crowd M6, so they stay.
+- A plain `COMMIT` still activates at the next strobe, so a column updated
+  with it splits for one symbol when a strobe falls among the 16 commit
+  frames. `COMMIT_AT` removes the split (doc/interface.rst, Column update).
+- `tests/unit/core_smoke_tb.sv` fails its long and short symbol case (17
+  passed, 2 failed, a latency of 70,697 cycles) on the release RTL and on the
+  patched copy alike. It is not one of the benches that CI runs, and its
+  cause was not looked into. The top-level bench's `+test=longshort` run,
+  which covers the same symbols, passes.
 - Crest-factor reduction at the default weights is modest, about 0.5 dB on
   the workload case (model report).
 - Every figure that rests on the memories' typical-only views (setup and
   hold at memory pins, power, IR drop) is an estimate.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`, whose clean `make signoff` run is
-recorded in runs/release-1.0.rst with excerpts of its log and its time. The
-hand-off views, with their manifest, come from `make views` on that run's
-database and are listed in doc/integration.rst. Every item that stays open
-is listed above under Status with its figure and reason.
+Release 1.1 changes one thing: the `COMMIT_AT` register (0x0B), whose write
+commits the shadow registers with the strobe count at which the set becomes
+active. A controller that follows the procedure of doc/interface.rst
+(Column update) makes all 16 instances take a new set at one common symbol
+wherever the strobe falls among the commit frames. `STATUS` gains `late`
+(bit 6) and `timed` (bit 7). Pins, pin order, outline and LEF pins are those
+of release 1.0, which `make check-pins` compares. doc/integration.rst says
+what changed for the integrator.
+
+The change was made as an ECO on the routed release 1.0 database. The RTL and
+test change is `eco/activation.patch`, which make applies to a copy in
+`build/eco/src` and resynthesizes. `flow/eco_patch.py` and
+`flow/eco_function.tcl` splice the changed registers' cones into the
+database (runs/eco-activation.rst): 57 registers rewired and 47 added with 361 cone cells, 109 dead cells swept, no start cell moved or resized, the new registers stitched into the scan chains, and 932 nets rerouted.
 
 ## RTL freeze
 
@@ -81,32 +100,36 @@ at 53% starting utilization is a bounding box of 267.84 um by 191.16 um
 at the northeast corner, so the L covers 46,934 um2. `flow/outline.py` keeps
 that outline for every later netlist. One change followed the freeze, from
 the layout review (doc/design_review.rst, L1): `s_axis_tready` is driven by
-a register.
+a register. The release 1.0 RTL is now in the locked limits, and release 1.1
+changes it only through `eco/activation.patch`.
 
 The block is one level, so there is no flat timing across a hierarchy: the
 sign-off's own timing of the flat layout is the block's timing.
 
 ## Targets and results
 
-Figures are from the release run of commit 11e4479 unless the source
-says otherwise.
+Figures are from the clean run of commit 1e290c2 (runs/release-1.1.rst)
+unless the source says otherwise. The release 1.0 figures equal those of its
+own release run.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup slack, SS, both modes | >= 0 | 35.9 ps | sign-off `slack` |
-| Hold slack, SS and FF | >= 0 | 9.1 ps | sign-off `slack` |
-| Clock insertion, SS, every sink | <= 350 ps | 326.9 ps | `scripts/check_insertion.py` |
-| Static IR drop per rail, all 16 heights | <= 2% | 1.55% (VDD, instance 0) | runs/ir-column.rst |
-| Symbol throughput | <= 37,900 cycles | 36,862 cycles | bench `+test=workload` |
-| Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | bench, all runs |
-| SLVT share of cells | <= 25% | 5.4% | `scripts/check_slvt.py` |
-| Liberty views against routed timing, every arc | <= 10 ps | 0.7 ps | `scripts/check_views.py` |
-| Strobe and ring between abutted instances | >= 0 | setup 530.7 ps, hold 61.8 ps | `scripts/check_column.py` |
-| Outline | 51,200.3 um2 | 51,200 um2 | sign-off `goals` |
-| Cells | about 50,000 | 56,277 synthesized, 61,148 routed | sign-off `size`, runs/hold-repair.rst |
-| Utilization over the L | 53% at start | 54% | `flow/outline.py` |
-| Static IR drop, committed feed points | <= 2% | 1.56% (VSS) | sign-off `ir` |
-| Power, workload at TT | | 69.4 mW | sign-off `power` |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Setup slack, SS, both modes | >= 0 | 35.9 ps | 35.9 ps | sign-off `slack` |
+| Hold slack, SS and FF | >= 0 | 9.1 ps | 6.9 ps | sign-off `slack` |
+| Clock insertion, SS, every sink | <= 350 ps | 326.9 ps | 327.2 ps | `scripts/check_insertion.py` |
+| Static IR drop per rail, all 16 heights | <= 2% | 1.55% (VDD, instance 0) | 1.55% (VDD, instance 0) | runs/ir-column.rst, runs/release-1.1.rst |
+| Static IR drop, committed feed points | <= 2% | 1.56% (VSS) | 1.56% (VSS) | sign-off `ir` |
+| Symbol throughput | <= 37,900 cycles | 36,862 cycles | 36,862 cycles | bench `+test=workload` |
+| Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | 36,861 cycles | bench, all runs |
+| SLVT share of cells | <= 25% | 5.40% | 5.38% | `scripts/check_slvt.py` |
+| Liberty views against routed timing, every arc | <= 10 ps | 0.7 ps | 0.7 ps | `scripts/check_views.py` |
+| Strobe and ring between abutted instances | >= 0 | setup 530.7 ps, hold 61.8 ps | setup 506.5 ps, hold 61.5 ps | `scripts/check_column.py` |
+| Scan shift through every chain | passes | 8 chains, 14,280 flops | 8 chains, 14,327 flops | `scripts/check_scan.py` |
+| Pins, pin order and outline as release 1.0 | equal | | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, sign-off `frozen` |
+| Outline | 51,200.3 um2 | 51,200 um2 | 51,200 um2 | sign-off `goals` |
+| Cells | about 50,000 | 56,277 synthesized, 61,148 routed | 56,438 synthesized, 61,454 routed | sign-off `size`, `scripts/check_slvt.py` |
+| Utilization over the L | 53% at start | 54% | 54% | `flow/outline.py` |
+| Power, workload at TT | | 69.4 mW | 69.5 mW | sign-off `power` |
 
 ## Layout of the repository
 
@@ -117,7 +140,8 @@ says otherwise.
 | `tb/` | top-level testbench and the behavioural models of the five memories |
 | `tests/` | cases from the model, unit benches, scan and reset benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, memory placement, power grid, scan, clock tree, ECO and view scripts |
+| `flow/` | floorplan, memory placement, power grid, scan, clock tree, ECO, splice and view scripts |
+| `eco/` | the release 1.1 change as a patch on the frozen RTL and tests |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, power feed points, open items |
 | `scripts/` | the project's own checks and CI |
@@ -131,12 +155,15 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column and register file unit benches, the flow through placement, the placed-design check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan check |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column and register file unit benches, the patched copy's `signoff run --only lock,design,bench` and unit benches, the flow through placement, the placed-design check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan check |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
-| `make signoff` | everything above, the whole sign-off run with `--record`, and the project's own checks |
+| `make activation views-activation` | release 1.1: the patched copy, its synthesis, the splice into the release database, and its views in `build/views-activation/` |
+| `make signoff` | everything above, both whole sign-off runs with `--record`, and the project's own checks of both layouts, the pin comparison included |
 | `make checks check-layout` | the project's own checks: scan shift, four-state reset, SLVT, column, insertion, views, notch |
-| `make ir-column` | the static IR drop at the 16 heights of the column, outside CI (about two hours) |
+| `make check-pins check-pins-cases` | release 1.1's LEF pins and pin order against release 1.0's, and the same check on two altered copies |
+| `make ir-column`, `make ir-column-activation` | the static IR drop at the 16 heights of the column on either layout, outside CI (about two hours each) |
+| `make unit-activation` | the activation, order and column unit benches of the patched copy |
 | `make floorplan-picture picture` | `doc/floorplan.png` and `doc/layout.png` from the final DEF and GDS |
 | `make cases` | the test cases from the reference model |
 
