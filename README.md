@@ -67,9 +67,12 @@ Open, with the reason for each:
   frames. `COMMIT_AT` removes the split (doc/interface.rst, Column update).
 - `tests/unit/core_smoke_tb.sv` fails its long and short symbol case (17
   passed, 2 failed, a latency of 70,697 cycles) on the release RTL and on the
-  patched copy alike. It is not one of the benches that CI runs, and its
-  cause was not looked into. The top-level bench's `+test=longshort` run,
-  which covers the same symbols, passes.
+  patched copy alike. The bench predates the registered `s_axis_tready` and
+  counts a deferred short symbol's latency from its closing beat, where
+  doc/interface.rst (Input stream) counts it from the rise of the ready. It
+  is not one of the benches that CI runs, and it stays in as a listed miss.
+  The top-level bench's `+test=longshort` run, which follows the interface,
+  passes.
 - Crest-factor reduction at the default weights is modest, about 0.5 dB on
   the workload case (model report).
 - Every figure that rests on the memories' typical-only views (setup and
