@@ -133,4 +133,6 @@ CI
 ``bash .ci/run`` on a clean clone of commit ``dd37275`` (the release commit
 and the removal of an unused make target), with an empty ``HOME``, passed
 all 14 steps in 19.5 minutes, with the clean run and the IR run loading the
-machine beside it.
+machine beside it. On a clean clone of commit ``d264666`` (records and
+README after it) with the machine otherwise idle, it passed all 14 steps in
+14.4 minutes.
