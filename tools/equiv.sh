@@ -1,6 +1,6 @@
 #!/bin/bash
 # tools/equiv.sh NETLIST FOLDER STAGES RTL..: eqcheck of a netlist with stitched scan chains against the RTL,
-# guided by the stages of its synthesis
+# guided by the stages of its synthesis; STAGES may name several folders, joined by ':', all given as hints
 set -eu -o pipefail
 netlist=$1
 folder=$2
@@ -20,8 +20,15 @@ done
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$folder/in"
 folder=$(realpath "$folder")
-rm -rf "$folder/in/ref.v" "$folder/in/ref.v.boxes" "$folder/in/stages"
-cp -r "$stages" "$folder/in/stages"
+rm -rf "$folder/in/ref.v" "$folder/in/ref.v.boxes" "$folder"/in/stages*
+hints=()
+index=0
+IFS=: read -r -a stage_folders <<< "$stages"
+for stage_folder in "${stage_folders[@]}"; do
+  cp -r "$stage_folder" "$folder/in/stages$index"
+  hints+=("'in/stages$index'")
+  index=$((index + 1))
+done
 gatesyn ref --top cfr $(printf -- '--lib %s ' "${liberty[@]}") --remove-port scan_out \
   --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "$@" > "$folder/ref.log" 2>&1
 
@@ -48,7 +55,7 @@ golden_x: free
 clock: ['clk_core', 'clk_ring']
 constants: {scan_en: 0}
 control_rule: off
-hints: ['in/stages']
+hints: [$(IFS=,; echo "${hints[*]}" | sed 's/,/, /g')]
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: 8
