@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 include tools/tools.mk
+include tools/eco.mk
 
 BUILD ?= build/flow
 CORES ?= 8
@@ -28,6 +29,8 @@ ECO_PATCH = eco/activation.patch
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_NETLIST = $(ECO_BUILD)/synth/cfr.v
+# how the release synthesis built its operators and polarities, for the patched copy's synthesis
+ECO_CHOICES = $(ECO_BUILD)/choices.txt
 ECO_TESTS = $(sort $(shell git ls-files tb tests 2>/dev/null))
 ACTIVATION_RESULTS = $(BUILD)/results/asap7/cfr/activation
 ACTIVATION_SCRIPTS = flow/eco_patch.py flow/eco_function.tcl flow/rc.tcl flow/fastroute.tcl
@@ -56,7 +59,7 @@ REPORT = $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAM
 WRITE_DEF = CFR_DB=$(CURDIR)/$(1).odb CFR_DEF=$(CURDIR)/$(1).def CFR_NETLIST=$(CURDIR)/$(1).v $(PNR_RUN) flow/write_def.tcl
 
 .PHONY: all synth floorplan place cts route final eco views signoff check check-layout equiv-synth equiv-place picture cases FORCE
-.PHONY: eco-src eco-synth activation
+.PHONY: eco-src eco-choices eco-synth activation
 all: place
 
 # the stamp of a stage holds the sha256 of its inputs and changes only with them
@@ -75,7 +78,8 @@ $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(R
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(FINAL_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(SDC) constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ECO_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,eco-src,$(ECO_PATCH) design.json $(RTL) $(ECO_TESTS)))
-$(eval $(call stamp,eco-synth,$(ECO_PATCH) $(RTL) $(SDC) tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp,eco-choices,$(NETLIST) $(RTL) $(SDC) tools/synth.tcl tools/synth_choices.tcl tools/tools.mk tools/eco.mk))
+$(eval $(call stamp,eco-synth,$(ECO_PATCH) $(RTL) $(SDC) $(ECO_CHOICES) tools/synth.tcl tools/synth_like.tcl tools/tools.mk tools/eco.mk))
 $(eval $(call stamp,activation,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(NETLIST) $(ECO_NETLIST) $(SDC) \
 	$(BUILD)/scan_chains_cts.txt \
 	constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ACTIVATION_SCRIPTS) tools/tools.mk))
@@ -140,11 +144,29 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco-src.sha256
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	sed -i -E 's#"(rtl|tb|tests)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 
+# the release synthesis run again on the release RTL, writing how it built each operator and
+# which polarity each register took; its netlist must be the released one byte for byte, and
+# only then is the choices file taken
+eco-choices: $(ECO_CHOICES)
+$(ECO_CHOICES): $(STAMPS)/eco-choices.sha256
+	rm -rf $(ECO_BUILD)/choices $(ECO_CHOICES)
+	@mkdir -p $(ECO_BUILD)/choices
+	$(SYNTH_CHOICES_RUN) $(ECO_BUILD)/choices $(SDC) $(RTL) > $(ECO_BUILD)/choices/synth.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/choices/synth.log; exit 1)
+	cmp $(ECO_BUILD)/choices/cfr.v $(NETLIST) \
+		|| (echo "the choices run's netlist differs from the released netlist $(NETLIST)"; exit 1)
+	cp $(ECO_BUILD)/choices/choices.txt $(ECO_CHOICES)
+	@echo "choices: the release synthesis gives the released netlist byte for byte; $$(grep -c ' / ' $(ECO_CHOICES)) operators recorded"
+
+# the patched copy, synthesized by the release script with the operators and polarities
+# built as the release run chose them, so that the unchanged logic comes out as released
 eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(STAMPS)/eco-synth.sha256 $(ECO_SRC)/design.json
+	rm -rf $(ECO_BUILD)/synth
 	@mkdir -p $(ECO_BUILD)/synth
-	$(SYNTH_RUN) $(ECO_BUILD)/synth $(SDC) $(ECO_SRC)/rtl/*.sv > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	$(SYNTH_LIKE_RUN) $(ECO_CHOICES) $(ECO_BUILD)/synth $(SDC) $(ECO_SRC)/rtl/*.sv > $(ECO_BUILD)/synth/synth.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
+	grep 'FLOW-063' $(ECO_BUILD)/synth/synth.log
 
 # the changed registers' cones of the new netlist spliced into the routed release database,
 # placed and routed incrementally; written as the fill stage of a variant of its own
@@ -239,7 +261,7 @@ signoff: $(VIEWS)/cfr.lef views-activation
 	signoff run signoff/cfr_activation.toml --out build/signoff/cfr_activation -j 8 $(SIGNOFF_FLAGS) \
 		> build/signoff/cfr_activation.log 2>&1; echo $$? > build/signoff/cfr_activation.status
 	tail -n 3 build/signoff/cfr_activation.log
-	$(MAKE) --no-print-directory check-pins check-pins-cases
+	$(MAKE) --no-print-directory check-pins check-pins-cases equiv-activation
 	$(MAKE) --no-print-directory check-layout checks LAYOUT=$(ACTIVATION_RESULTS) VIEWS=$(ACTIVATION_VIEWS) \
 		CHECK_NETLIST=$(ACTIVATION_RESULTS)/6_final.v CHECK_CHAINS=$(ECO_BUILD)/scan_chains.txt \
 		CHECK_RTL=$(ECO_SRC)/rtl CHECK_VIEW_SS=$(ACTIVATION_VIEWS)/cfr_slow.lib CHECK_VIEW_FF=$(ACTIVATION_VIEWS)/cfr_fast.lib
@@ -255,6 +277,16 @@ equiv-place: $(RESULTS)/3_place.def
 	$(EQUIV_RUN) $(RESULTS)/3_place.v $(BUILD)/equiv/place $(BUILD)/synth/stages $(RTL) > $(BUILD)/equiv-place.log 2>&1 \
 		|| (tail -5 $(BUILD)/equiv-place.log; exit 1)
 	tail -1 $(BUILD)/equiv-place.log
+
+# an own check outside the sign-off: the activation change's routed netlist against the patched
+# RTL, guided by the stages of the patched copy's synthesis and by those of the release synthesis,
+# which built the unchanged logic that the layout keeps (tools/README.rst gives its outcome)
+equiv-activation: $(ACTIVATION_RESULTS)/6_final.def $(ECO_NETLIST)
+	$(EQUIV_RUN) $(ACTIVATION_RESULTS)/6_final.v $(ECO_BUILD)/equiv $(ECO_BUILD)/synth/stages:$(BUILD)/synth/stages \
+		$(ECO_SRC)/rtl/*.sv \
+		> $(ECO_BUILD)/equiv.log 2>&1 || (tail -5 $(ECO_BUILD)/equiv.log; exit 1)
+	tail -1 $(ECO_BUILD)/equiv.log
+.PHONY: equiv-activation
 
 check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --outline $(OUTLINE) \

@@ -303,9 +303,11 @@ close $chain_file
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
 
-# timing repair keeps to the new cells and nets, so that the rest stays as released
+# every repair keeps to the new cells and nets, so that the rest stays as released: the
+# placement estimate of an unchanged routed net is no reason to buffer it (in release 1.1
+# repair_design buffered seven such nets, one of them a grid memory's write data, whose
+# hold slack then fell from 39.5 to 6.9 ps)
 set held_nets {}
 foreach name $start_nets {
   set net [$block findNet $name]
@@ -314,6 +316,7 @@ foreach name $start_nets {
     lappend held_nets $net
   }
 }
+repair_design
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

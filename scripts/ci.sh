@@ -46,6 +46,8 @@ step activation-function signoff_verdict signoff/cfr_activation.toml build/ci/fu
 step activation-units make unit-activation
 step place make place
 step placed-design make check-place
+# release 1.2: the release synthesis again, writing its choices; its netlist must be the released one
+step activation-choices make eco-choices
 step equivalence make equiv-place
 step early bash -c 'signoff run signoff/cfr.toml --early build/flow/results/asap7/cfr/base/3_place.def --out build/ci/early | tee build/ci/early.log; [ ${PIPESTATUS[0]} -eq 0 ] && tail -n 1 build/ci/early.log | grep -Eq "^SIGNOFF PARTIAL( |\$)"'
 step floorplan make check
