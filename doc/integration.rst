@@ -11,17 +11,17 @@ the path's gain and power-meter block, which belongs to the top.
 A release is named by its commit. Figures that come from the layout are
 those of release 1.0, the run of ``make signoff`` on commit ``11e4479``
 (runs/release-1.0.rst), whose layout is that of the first clean run at
-``e6664a8``. Release 1.1 and what it changes for the top are described in
-Release 1.1 below.
+``e6664a8``. Releases 1.1 and 1.2 and what they change for the top are
+described in Release 1.1 and Release 1.2 below.
 
 Hand-off views
 --------------
 
 ``make views`` writes every view from the signed-off database
 (``build/flow/results/asap7/cfr/eco/6_final.*``) into ``build/views/``.
-``make views-activation`` writes the same files for release 1.1 from
-``build/flow/results/asap7/cfr/activation/6_final.*`` into
-``build/views-activation/``.
+``make views-activation`` writes the same files for the activation change
+(release 1.2) from ``build/flow/results/asap7/cfr/activation/6_final.*``
+into ``build/views-activation/``.
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +445,23 @@ ring node, the strobe stage and the crossing, which lie beside the ring and
 strobe pins, and the Liberty models, parasitics and netlist of release 1.0
 do not describe them. The top reads every view of ``build/views-activation/``
 and times the column again with them. ``make signoff`` runs the column check
-and the views check on the release 1.1 views. The boundary, insertion and
-IR figures of this document are those of release 1.0, and those of the
-release 1.1 layout are not repeated here (see runs/eco-activation.rst).
+and the views check on the activation change's views. The boundary,
+insertion and IR figures of this document are those of release 1.0, and
+those of the change's layouts are not repeated here (see
+runs/eco-activation.rst).
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, registers, ports, pin order, outline and LEF
+pins of release 1.1. Its layout is the activation change spliced again into
+the release 1.0 database from a new reference netlist (runs/eco-activation.rst,
+Release 1.2), without the seven buffers that release 1.1's splice had put on
+unchanged nets. Its cells and wires differ from release 1.1's, so its views
+replace those of release 1.1: ``make views-activation`` writes them to
+``build/views-activation/``, and the top times the column again with them.
+``scripts/check_pins.py`` compares its pins and pin order with release 1.0's
+as part of ``make signoff``.
 
 Known weaknesses
 ----------------

@@ -1,6 +1,10 @@
 Release 1.1: timed activation as an ECO
 =======================================
 
+This record describes the splice as release 1.1 made it, and below, under
+Release 1.2, what changed when it was redone from the new reference and
+the cause of release 1.1's hold change.
+
 Release 1.1 adds the ``COMMIT_AT`` register, so that the 16 instances of a
 column take a new set at one common strobe wherever the strobe falls among
 the commit frames (doc/design_review.rst, S5 and the review of the
@@ -198,3 +202,82 @@ Open
 - The project's equivalence tool did not prove the routed netlist against
   the patched RTL either (tools/README.rst): with either synthesis' stages
   as hints it ended without a relation between the registers.
+
+Release 1.2
+-----------
+
+Release 1.2 redoes the splice from a new reference and mends a fault of the
+splice that release 1.1's hold figure showed.
+
+The reference
+~~~~~~~~~~~~~
+
+The change's reference, ``files.synth`` of ``signoff/cfr_activation.toml``
+and the source of the spliced cones, is now the patched copy synthesized
+with the choices that the release synthesis recorded (``make eco-choices``,
+``make eco-synth``; runs/equiv-choices.rst). From it ``flow/eco_patch.py``
+finds the same registers and one cone cell fewer:
+
+.. code-block:: text
+
+   eco_patch: 468 cones proved by the SMT solver, 13965 compared on 4096 random patterns
+   eco_patch: 57 changed registers, 47 new registers, 360 cone cells, 218 cone inputs
+
+The 57 changed and 47 new registers are those of release 1.1, name for name.
+
+Hold at a grid memory's write data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's worst hold path at FF was
+``u_grid_buffer.macro_write_data[3][244]`` to the grid memory
+``gen_macro[3]`` (``wd_in[244]``). Timed by OpenSTA with the sign-off's FF
+parasitics of each layout (the clean run of ``1e290c2``), with the same
+clock tree and cells on the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - hold slack, ``wd_in[244]`` of ``gen_macro[3]``
+     - 39.5 ps
+     - 6.9 ps
+   * - clock at the launching flop / at the memory
+     - 152.6 / 147.1 ps
+     - 152.9 / 147.1 ps
+   * - load on the flop's ``QN`` (net ``_003920_``)
+     - 14.9 fF, slew 91.6 ps
+     - 1.8 fF, slew 17.1 ps
+   * - ``QN`` delay, then the inverter ``_078873_`` to the memory
+     - 59.9 ps, 15.8 ps
+     - 33.2 ps, 10.5 ps
+   * - data arrival at the memory
+     - 231.7 ps
+     - 199.4 ps
+
+The flop's ``QN`` also carries the scan chain to
+``u_grid_buffer.process_read_data[157]/SI``, about 90 um away over M7. In
+release 1.0 that wire loads the flop and slows the write data by 32 ps. In
+release 1.1 a buffer, ``load_slew8311`` (``BUFx3``), stands between the flop
+and that wire, so the flop sees 1.8 fF and the data arrive 32.3 ps earlier.
+
+The buffer came from the splice. ``flow/eco_function.tcl`` ran the load
+repair (``repair_design``) before it held the start nets, on wires estimated
+from placement. The repair buffered seven start nets, ``load_slew8306`` to
+``load_slew8312``. Two of them had gained a new cone cell (the ring reset and
+the buffered input ``net321``), and the buffer put the new cell behind it.
+Five had no changed pin at all: three scan links (this one, one into
+``gen_tone[1]`` and one into an IFFT pair's counter), the net that feeds the
+core reset's bypass and two hold buffers, and a net into three gates of the
+release's logic. None of them fails a limit in release 1.0's sign-off. Only
+the timing repair after it kept to new nets, as the splice meant.
+The seven buffers were the "7 buffers of the load repair" among release
+1.1's 415 added cells. The other causes looked for did not show: no swept
+cell lies on the path, the clock arrives within 0.3 ps of release 1.0's at
+both ends, and the new registers hang on no clock leaf of this path.
+
+The splice now holds every start net before the load repair as well as
+before the timing repair. The load repair then inserts no buffer, and the
+splice adds 407 cells: 360 cone cells and
+the 47 registers.
