@@ -47,7 +47,8 @@ def main():
                 count += 1
     with open(sys.argv[3], "w") as out:
         out.write("\n".join(mapped) + "\n")
-    print(f"choices_map: {count} of {len(patched)} operators take the release line of the same place and shape")
+    operators = sum(1 for line in patched if not line.startswith("cover "))
+    print(f"choices_map: {count} of {operators} operators take the release line of the same place and shape")
 
 
 if __name__ == "__main__":
