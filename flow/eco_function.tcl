@@ -81,6 +81,45 @@ foreach register $eco_new_registers {
   lappend new_registers [list $inst $clock]
 }
 
+# input ports keep their buffers: a new load on an input port's net moves to the output of the
+# buffer that is that net's one start load, as in the release every input meets a buffer first
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set start_loads {}
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $start_status [[$iterm getInst] getName]]} {
+      lappend start_loads $iterm
+    } else {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0 || [llength $start_loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $start_loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffered NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffered [$iterm getNet]
+    }
+  }
+  if {$buffered == "NULL"} {
+    error "eco: the buffer [$buffer getName] of input [$bterm getName] drives no net"
+  }
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  puts "eco: [llength $new_loads] new loads of input [$bterm getName] moved behind [$buffer getName]"
+}
+
 # changed registers take their new cones; the nets they leave are rerouted
 set touched_nets {}
 foreach register $eco_changed_registers {
