@@ -281,3 +281,32 @@ The splice now holds every start net before the load repair as well as
 before the timing repair. The load repair then inserts no buffer, and the
 splice adds 407 cells: 360 cone cells and
 the 47 registers.
+
+Input ports keep their buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first splice of release 1.2 (final DEF sha256 ``672acf35...``) passed
+every own check and every sign-off check but two. ``equiv`` stayed open as
+in runs/equiv-choices.rst, and ``electrical`` failed:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 550 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_ring_n
+
+The patched netlist's cones copy the ring reset's test bypass (an AND-OR
+cell choosing ``rst_ring_n`` under ``test_mode``), so one new cone cell reads
+the raw port. In release 1.1 one of the seven buffers of the load repair
+stood there by chance. In the release database the port's one load is a
+buffer (``hold8293``). The splice now moves a new load of an input port to
+the output of the buffer that is that port's one start load, and logs it:
+
+.. code-block:: text
+
+   eco: 1 new loads of input rst_ring_n moved behind hold8293
+   eco: 360 cone cells and 47 registers added, 57 registers rewired, 109 dead cells removed
+
+That splice's final DEF has the sha256 ``94ae5049...``; its sign-off and own
+checks are those of runs/release-1.2.rst. On the first splice, the hold
+slack was 9.1 ps at FF in both modes, as on release 1.0, and the traced path
+to ``wd_in[244]`` of ``gen_macro[3]`` had 39.5 ps again.
