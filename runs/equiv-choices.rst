@@ -24,11 +24,11 @@ Try 1: the patched copy built with the release run's choices
 ------------------------------------------------------------
 
 The synthesis followed the release run's choices for 205 of 228 operators.
-The splice finds the same 57 changed and 47 new registers from this netlist;
-one cone cell fewer (360 against 361), so the splice was redone (runs/eco-activation.rst).
-The sign-off's equiv on the release 1.1 layout against this reference
-(``signoff run ... --only equiv`` with ``files.synth`` set to it, 11:09 UTC,
-2026-12-21):
+The splice finds the same 57 changed and 47 new registers from this
+netlist, and one cone cell fewer (360 against 361), so the splice was redone
+(runs/eco-activation.rst). The sign-off's equiv on the release 1.1 layout
+against this reference (``signoff run ... --only equiv`` with
+``files.synth`` set to it, ended 11:23 UTC on 2026-12-21):
 
 .. code-block:: text
 
@@ -70,8 +70,8 @@ gives each of the 22 the release line under its new identity; the patched
 copy was synthesized again with that file. The synthesis then followed all
 228, and its estimate still listed the four sums of ``gen_tone[0]`` in
 radix 4 (9,091 and 7,060 full-adder cells in the cones). The sign-off's
-equiv on the release 1.2 layout (final DEF sha256 ``672acf35...``) against
-this netlist, 11:29 UTC:
+equiv on the first release 1.2 splice (final DEF sha256 ``672acf35...``) against
+this netlist, ended 11:42 UTC:
 
 .. code-block:: text
 
@@ -111,7 +111,35 @@ moves the pick (not tries: none of them is the change):
 
 The tone generator's text, its inputs and their timing are the same in all
 of them; the pick of the product form follows whether the strobe stage's new
-window and late logic is built. The synthesis offers no setting that picks a
+window and late logic is built.
+
+The synthesis' own plan figures, in ``estimate.rpt`` of the release 1.2
+clean run (runs/release-1.2.rst: ``build/flow/synth`` for the release,
+``build/eco/synth`` for the patched copy) suggest that the pick is not one
+that the recorded times decide. Both builds give these eight sums the same
+input time (100.684 ps). The rows that the patched copy no longer builds,
+and the radix-4 plans that it lists in their place (area, output time in
+ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, AND rows not in the patched copy
+     - Patched copy, radix 4
+   * - 50.5, 624.759
+     - 52.4, 650.516
+   * - 50.0, 624.882
+     - 50.2, 648.553
+   * - 49.4, 664.451
+     - 47.0, 611.531
+   * - 49.4, 664.451
+     - 46.9, 615.623
+
+(The report does not pair the lines; the rows are in its order.) By these
+figures the radix-4 plans are neither all smaller nor all earlier than the
+rows they replace, at the same input times, while the estimate of the whole
+block moves by 1 ps (met with 1 ps to spare on the release, 0 ps on the
+patched copy). The synthesis offers no setting that picks a
 product form, and its choices file does not hold the pick, so no third try
 was made: a new seed would draw the design again without addressing that
 cause.

@@ -24,3 +24,9 @@ activation-signoff-first,24aedb9,signoff,35.9,0.0,6.9,0,86882,,61478
 release-1.0-rebuilt,1e290c2,signoff,35.9,0.0,9.1,0,86088,26608,61148
 release-1.1,1e290c2,signoff,35.9,0.0,6.9,0,87021,26646,61454
 ir-column-activation,1e290c2,ir-column,,,,,,,
+equiv-choices-try1,f5da2da,equiv,,,,,,,
+equiv-choices-try2,f5da2da,equiv,,,,,,,
+activation-signoff-1.2-first,058eea2,signoff,,,9.1,,,,61446
+release-1.2-rebuilt,5ed98b9,signoff,35.9,0.0,9.1,0,86088,,61148
+release-1.2,5ed98b9,signoff,35.9,0.0,9.1,0,86608,,61446
+ir-column-activation,5ed98b9,ir-column,,,,,,,

@@ -16,16 +16,16 @@ cfr,timed_endpoints,60330
 cfr,wire_length_um,496025
 cfr_activation,bench_latency_cycles,36861
 cfr_activation,bench_symbol_cycles,36862
-cfr_activation,cell_area_um2,9928.48
+cfr_activation,cell_area_um2,9927.96
 cfr_activation,core_area_um2,50213.5
 cfr_activation,die_area_um2,51200.3
 cfr_activation,excepted_endpoints,372
 cfr_activation,exceptions,14
-cfr_activation,hold_slack_ns,0.006908
+cfr_activation,hold_slack_ns,0.009062
 cfr_activation,max_delays_ns,0.941
 cfr_activation,period_ns,0.941
-cfr_activation,power_mw,69.4947
+cfr_activation,power_mw,69.4934
 cfr_activation,setup_slack_ns,0.035856
-cfr_activation,synth_cells,56438
+cfr_activation,synth_cells,56463
 cfr_activation,timed_endpoints,60520
-cfr_activation,wire_length_um,501594
+cfr_activation,wire_length_um,501043
