@@ -463,6 +463,41 @@ replace those of release 1.1: ``make views-activation`` writes them to
 ``scripts/check_pins.py`` compares its pins and pin order with release 1.0's
 as part of ``make signoff``.
 
+For the integrator, only the views' figures change; ports, pins, pin order,
+outline, supply pins, scan chains and the register map are those of
+release 1.1. From the clean run of release 1.2 (runs/release-1.2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - strobe setup between abutted instances, SS
+     - 530.7 ps
+     - 506.5 ps
+     - 486.7 ps
+   * - ring hold between abutted instances, FF
+     - 61.8 ps
+     - 61.5 ps
+     - 62.2 ps
+   * - latest clock insertion, SS
+     - 326.9 ps
+     - 327.2 ps
+     - 327.1 ps
+   * - views against routed timing, largest gap
+     - 0.7 ps
+     - 0.7 ps
+     - 0.7 ps
+   * - worst static IR drop of the 16 heights
+     - 1.55%
+     - 1.55%
+     - 1.55%
+
+The top reads the views of ``build/views-activation/`` of release 1.2 in
+place of release 1.1's.
+
 Known weaknesses
 ----------------
 
