@@ -4,3 +4,5 @@
 SYNTH_CHOICES_RUN = $(SYNTH_EXE) tools/synth_choices.tcl
 # the release script building as a choices file tells (arguments: choices file, output folder, SDC, RTL files)
 SYNTH_LIKE_RUN = $(SYNTH_EXE) tools/synth_like.tcl
+# prints the synthesis log's count of operators built as the choices file tells (argument: log)
+SYNTH_LIKE_COUNT = grep 'FLOW-063'
