@@ -166,7 +166,7 @@ $(ECO_NETLIST): $(STAMPS)/eco-synth.sha256 $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_BUILD)/synth
 	$(SYNTH_LIKE_RUN) $(ECO_CHOICES) $(ECO_BUILD)/synth $(SDC) $(ECO_SRC)/rtl/*.sv > $(ECO_BUILD)/synth/synth.log 2>&1 \
 		|| (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
-	grep 'FLOW-063' $(ECO_BUILD)/synth/synth.log
+	$(SYNTH_LIKE_COUNT) $(ECO_BUILD)/synth/synth.log
 
 # the changed registers' cones of the new netlist spliced into the routed release database,
 # placed and routed incrementally; written as the fill stage of a variant of its own

@@ -19,8 +19,8 @@ Release 1.0 rebuilt
 
 The rebuilt release 1.0 database is the released one: its ``6_final.def``
 has the sha256 ``93eccb15...`` of runs/release-1.0.rst, and the release
-synthesis with ``report_choices`` wrote the released netlist byte for byte
-(``cmp`` in ``make eco-choices``). Its sign-off:
+synthesis run that also records its choices wrote the released netlist byte
+for byte (``cmp`` in ``make eco-choices``). Its sign-off:
 
 .. code-block:: text
 
@@ -53,12 +53,9 @@ The activation change
 
 ``make eco-choices`` wrote the release run's choices and compared its
 netlist with the released one (``cmp``, equal). ``make eco-synth`` built the
-patched copy following them:
-
-.. code-block:: text
-
-   Note: [FLOW-063] 205 of 228 operators are built as the file of -like tells
-   Note: [FLOW-040] 56472 cells, 14331 of them registers, area 24652.9; the clock of 941 ps is met with 0 ps to spare, ...
+patched copy following them: 205 of 228 operators as recorded, 56,472 cells
+of which 14,331 registers, and the clock met by the synthesis' estimate with
+0 ps to spare (its lines are in tools/README.rst).
 
 The splice from that netlist gave the final DEF sha256 ``94ae5049...``, the
 same as the splice recorded in runs/eco-activation.rst (Input ports keep
@@ -109,7 +106,6 @@ Its own checks:
 
    CHECK pins: PASS 118 pins and 117 pin-order lines equal
    pin cases: pass
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
    latest late arrival at slow: 327.1 ps ..., limit 350.0 ps
    check_views: PASS, every arc of the views matches a figure of the layout
    check_notch: PASS, notch 200.88 127.44 267.84 191.16 free in the LEF and the GDS
@@ -119,8 +115,9 @@ Its own checks:
    CHECK column: PASS setup 486.7 ps (sym_strobe_out), hold 62.2 ps (ring_out_data[4])
 
 The views' largest gap is 0.7 ps. The project's own equivalence run
-(``make equiv-activation``) proved the routed netlist equal to the patched
-RTL in about one minute (16:04:15 to 16:05:14 UTC). ``pin cases`` is the pin
+(``make equiv-activation``, between the pin cases and the insertion check)
+proved the routed netlist equal to the patched RTL in about one minute
+(16:04:15 to 16:05:14 UTC); its verdict line is in tools/README.rst. ``pin cases`` is the pin
 check failing, as it must, on a copy of the LEF with one pin shape moved and
 on a pin-order file with one layer changed.
 
