@@ -163,4 +163,11 @@ the printed digit. At the committed feed points the sign-off's ``ir`` gave
 CI
 --
 
-CI_SECTION
+``bash .ci/run`` on a clean clone of commit ``021df73`` (records, README and
+the move of the like build's count pattern into ``tools/eco.mk`` after the
+release commit), with an empty ``HOME``, passed all 15 steps in 12.8 minutes
+(768 s, ended 16:28 UTC), with a second clean run of ``make signoff``
+loading the machine beside it. The steps include the patched copy's source,
+function and unit benches (``activation-source``, ``activation-function``,
+``activation-units``) and the release synthesis run again with its recorded
+choices (``activation-choices``).
