@@ -122,9 +122,38 @@ check failing, as it must, on a copy of the LEF with one pin shape moved and
 on a pin-order file with one layer changed.
 
 The column's strobe setup is 486.7 ps, against 530.7 ps on release 1.0 and
-506.5 ps on release 1.1. ``strobe_out`` also drives the change's new window
-logic (runs/eco-activation.rst); why release 1.2 is 19.8 ps below release
-1.1 was not traced. The margin against the limit of 0 ps stays large.
+506.5 ps on release 1.1. ``strobe_out``'s register output net (``_014204_``)
+drives the output inverter towards ``sym_strobe_out`` and, since release
+1.1, two cells of the change's cones (an ``INVx1`` and an ``AND5x1``) as
+well. To trace the step from release 1.1, ``make activation`` was run again
+at commit ``1e290c2`` (4 threads, on a copy of this run's release 1.0
+build): it gave release 1.1's final DEF, sha256 ``939d7a83...``, in
+147 s. The net's loads are the same in both releases; its routed wire is
+not, as the splice places the two cone cells otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Routed wire of ``_014204_``
+     - Cone inverter at
+     - Cone ``AND5x1`` at
+   * - release 1.0
+     - 30.4 um
+     -
+     -
+   * - release 1.1
+     - 42.5 um
+     - (92.72, 63.18)
+     - (90.40, 71.82)
+   * - release 1.2
+     - 50.1 um
+     - (89.32, 63.72)
+     - (90.34, 76.41)
+
+The extra wire and its load on the register's output slow the path to
+``sym_strobe_out``. The margin against the limit of 0 ps stays large, and
+no change was made for it.
 
 IR drop at the 16 heights
 -------------------------

@@ -79,8 +79,9 @@ Open, with the reason for each:
   V6 markers (56,468 on a routed build) would need narrower M7 straps, which
   change the supply pins and crowd M6, so they stay.
 - The column's strobe setup fell from 530.7 ps on release 1.0 to 506.5 ps
-  on release 1.1 and 486.7 ps on release 1.2, as `strobe_out` also drives
-  the new window logic; the step from 1.1 to 1.2 was not traced
+  on release 1.1 and 486.7 ps on release 1.2: `strobe_out`'s register output
+  also drives two cone cells of the change, and its routed wire grew from
+  30.4 um to 42.5 um and 50.1 um as the splice placed them
   (runs/release-1.2.rst). The limit is 0 ps.
 - The change's cones copy the ring reset's test bypass (an AND-OR cell that
   chooses `rst_ring_n` under `test_mode`) from the patched netlist, so
