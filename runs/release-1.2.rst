@@ -189,6 +189,24 @@ Every height passes, and every drop equals that of releases 1.0 and 1.1 to
 the printed digit. At the committed feed points the sign-off's ``ir`` gave
 1.56% (VSS) and 0.72% (VDD) on both layouts.
 
+A second clean run
+------------------
+
+``make signoff`` ran again from a clean clone of commit ``021df73`` (the
+release commit, records, README and the move of the like build's count
+pattern into ``tools/eco.mk``), with ``build/`` empty and the locked limits
+beside it, from 16:15:29 to 18:06:58 UTC (111 minutes, with CI beside it for
+its first 13 minutes), and exited 0. Both final DEFs have the sha256s above
+(``93eccb15...`` and ``94ae5049...``), the patched netlist and every view
+of both sets are the same files byte for byte but for the GDS files, which
+differ only in the library and structure date fields, and the manifests,
+which name their commit; and both sign-offs gave the same
+verdicts (``SIGNOFF PASS cfr: 28 passed``; ``SIGNOFF OPEN cfr_activation``,
+28 passed, ``equiv`` open on the same 64 registers) with the same figures, so
+``--record`` left ``runs/signoff.csv`` as it was. Every own check passed
+with the same figures, and ``make equiv-activation`` again ended with
+exit 0.
+
 CI
 --
 

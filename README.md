@@ -27,7 +27,9 @@ bit for bit (final DEF sha256 `93eccb15...`), synthesized the patched copy
 with the choices that the release synthesis recorded, spliced the
 activation change into the release database from that netlist, built both
 sets of views and ran both sign-offs and the project's own checks of both
-layouts, every one of which passed (runs/release-1.2.rst):
+layouts, every one of which passed (runs/release-1.2.rst). A second clean
+run, of commit 021df73 (records and one make line after it), gave the same
+layouts, verdicts and figures:
 
 | Configuration | Layout | Verdict |
 |---|---|---|
