@@ -218,3 +218,7 @@ loading the machine beside it. The steps include the patched copy's source,
 function and unit benches (``activation-source``, ``activation-function``,
 ``activation-units``) and the release synthesis run again with its recorded
 choices (``activation-choices``).
+
+On a clean clone of commit ``ce79c58`` (the records of the second clean
+run), with an empty ``HOME`` and the machine otherwise idle, it passed all
+15 steps in 11.9 minutes (715 s, ended 18:20 UTC).

@@ -33,3 +33,4 @@ ir-column-activation,5ed98b9,ir-column,,,,,,,
 ci-release-1.2,021df73,ci,,,,,,,
 activation-1.1-rebuilt,1e290c2,activation,,,,,,,
 release-1.2-second,021df73,signoff,35.9,0.0,9.1,0,86608,,61446
+ci-release-1.2-records,ce79c58,ci,,,,,,,
