@@ -80,7 +80,8 @@
       "+test=ring_reset",
       "+test=commit",
       "+test=ties",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=activation"
     ]
   },
   "spec": "doc/specification.rst",

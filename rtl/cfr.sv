@@ -59,6 +59,8 @@ module cfr #(
   logic [7:0]  shadow_weight_16qam;
   logic [2:0]  shadow_iterations;
   logic        commit;
+  logic        commit_timed;
+  logic [7:0]  commit_count;
   logic        commit_busy;
   logic [7:0]  ring_status;
   logic [7:0]  ring_strobe_count;
@@ -77,6 +79,8 @@ module cfr #(
     .shadow_weight_16qam  (shadow_weight_16qam),
     .shadow_iterations    (shadow_iterations),
     .commit               (commit),
+    .commit_timed         (commit_timed),
+    .commit_count         (commit_count),
     .commit_busy          (commit_busy),
     .status               (ring_status),
     .strobe_count         (ring_strobe_count),
@@ -85,6 +89,9 @@ module cfr #(
 
   // configuration crossing
   logic        cfg_valid;
+  logic        cfg_reload;
+  logic        cfg_timed;
+  logic [7:0]  cfg_count;
   logic [23:0] cfg_threshold;
   logic [7:0]  cfg_weight_unused;
   logic [7:0]  cfg_weight_qpsk;
@@ -98,6 +105,8 @@ module cfr #(
     .clk_ring             (clk_ring),
     .rst_ring_n           (rst_ring_sync_n),
     .commit               (commit),
+    .commit_timed         (commit_timed),
+    .commit_count         (commit_count),
     .shadow_threshold     (shadow_threshold),
     .shadow_weight_unused (shadow_weight_unused),
     .shadow_weight_qpsk   (shadow_weight_qpsk),
@@ -110,6 +119,9 @@ module cfr #(
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_sync_n),
     .cfg_valid            (cfg_valid),
+    .cfg_reload           (cfg_reload),
+    .cfg_timed            (cfg_timed),
+    .cfg_count            (cfg_count),
     .cfg_threshold        (cfg_threshold),
     .cfg_weight_unused    (cfg_weight_unused),
     .cfg_weight_qpsk      (cfg_weight_qpsk),
@@ -128,6 +140,8 @@ module cfr #(
   logic [2:0]  active_iterations;
   logic        running_default;
   logic        set_pending;
+  logic        set_timed;
+  logic        set_late;
 
   cfr_strobe u_strobe (
     .clk                  (clk_core),
@@ -135,6 +149,9 @@ module cfr #(
     .strobe_in            (sym_strobe_in),
     .strobe_out           (sym_strobe_out),
     .cfg_valid            (cfg_valid),
+    .cfg_reload           (cfg_reload),
+    .cfg_timed            (cfg_timed),
+    .cfg_count            (cfg_count),
     .cfg_threshold        (cfg_threshold),
     .cfg_weight_unused    (cfg_weight_unused),
     .cfg_weight_qpsk      (cfg_weight_qpsk),
@@ -147,6 +164,8 @@ module cfr #(
     .active_iterations    (active_iterations),
     .running_default      (running_default),
     .set_pending          (set_pending),
+    .set_timed            (set_timed),
+    .set_late             (set_late),
     .strobe_count         (strobe_count)
   );
 
@@ -194,7 +213,7 @@ module cfr #(
     .status_resync  (status_resync)
   );
 
-  assign core_status = {2'b00, set_pending, running_default, status_stall, status_resync, status_short, status_long};
+  assign core_status = {set_timed, set_late, set_pending, running_default, status_stall, status_resync, status_short, status_long};
 
   // sequencer
   logic [23:0] threshold;

@@ -2,6 +2,8 @@ module cfr_config_sync (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
   input  logic        commit,
+  input  logic        commit_timed,
+  input  logic [7:0]  commit_count,
   input  logic [23:0] shadow_threshold,
   input  logic [7:0]  shadow_weight_unused,
   input  logic [7:0]  shadow_weight_qpsk,
@@ -14,6 +16,9 @@ module cfr_config_sync (
   input  logic        clk_core,
   input  logic        rst_core_n,
   output logic        cfg_valid,
+  output logic        cfg_reload,
+  output logic        cfg_timed,
+  output logic [7:0]  cfg_count,
   output logic [23:0] cfg_threshold,
   output logic [7:0]  cfg_weight_unused,
   output logic [7:0]  cfg_weight_qpsk,
@@ -24,8 +29,8 @@ module cfr_config_sync (
   input  logic [7:0]  core_symbol_count
 );
 
-  localparam int SET_WIDTH = 51;
-  localparam logic [SET_WIDTH-1:0] DEFAULT_SET = {3'd4, 8'h20, 8'h40, 8'hFF, 24'h064000};
+  localparam int SET_WIDTH = 60;
+  localparam logic [SET_WIDTH-1:0] DEFAULT_SET = {1'b0, 8'h00, 3'd4, 8'h20, 8'h40, 8'hFF, 24'h064000};
 
   // ring domain: committed set and its transfer
   logic [SET_WIDTH-1:0] committed;
@@ -110,7 +115,7 @@ module cfr_config_sync (
       config_request <= 1'b0;
     end else begin
       if (commit) begin
-        committed <= {shadow_iterations, shadow_weight_16qam, shadow_weight_qpsk,
+        committed <= {commit_timed, commit_count, shadow_iterations, shadow_weight_16qam, shadow_weight_qpsk,
                       shadow_weight_unused, shadow_threshold};
       end
 
@@ -143,13 +148,17 @@ module cfr_config_sync (
       config_acknowledge <= 1'b0;
       reload <= 1'b1;
       cfg_valid <= 1'b0;
-      {cfg_iterations, cfg_weight_16qam, cfg_weight_qpsk, cfg_weight_unused, cfg_threshold} <= DEFAULT_SET;
+      cfg_reload <= 1'b0;
+      {cfg_timed, cfg_count, cfg_iterations, cfg_weight_16qam, cfg_weight_qpsk, cfg_weight_unused,
+       cfg_threshold} <= DEFAULT_SET;
     end else begin
       config_acknowledge <= config_request_core;
       cfg_valid <= config_capture;
       if (config_capture) begin
         reload <= 1'b0;
-        {cfg_iterations, cfg_weight_16qam, cfg_weight_qpsk, cfg_weight_unused, cfg_threshold} <= send_set;
+        cfg_reload <= reload;
+        {cfg_timed, cfg_count, cfg_iterations, cfg_weight_16qam, cfg_weight_qpsk, cfg_weight_unused,
+         cfg_threshold} <= send_set;
       end
     end
   end

@@ -11,6 +11,8 @@ module cfr_ring_node (
   output logic [7:0]  shadow_weight_16qam,
   output logic [2:0]  shadow_iterations,
   output logic        commit,
+  output logic        commit_timed,
+  output logic [7:0]  commit_count,
   input  logic        commit_busy,
   input  logic [7:0]  status,
   input  logic [7:0]  strobe_count,
@@ -37,6 +39,7 @@ module cfr_ring_node (
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_STROBE_COUNT = 8'h09;
   localparam logic [7:0] ADDRESS_SYMBOL_COUNT = 8'h0A;
+  localparam logic [7:0] ADDRESS_COMMIT_AT = 8'h0B;
 
   logic       previous_valid;
   logic [1:0] previous_beat;
@@ -49,6 +52,7 @@ module cfr_ring_node (
   logic [1:0] beat;
   logic       access;
   logic       write;
+  logic       commit_write;
   logic [7:0] read_data;
   logic [7:0] forward_data;
 
@@ -66,6 +70,7 @@ module cfr_ring_node (
 
   assign access = ring_in_valid && beat == BEAT_DATA && target && ready;
   assign write = access && !target_read;
+  assign commit_write = write && (address == ADDRESS_COMMIT || address == ADDRESS_COMMIT_AT);
 
   // read mux
   always_comb begin
@@ -78,6 +83,7 @@ module cfr_ring_node (
       ADDRESS_WEIGHT_16QAM:  read_data = shadow_weight_16qam;
       ADDRESS_ITERATIONS:    read_data = {5'd0, shadow_iterations};
       ADDRESS_COMMIT:        read_data = {7'd0, commit_busy};
+      ADDRESS_COMMIT_AT:     read_data = {7'd0, commit_busy};
       ADDRESS_STATUS:        read_data = status;
       ADDRESS_STROBE_COUNT:  read_data = strobe_count;
       ADDRESS_SYMBOL_COUNT:  read_data = symbol_count;
@@ -131,8 +137,14 @@ module cfr_ring_node (
       shadow_weight_16qam <= 8'h20;
       shadow_iterations <= 3'd4;
       commit <= 1'b0;
+      commit_timed <= 1'b0;
+      commit_count <= 8'h00;
     end else begin
-      commit <= write && address == ADDRESS_COMMIT;
+      commit <= commit_write;
+      if (commit_write) begin
+        commit_timed <= address == ADDRESS_COMMIT_AT;
+        commit_count <= ring_in_data;
+      end
       if (write) begin
         case (address)
           ADDRESS_THRESHOLD0:    shadow_threshold[7:0] <= ring_in_data;

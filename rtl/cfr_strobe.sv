@@ -4,6 +4,9 @@ module cfr_strobe (
   input  logic        strobe_in,
   output logic        strobe_out,
   input  logic        cfg_valid,
+  input  logic        cfg_reload,
+  input  logic        cfg_timed,
+  input  logic [7:0]  cfg_count,
   input  logic [23:0] cfg_threshold,
   input  logic [7:0]  cfg_weight_unused,
   input  logic [7:0]  cfg_weight_qpsk,
@@ -16,6 +19,8 @@ module cfr_strobe (
   output logic [2:0]  active_iterations,
   output logic        running_default,
   output logic        set_pending,
+  output logic        set_timed,
+  output logic        set_late,
   output logic [7:0]  strobe_count
 );
 
@@ -57,11 +62,37 @@ module cfr_strobe (
                            && pending_weight_16qam == DEFAULT_WEIGHT_16QAM
                            && pending_iterations == DEFAULT_ITERATIONS;
 
+  // timed activation
+  // a timed set is kept for its count only when that count lies one to four strobes ahead of the
+  // count after this cycle; a reload carries a count from before the core reset.
+  // The strobe of this cycle only shifts the window, so it stays off the subtraction, and the
+  // count before activation is kept instead of the count itself, to keep the compare short.
+  logic [7:0] distance;
+  logic       in_time;
+  logic       accept_timed;
+  logic       pending_timed;
+  logic [7:0] pending_before;
+  logic       activate;
+
+  assign distance = cfg_count - strobe_count;
+  assign in_time = strobe_out ? distance >= 8'd2 && distance <= 8'd5 : distance >= 8'd1 && distance <= 8'd4;
+  assign accept_timed = cfg_timed && !cfg_reload && in_time;
+  assign activate = strobe_out && set_pending && (!pending_timed || strobe_count == pending_before);
+  assign set_timed = set_pending && pending_timed;
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      pending_before <= cfg_count - 8'd1;
+    end
+  end
+
   // activation
   // a snapshot in the strobe's own cycle stays pending, while the strobe takes the set pending before it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_pending <= 1'b0;
+      pending_timed <= 1'b0;
+      set_late <= 1'b0;
       running_default <= 1'b1;
       active_threshold <= DEFAULT_THRESHOLD;
       active_weight_unused <= DEFAULT_WEIGHT_UNUSED;
@@ -69,7 +100,7 @@ module cfr_strobe (
       active_weight_16qam <= DEFAULT_WEIGHT_16QAM;
       active_iterations <= DEFAULT_ITERATIONS;
     end else begin
-      if (strobe_out && set_pending) begin
+      if (activate) begin
         running_default <= pending_default;
         active_threshold <= pending_threshold;
         active_weight_unused <= pending_weight_unused;
@@ -79,8 +110,12 @@ module cfr_strobe (
       end
       if (cfg_valid) begin
         set_pending <= 1'b1;
-      end else if (strobe_out) begin
+      end else if (activate) begin
         set_pending <= 1'b0;
+      end
+      if (cfg_valid) begin
+        pending_timed <= accept_timed;
+        set_late <= cfg_timed && !accept_timed;
       end
     end
   end

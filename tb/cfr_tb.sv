@@ -38,6 +38,7 @@ module cfr_tb;
   localparam logic [7:0] REG_STATUS = 8'h08;
   localparam logic [7:0] REG_STROBE_COUNT = 8'h09;
   localparam logic [7:0] REG_SYMBOL_COUNT = 8'h0a;
+  localparam logic [7:0] REG_COMMIT_AT = 8'h0b;
 
   localparam logic [7:0] STATUS_LONG = 8'h01;
   localparam logic [7:0] STATUS_SHORT = 8'h02;
@@ -45,6 +46,9 @@ module cfr_tb;
   localparam logic [7:0] STATUS_STALL = 8'h08;
   localparam logic [7:0] STATUS_DEFAULT = 8'h10;
   localparam logic [7:0] STATUS_PENDING = 8'h20;
+  localparam logic [7:0] STATUS_LATE = 8'h40;
+  localparam logic [7:0] STATUS_TIMED = 8'h80;
+  localparam logic [7:0] STATUS_ACTIVATION = 8'hf0;
   localparam logic [7:0] STATUS_STICKY = 8'h0f;
 
   localparam logic [1:0] FRAME_PENDING = 2'd0;
@@ -271,6 +275,8 @@ module cfr_tb;
   logic [51:0] active_model = DEFAULT_SET;
   logic [51:0] pending_model = DEFAULT_SET;
   bit pending_valid = 1'b0;
+  bit pending_timed = 1'b0;
+  logic [7:0] pending_target = '0;
   int strobe_model = 0;
   int symbol_model = 0;
   logic [7:0] sticky_model = '0;
@@ -304,6 +310,7 @@ module cfr_tb;
     committed_model = DEFAULT_SET;
     pending_model = DEFAULT_SET;
     pending_valid = 1'b1;
+    pending_timed = 1'b0;
   endfunction
 
   initial reset_ring_model();
@@ -593,7 +600,7 @@ module cfr_tb;
     @(negedge clk_core);
     sym_strobe_in <= 1'b0;
     strobe_model++;
-    if (pending_valid) begin
+    if (pending_valid && (!pending_timed || 8'(strobe_model) == pending_target)) begin
       active_model = pending_model;
       pending_valid = 1'b0;
     end
@@ -712,7 +719,7 @@ module cfr_tb;
                      frame[23:22], status, frame_text(frame)));
     end else if (status == FRAME_DONE && !read) begin
       if (address < 8'h07) shadow_model[address[2:0]] = data;
-      if (address == REG_COMMIT) committed_model = shadow_set();
+      if (address == REG_COMMIT || address == REG_COMMIT_AT) committed_model = shadow_set();
     end
   endtask
 
@@ -795,6 +802,7 @@ module cfr_tb;
     wait_transfer(busy_reads);
     pending_model = committed_model;
     pending_valid = 1'b1;
+    pending_timed = 1'b0;
   endtask
 
   // write, commit, wait, strobe
@@ -833,6 +841,7 @@ module cfr_tb;
     active_model = DEFAULT_SET;
     pending_model = committed_model;
     pending_valid = 1'b1;
+    pending_timed = 1'b0;
     strobe_model = 0;
     symbol_model = 0;
     sticky_model = STATUS_RESYNC;
@@ -919,16 +928,17 @@ module cfr_tb;
     expect_register(REG_SYMBOL_COUNT, 8'hff, 8'd1, "SYMBOL_COUNT after the first symbol");
     expect_register(REG_STROBE_COUNT, 8'hff, 8'd0, "STROBE_COUNT after power-up");
     expect_register(REG_COMMIT, 8'h01, 8'h00, "COMMIT after power-up");
+    expect_register(REG_COMMIT_AT, 8'hff, 8'h00, "COMMIT_AT after power-up");
     for (int index = 0; index < 7; index++)
       expect_register(8'(index), index == 6 ? 8'h07 : 8'hff, set_register(DEFAULT_SET, index), "reset value");
-    for (int address = 11; address < 256; address += 23)
+    for (int address = 12; address < 256; address += 23)
       expect_register(8'(address), 8'hff, 8'h00, "unused address");
 
     // shadow registers hold what is written, other addresses ignore it
     for (int index = 0; index < 6; index++) begin
       value = 8'($urandom());
       ring_write(8'(index), value);
-      ring_write(8'h0b + 8'(index), ~value);
+      ring_write(8'h0c + 8'(index), ~value);
     end
     ring_write(REG_ITERATIONS, 8'd3);
     ring_write(REG_STATUS, 8'hff);
@@ -936,7 +946,7 @@ module cfr_tb;
     for (int index = 0; index < 7; index++)
       expect_register(8'(index), index == 6 ? 8'h07 : 8'hff, shadow_model[index], "written value");
     for (int index = 0; index < 6; index++)
-      expect_register(8'h0b + 8'(index), 8'hff, 8'h00, "unused address after a write");
+      expect_register(8'h0c + 8'(index), 8'hff, 8'h00, "unused address after a write");
     expect_register(REG_SYMBOL_COUNT, 8'hff, 8'd1, "SYMBOL_COUNT after a write to it");
 
     // frames for other nodes and finished frames pass untouched
@@ -1038,6 +1048,92 @@ module cfr_tb;
     drive_idle();
     wait_drained(2);
     expect_counts("after both symbols");
+  endtask
+
+  // COMMIT_AT, polled until the transfer has ended
+  task automatic commit_at(input logic [7:0] at, input bit in_time);
+    logic [7:0] data;
+    int busy_reads;
+    ring_write(REG_COMMIT_AT, at);
+    ring_read(REG_COMMIT_AT, data);
+    if (data !== 8'h01) fail($sformatf("COMMIT_AT read %h right after the commit, 01 expected", data));
+    busy_reads = 0;
+    while (data === 8'h01 && busy_reads < COMMIT_POLLS) begin
+      busy_reads++;
+      ring_read(REG_COMMIT_AT, data);
+    end
+    if (data !== 8'h00) fail($sformatf("COMMIT_AT read %h after %0d busy reads, 00 expected", data, busy_reads));
+    pending_model = committed_model;
+    pending_valid = 1'b1;
+    pending_timed = in_time;
+    pending_target = at;
+  endtask
+
+  // COMMIT_AT at the count plus two keeps symbol 1 on the default set and gives symbol 2 the new one
+  task automatic run_activation();
+    int first;
+    int count;
+    logic [51:0] set_new;
+    logic [7:0] at;
+    load_case("commit", 2, first, count);
+    power_up(1'b0, 1'b0);
+    set_new = symbol_config[first + 1];
+    if (effective_set(symbol_config[first]) !== effective_set(DEFAULT_SET))
+      abandon("case commit: symbol 1 is not on the default set");
+    if (effective_set(set_new) === effective_set(DEFAULT_SET))
+      abandon("case commit: symbol 2 is on the default set");
+
+    expect_status(STATUS_ACTIVATION, STATUS_PENDING | STATUS_DEFAULT, "after power-up");
+    repeat (3) pulse_strobe();
+    expect_status(STATUS_ACTIVATION, STATUS_DEFAULT, "before COMMIT_AT");
+    expect_counts("before COMMIT_AT");
+
+    write_set(set_new);
+    at = 8'(strobe_model + 2);
+    commit_at(at, 1'b1);
+    expect_status(STATUS_ACTIVATION, STATUS_TIMED | STATUS_PENDING | STATUS_DEFAULT, "after COMMIT_AT");
+    expect_counts("after COMMIT_AT");
+
+    pulse_strobe();
+    expect_status(STATUS_ACTIVATION, STATUS_TIMED | STATUS_PENDING | STATUS_DEFAULT, "one strobe before A");
+    expect_counts("one strobe before A");
+    send_symbol(first);
+    drive_idle();
+
+    pulse_strobe();
+    expect_status(STATUS_ACTIVATION, 8'h00, "after the strobe to A");
+    expect_counts("after the strobe to A");
+    send_symbol(first + 1);
+    drive_idle();
+    wait_drained(2);
+
+    // late, A already reached
+    write_set(DEFAULT_SET);
+    at = 8'(strobe_model);
+    commit_at(at, 1'b0);
+    expect_status(STATUS_ACTIVATION, STATUS_LATE | STATUS_PENDING, "after COMMIT_AT at the current count");
+    pulse_strobe();
+    expect_status(STATUS_ACTIVATION, STATUS_LATE | STATUS_DEFAULT, "late set after the next strobe");
+    expect_counts("late set after the next strobe");
+    send_symbol(first);
+    drive_idle();
+
+    // late, A five strobes ahead
+    write_set(set_new);
+    at = 8'(strobe_model + 5);
+    commit_at(at, 1'b0);
+    expect_status(STATUS_ACTIVATION, STATUS_LATE | STATUS_PENDING | STATUS_DEFAULT, "after COMMIT_AT five strobes ahead");
+    pulse_strobe();
+    expect_status(STATUS_ACTIVATION, STATUS_LATE, "set five strobes ahead after the next strobe");
+    send_symbol(first + 1);
+    drive_idle();
+    wait_drained(4);
+    expect_counts("after the last symbol");
+
+    // a plain COMMIT clears late
+    commit_set();
+    expect_status(STATUS_ACTIVATION, STATUS_PENDING, "after a plain COMMIT");
+    expect_register(REG_COMMIT_AT, 8'hff, 8'h00, "COMMIT_AT at the end");
   endtask
 
   // a core reset must leave the ring's copy of the status clear until the fresh status arrives, and the
@@ -1239,6 +1335,7 @@ module cfr_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "commit": run_commit();
+      "activation": run_activation();
       "powerup": run_powerup();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase

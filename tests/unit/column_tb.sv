@@ -9,12 +9,22 @@ module column_tb;
   localparam logic [1:0] REFUSED = 2'd2;
 
   localparam logic [7:0] ADDRESS_COMMIT = 8'h07;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_STROBE_COUNT = 8'h09;
+  localparam logic [7:0] ADDRESS_COMMIT_AT = 8'h0B;
 
   localparam time NS = 1000;
   localparam time US = 1000000;
   localparam time STATUS_DELAY = US;
   localparam int  STROBE_CYCLES = 6400;
+  localparam int  TIMED_STROBE_CYCLES = 8500;
+  localparam time PASS_GAP = 2100 * NS;
+  localparam time COMMIT_BUDGET = 30 * US;
+
+  localparam int PLACE_NONE = -1;
+  localparam int PLACE_BEFORE_PASSES = -2;
+  localparam int PLACE_BETWEEN_PASSES = -3;
+  localparam int PLACE_AFTER = -4;
 
   typedef logic [SET_WIDTH-1:0] set_t;
 
@@ -114,10 +124,15 @@ module column_tb;
     logic [7:0]  shadow_weight_qpsk;
     logic [7:0]  shadow_weight_16qam;
     logic [2:0]  shadow_iterations;
+    logic        commit_timed;
+    logic [7:0]  commit_count;
     logic        commit_busy;
     logic [7:0]  ring_status;
     logic [7:0]  ring_strobe_count;
     logic [7:0]  ring_symbol_count;
+    logic        cfg_reload;
+    logic        cfg_timed;
+    logic [7:0]  cfg_count;
     logic [23:0] cfg_threshold;
     logic [7:0]  cfg_weight_unused;
     logic [7:0]  cfg_weight_qpsk;
@@ -128,6 +143,8 @@ module column_tb;
     logic [7:0]  active_weight_qpsk;
     logic [7:0]  active_weight_16qam;
     logic [2:0]  active_iterations;
+    logic        set_timed;
+    logic        set_late;
 
     cfr_reset_sync u_ring_reset (
       .clk         (clk_ring),
@@ -156,6 +173,8 @@ module column_tb;
       .shadow_weight_16qam  (shadow_weight_16qam),
       .shadow_iterations    (shadow_iterations),
       .commit               (commit[i]),
+      .commit_timed         (commit_timed),
+      .commit_count         (commit_count),
       .commit_busy          (commit_busy),
       .status               (ring_status),
       .strobe_count         (ring_strobe_count),
@@ -166,6 +185,8 @@ module column_tb;
       .clk_ring             (clk_ring),
       .rst_ring_n           (ring_rst_n[i]),
       .commit               (commit[i]),
+      .commit_timed         (commit_timed),
+      .commit_count         (commit_count),
       .shadow_threshold     (shadow_threshold),
       .shadow_weight_unused (shadow_weight_unused),
       .shadow_weight_qpsk   (shadow_weight_qpsk),
@@ -178,12 +199,15 @@ module column_tb;
       .clk_core             (clk_core),
       .rst_core_n           (core_rst_n[i]),
       .cfg_valid            (cfg_valid[i]),
+      .cfg_reload           (cfg_reload),
+      .cfg_timed            (cfg_timed),
+      .cfg_count            (cfg_count),
       .cfg_threshold        (cfg_threshold),
       .cfg_weight_unused    (cfg_weight_unused),
       .cfg_weight_qpsk      (cfg_weight_qpsk),
       .cfg_weight_16qam     (cfg_weight_16qam),
       .cfg_iterations       (cfg_iterations),
-      .core_status          ({2'b00, set_pending[i], running_default[i], 4'h0}),
+      .core_status          ({set_timed, set_late, set_pending[i], running_default[i], 4'h0}),
       .core_strobe_count    (strobe_count[i]),
       .core_symbol_count    (8'h00)
     );
@@ -194,6 +218,9 @@ module column_tb;
       .strobe_in            (strobe[i]),
       .strobe_out           (strobe[i+1]),
       .cfg_valid            (cfg_valid[i]),
+      .cfg_reload           (cfg_reload),
+      .cfg_timed            (cfg_timed),
+      .cfg_count            (cfg_count),
       .cfg_threshold        (cfg_threshold),
       .cfg_weight_unused    (cfg_weight_unused),
       .cfg_weight_qpsk      (cfg_weight_qpsk),
@@ -206,6 +233,8 @@ module column_tb;
       .active_iterations    (active_iterations),
       .running_default      (running_default[i]),
       .set_pending          (set_pending[i]),
+      .set_timed            (set_timed),
+      .set_late             (set_late),
       .strobe_count         (strobe_count[i])
     );
 
@@ -251,7 +280,8 @@ module column_tb;
     end
   end
 
-  // strobe source, one pulse every STROBE_CYCLES core cycles or on request
+  // strobe source, one pulse every strobe_period core cycles or on request
+  int  strobe_period = STROBE_CYCLES;
   int  strobe_number = 0;
   time strobe_times [$];
   bit  strobes_on = 1'b0;
@@ -267,7 +297,7 @@ module column_tb;
       cycles++;
       if (strobe_source) begin
         strobe_source = 1'b0;
-      end else if (strobes_on && (cycles >= STROBE_CYCLES || strobe_request)) begin
+      end else if (strobes_on && (cycles >= strobe_period || strobe_request)) begin
         strobe_source = 1'b1;
         strobe_request = 1'b0;
         cycles = 0;
@@ -610,6 +640,196 @@ module column_tb;
              common, rounds, rounds == 1 ? "" : "s");
   endtask
 
+  task automatic read_all(input logic [7:0] address, output logic [7:0] results [INSTANCES]);
+    request_t requests [$];
+    logic [1:0] outcomes [$];
+    logic [7:0] values [$];
+    for (int i = 0; i < INSTANCES; i++)
+      requests.push_back('{target: i, read: 1'b1, address: address, data: 8'($urandom)});
+    transact(requests, outcomes, values);
+    for (int i = 0; i < INSTANCES; i++) begin
+      check(outcomes[i] === DONE, $sformatf("read of address %h in instance %0d done", address, i));
+      results[i] = values[i];
+    end
+  endtask
+
+  function automatic string placement_name(input int placement);
+    case (placement)
+      PLACE_NONE:           return "no strobe near the update";
+      PLACE_BEFORE_PASSES:  return "strobe before the first pass";
+      PLACE_BETWEEN_PASSES: return "strobe between the passes";
+      PLACE_AFTER:          return "strobe after the commit frames";
+      default:              return $sformatf("strobe at commit frame %0d", placement);
+    endcase
+  endfunction
+
+  // timed column update
+  task automatic update_column_timed(input set_t sets [INSTANCES], input int placement, output int early);
+    request_t   requests [$];
+    logic [1:0] outcomes [$];
+    logic [7:0] values [$];
+    logic [7:0] counts [INSTANCES];
+    logic [7:0] previous [INSTANCES];
+    logic [7:0] targets [INSTANCES];
+    logic [7:0] statuses [INSTANCES];
+    int         arrivals [INSTANCES];
+    bit         agree;
+    bit         busy;
+    int         passes;
+    int         polls;
+    int         refused;
+    int         base;
+    int         common;
+    time        pass_started;
+    time        commits_sent;
+    time        last_arrival;
+    time        forced_at;
+    string      what;
+    what = {"timed update, ", placement_name(placement)};
+
+    wait_strobe();
+    #(US);
+    read_all(ADDRESS_STATUS, statuses);
+    for (int i = 0; i < INSTANCES; i++)
+      check(statuses[i][5] === 1'b0, $sformatf("%s: instance %0d idle before the update, STATUS %h", what, i, statuses[i]));
+
+    if (placement == PLACE_BEFORE_PASSES) begin
+      strobe_request = 1'b1;
+      #($urandom_range(600000));
+    end
+
+    // two passes that agree
+    pass_started = $time;
+    read_all(ADDRESS_STROBE_COUNT, counts);
+    passes = 1;
+    do begin
+      previous = counts;
+      if (placement == PLACE_BETWEEN_PASSES && passes == 1)
+        fork
+          begin
+            #($urandom_range(900000));
+            strobe_request = 1'b1;
+          end
+        join_none
+      #(PASS_GAP);
+      pass_started = $time;
+      read_all(ADDRESS_STROBE_COUNT, counts);
+      passes++;
+      agree = 1'b1;
+      for (int i = 0; i < INSTANCES; i++)
+        if (counts[i] !== previous[i])
+          agree = 1'b0;
+    end while (!agree && passes < 6);
+    check(agree, $sformatf("%s: two passes agree", what));
+    if (placement == PLACE_BETWEEN_PASSES)
+      check(passes == 3, $sformatf("%s: %0d passes, expected 3", what, passes));
+    else if (placement != PLACE_BEFORE_PASSES)
+      check(passes == 2, $sformatf("%s: %0d passes, expected 2", what, passes));
+
+    // COMMIT_AT with the count plus two to every instance
+    for (int i = 0; i < INSTANCES; i++) begin
+      targets[i] = counts[i] + 8'd2;
+      committed[i].push_back(shadow_of(i));
+      committed_times[i].push_back($time);
+      arrivals[i] = snapshots[i].size();
+      requests.push_back('{target: i, read: 1'b0, address: ADDRESS_COMMIT_AT, data: targets[i]});
+    end
+    if (placement >= 0)
+      strobe_trigger = placement;
+    commits_sent = $time;
+    transact(requests, outcomes, values);
+    foreach (outcomes[i])
+      check(outcomes[i] === DONE, $sformatf("%s: COMMIT_AT of instance %0d done", what, i));
+    if (placement == PLACE_AFTER)
+      fork
+        begin
+          #($urandom_range(300000));
+          strobe_request = 1'b1;
+        end
+      join_none
+
+    // poll until every transfer has ended
+    requests = {};
+    for (int i = 0; i < INSTANCES; i++)
+      requests.push_back('{target: i, read: 1'b1, address: ADDRESS_COMMIT_AT, data: 8'h00});
+    polls = 0;
+    do begin
+      transact(requests, outcomes, values);
+      polls++;
+      busy = 1'b0;
+      foreach (values[i]) begin
+        check(outcomes[i] === DONE && values[i][7:1] === 7'd0,
+              $sformatf("%s: COMMIT_AT of instance %0d reads %h", what, i, values[i]));
+        if (values[i][0] !== 1'b0)
+          busy = 1'b1;
+      end
+    end while (busy && polls < 20);
+    check(!busy, $sformatf("%s: transfers over after %0d polls", what, polls));
+
+    last_arrival = 0;
+    for (int i = 0; i < INSTANCES; i++) begin
+      check(snapshots[i].size() == arrivals[i] + 1 && snapshots[i][$] === sets[i],
+            $sformatf("%s: instance %0d received its set once", what, i));
+      if (snapshots[i].size() > 0 && snapshot_times[i][$] > last_arrival)
+        last_arrival = snapshot_times[i][$];
+    end
+    check(last_arrival - pass_started <= COMMIT_BUDGET,
+          $sformatf("%s: %0t from the last pass to the last arrival", what, last_arrival - pass_started));
+
+    // STATUS and counts after the arrivals
+    #(1100 * NS);
+    read_all(ADDRESS_STATUS, statuses);
+    read_all(ADDRESS_STROBE_COUNT, values);
+    for (int i = 0; i < INSTANCES; i++) begin
+      logic [7:0] distance;
+      distance = targets[i] - values[i];
+      check(statuses[i][7:5] === 3'b101 && (distance == 8'd1 || distance == 8'd2),
+            $sformatf("%s: instance %0d STATUS %h, A %0d, count %0d", what, i, statuses[i], targets[i], values[i]));
+    end
+    read_shadows(refused);
+    check(refused == 0, $sformatf("%s: shadow read back", what));
+
+    // snapshots ahead of the forced strobe
+    early = 0;
+    if (placement >= 0 || placement == PLACE_AFTER) begin
+      forced_at = 0;
+      foreach (strobe_times[n])
+        if (forced_at == 0 && strobe_times[n] >= commits_sent)
+          forced_at = strobe_times[n];
+      for (int i = 0; i < INSTANCES; i++)
+        if (snapshot_times[i][$] < forced_at + (i + 1) * 941)
+          early++;
+    end
+
+    // A is two strobes after the agreed pass
+    base = strobes_seen[0] - int'(8'(strobe_count[0] - counts[0]));
+    for (int wait_cycles = 0; wait_cycles < 4 * TIMED_STROBE_CYCLES && strobes_seen[INSTANCES - 1] < base + 2;
+         wait_cycles++)
+      @(posedge clk_core);
+    repeat (INSTANCES + 4) @(posedge clk_core);
+    #100;
+    common = activated_at(0, sets[0], base);
+    for (int i = 0; i < INSTANCES; i++) begin
+      check(activated_at(i, sets[i], base) == base + 2,
+            $sformatf("%s: instance %0d activated at strobe %0d, expected %0d", what, i, activated_at(i, sets[i], base),
+                      base + 2));
+      check(strobe_count[i] === targets[i], $sformatf("%s: instance %0d at count %0d on activation, A %0d", what, i,
+                                                      strobe_count[i], targets[i]));
+    end
+    check_holds(sets, what);
+    check_snapshots(what);
+
+    // STATUS and shadows after the activating strobe
+    #(1100 * NS);
+    read_all(ADDRESS_STATUS, statuses);
+    for (int i = 0; i < INSTANCES; i++)
+      check(statuses[i][7:5] === 3'b000, $sformatf("%s: instance %0d STATUS %h after activation", what, i, statuses[i]));
+    read_shadows(refused);
+    check(refused == 0, $sformatf("%s: shadow read back after activation", what));
+    $display("column_tb: %s: %0d passes, %0d polls, %0d instances had the set before the strobe, all %0d activated at strobe %0d",
+             what, passes, polls, early, INSTANCES, common);
+  endtask
+
   initial begin
     set_t sets [INSTANCES];
     set_t old_sets [INSTANCES];
@@ -750,6 +970,32 @@ module column_tb;
       expect_common(sets, rounds, from_strobe, $sformatf("core reset of instance %0d", reset_index));
     end
 
+    // timed updates, strobe swept over the procedure
+    begin
+      int early;
+      int placements [$];
+      bit split_seen;
+      strobe_period = TIMED_STROBE_CYCLES;
+      placements = {PLACE_NONE, PLACE_BEFORE_PASSES, PLACE_BETWEEN_PASSES};
+      for (int frame = 0; frame < INSTANCES; frame++)
+        placements.push_back(frame);
+      placements.push_back(PLACE_AFTER);
+      split_seen = 1'b0;
+      foreach (placements[p]) begin
+        for (int i = 0; i < INSTANCES; i++)
+          sets[i] = random_set();
+        write_shadows(sets, 1'b1, refused);
+        update_column_timed(sets, placements[p], early);
+        if (placements[p] >= 1 && placements[p] <= INSTANCES - 2)
+          check(early > 0 && early < INSTANCES,
+                $sformatf("timed update, strobe at commit frame %0d: %0d instances before it", placements[p], early));
+        if (early > 0 && early < INSTANCES)
+          split_seen = 1'b1;
+      end
+      check(split_seen, "timed update: a strobe fell among the snapshots");
+      strobe_period = STROBE_CYCLES;
+    end
+
     $display("column_tb: %0d strobes", strobe_number);
     $display("column_tb: %0d passed, %0d failed", passes, failures);
     if (failures != 0)
@@ -758,7 +1004,7 @@ module column_tb;
   end
 
   initial begin
-    #(1000 * US);
+    #(3000 * US);
     $fatal(1, "column_tb: timeout");
   end
 

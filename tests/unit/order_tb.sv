@@ -45,6 +45,9 @@ module order_tb;
   logic        strobe_in = 1'b0;
   wire         strobe_out;
   wire         cfg_valid;
+  wire         cfg_reload;
+  wire         cfg_timed;
+  wire  [7:0]  cfg_count;
   wire  [23:0] cfg_threshold;
   wire  [7:0]  cfg_weight_unused;
   wire  [7:0]  cfg_weight_qpsk;
@@ -57,6 +60,8 @@ module order_tb;
   wire  [2:0]  active_iterations;
   wire         running_default;
   wire         set_pending;
+  wire         set_timed;
+  wire         set_late;
   wire  [7:0]  strobe_count;
   wire  [7:0]  symbol_count;
 
@@ -64,6 +69,8 @@ module order_tb;
     .clk_ring             (clk_ring),
     .rst_ring_n           (rst_ring_n),
     .commit               (commit),
+    .commit_timed         (1'b0),
+    .commit_count         (8'h00),
     .shadow_threshold     (shadow_set[23:0]),
     .shadow_weight_unused (shadow_set[31:24]),
     .shadow_weight_qpsk   (shadow_set[39:32]),
@@ -76,12 +83,15 @@ module order_tb;
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
     .cfg_valid            (cfg_valid),
+    .cfg_reload           (cfg_reload),
+    .cfg_timed            (cfg_timed),
+    .cfg_count            (cfg_count),
     .cfg_threshold        (cfg_threshold),
     .cfg_weight_unused    (cfg_weight_unused),
     .cfg_weight_qpsk      (cfg_weight_qpsk),
     .cfg_weight_16qam     (cfg_weight_16qam),
     .cfg_iterations       (cfg_iterations),
-    .core_status          ({2'b00, set_pending, running_default, 4'h0}),
+    .core_status          ({set_timed, set_late, set_pending, running_default, 4'h0}),
     .core_strobe_count    (strobe_count),
     .core_symbol_count    (symbol_count)
   );
@@ -92,6 +102,9 @@ module order_tb;
     .strobe_in            (strobe_in),
     .strobe_out           (strobe_out),
     .cfg_valid            (cfg_valid),
+    .cfg_reload           (cfg_reload),
+    .cfg_timed            (cfg_timed),
+    .cfg_count            (cfg_count),
     .cfg_threshold        (cfg_threshold),
     .cfg_weight_unused    (cfg_weight_unused),
     .cfg_weight_qpsk      (cfg_weight_qpsk),
@@ -104,6 +117,8 @@ module order_tb;
     .active_iterations    (active_iterations),
     .running_default      (running_default),
     .set_pending          (set_pending),
+    .set_timed            (set_timed),
+    .set_late             (set_late),
     .strobe_count         (strobe_count)
   );
 

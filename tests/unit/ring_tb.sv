@@ -13,6 +13,7 @@ module ring_tb;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_STROBE_COUNT = 8'h09;
   localparam logic [7:0] ADDRESS_SYMBOL_COUNT = 8'h0A;
+  localparam logic [7:0] ADDRESS_COMMIT_AT = 8'h0B;
 
   localparam time NS = 1000;
   localparam time US = 1000000;
@@ -94,6 +95,8 @@ module ring_tb;
   wire  [NODES:0]         ring_valid;
   wire  [NODES:0][7:0]    ring_data;
   wire  [NODES-1:0]       commit;
+  wire  [NODES-1:0]       commit_timed;
+  wire  [NODES-1:0][7:0]  commit_count;
   wire  [NODES-1:0]       commit_busy;
   wire  [NODES-1:0][7:0]  node_status;
   wire  [NODES-1:0][7:0]  node_strobe_count;
@@ -121,6 +124,8 @@ module ring_tb;
       .shadow_weight_16qam  (shadow_weight_16qam[i]),
       .shadow_iterations    (shadow_iterations[i]),
       .commit               (commit[i]),
+      .commit_timed         (commit_timed[i]),
+      .commit_count         (commit_count[i]),
       .commit_busy          (commit_busy[i]),
       .status               (node_status[i]),
       .strobe_count         (node_strobe_count[i]),
@@ -140,6 +145,9 @@ module ring_tb;
   logic [7:0]  core_strobe_count = 8'h00;
   logic [7:0]  core_symbol_count = 8'hA5;
   wire         cfg_valid;
+  wire         cfg_reload;
+  wire         cfg_timed;
+  wire  [7:0]  cfg_count;
   wire  [23:0] cfg_threshold;
   wire  [7:0]  cfg_weight_unused;
   wire  [7:0]  cfg_weight_qpsk;
@@ -150,6 +158,8 @@ module ring_tb;
     .clk_ring             (clk_ring),
     .rst_ring_n           (node_rst_n[0]),
     .commit               (commit[0]),
+    .commit_timed         (commit_timed[0]),
+    .commit_count         (commit_count[0]),
     .shadow_threshold     (shadow_threshold[0]),
     .shadow_weight_unused (shadow_weight_unused[0]),
     .shadow_weight_qpsk   (shadow_weight_qpsk[0]),
@@ -162,6 +172,9 @@ module ring_tb;
     .clk_core             (clk_core),
     .rst_core_n           (core_rst_n),
     .cfg_valid            (cfg_valid),
+    .cfg_reload           (cfg_reload),
+    .cfg_timed            (cfg_timed),
+    .cfg_count            (cfg_count),
     .cfg_threshold        (cfg_threshold),
     .cfg_weight_unused    (cfg_weight_unused),
     .cfg_weight_qpsk      (cfg_weight_qpsk),
@@ -199,7 +212,7 @@ module ring_tb;
       shadow_model[node][address[2:0]] = data;
     end else if (address == 8'h06) begin
       shadow_model[node][6] = {5'd0, data[2:0]};
-    end else if (address == ADDRESS_COMMIT && node == 0) begin
+    end else if ((address == ADDRESS_COMMIT || address == ADDRESS_COMMIT_AT) && node == 0) begin
       committed_model = shadow_set(0);
       known_sets.push_back(committed_model);
     end
@@ -713,6 +726,8 @@ module ring_tb;
       for (int a = 0; a < 7; a++)
         write_register(hop, 8'(a), 8'($urandom));
       write_register(hop, ADDRESS_STATUS, 8'h5A);
+      if (hop == 0)
+        apply_write(0, ADDRESS_COMMIT_AT, 8'h5A);
       write_register(hop, 8'h0B, 8'h5A);
       write_register(hop, 8'hC3, 8'h5A);
     end

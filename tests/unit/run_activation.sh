@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Usage: tests/unit/run_activation.sh [SEED...]
+# FOUR_STATE_SIM is the simulator command, taking "-f FILE --top TOP --seed N".
+# SIM_FLAGS, when set, is added to every run (a plusarg, say).
+set -euo pipefail
+if [ -z "${FOUR_STATE_SIM:-}" ] || ! command -v "${FOUR_STATE_SIM%% *}" > /dev/null; then
+  echo "activation_tb: simulator not found (FOUR_STATE_SIM='${FOUR_STATE_SIM:-}')"
+  echo "activation_tb: FAIL"
+  exit 1
+fi
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit-b/activation
+mkdir -p "$build"
+
+seeds=("$@")
+if [ ${#seeds[@]} -eq 0 ]; then
+  seeds=(1 2 3)
+fi
+
+cat > "$build/activation.f" <<LIST
+--timescale 1ps/1ps
+$root/rtl/cfr_sync.sv
+$root/rtl/cfr_reset_sync.sv
+$root/tb/cells/INVx1_ASAP7_75t_L.sv
+$root/tb/cells/AO22x1_ASAP7_75t_L.sv
+$root/rtl/cfr_ring_node.sv
+$root/rtl/cfr_config_sync.sv
+$root/rtl/cfr_strobe.sv
+$root/rtl/cfr_sequencer.sv
+$root/tests/unit/activation_tb.sv
+LIST
+
+status=0
+for seed in "${seeds[@]}"; do
+  log=$build/seed$seed.log
+  (cd "$build" && timeout 600 $FOUR_STATE_SIM -f "$build/activation.f" --top activation_tb --seed "$seed" ${SIM_FLAGS:-}) > "$log" 2>&1 || status=1
+  # a run passes only on its closing line with no failures and a clean exit
+  grep -Eq '^activation_tb: [0-9]+ passed, 0 failed$' "$log" || status=1
+  grep -E '^activation_tb: |FAIL' "$log" | tail -n 12 || true
+done
+
+if [ $status -eq 0 ]; then
+  echo "activation_tb: PASS"
+else
+  echo "activation_tb: FAIL"
+fi
+exit $status
