@@ -1,7 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 include tools/tools.mk
-include tools/eco.mk
 
 BUILD ?= build/flow
 CORES ?= 8
@@ -23,25 +22,6 @@ VIEW_SCRIPTS = flow/views.tcl flow/view_figures.tcl flow/view_sdc.tcl flow/lef_n
 	flow/pin_order.py flow/manifest.py scripts/gen_power_sources.py
 ECO_RESULTS = $(BUILD)/results/asap7/cfr/eco
 
-# release 1.1: the activation change, a patch applied to a copy of the frozen sources,
-# resynthesized and spliced into the release 1.0 database
-ECO_PATCH = eco/activation.patch
-ECO_BUILD = build/eco
-ECO_SRC = $(ECO_BUILD)/src
-ECO_NETLIST = $(ECO_BUILD)/synth/cfr.v
-# how the release synthesis built its operators and polarities, for the patched copy's synthesis
-ECO_CHOICES = $(ECO_BUILD)/choices.txt
-ECO_TESTS = $(sort $(shell git ls-files tb tests 2>/dev/null))
-ACTIVATION_RESULTS = $(BUILD)/results/asap7/cfr/activation
-ACTIVATION_SCRIPTS = flow/eco_patch.py flow/eco_function.tcl flow/rc.tcl flow/fastroute.tcl
-# the units that the patch changes, whose registers are compared by proof
-ECO_EXACT = u_ring_node. u_config_sync. u_strobe.
-CELL_LIBERTY = $(foreach group,AO_LVT AO_SLVT INVBUF_LVT INVBUF_SLVT OA_LVT OA_SLVT SIMPLE_LVT SIMPLE_SLVT SEQ_LVT SEQ_SLVT,\
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_SS_nldm_2*.lib*))
-CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,\
-	$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 VIEWS ?= build/views
 LAYOUT ?= $(ECO_RESULTS)
 VIEW_WORK = $(BUILD)/$(notdir $(VIEWS))
@@ -53,13 +33,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(BUILD) CFR_BUILD=$(CURDIR)/$(BUILD) FLOW_VARIANT=base NUM_CORES=$(CORES) $(ORFS_TOOLS) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_BACK = $(subst $(FLOW_CONFIG),$(BACK_CONFIG),$(ORFS))
 ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_BACK))
-ORFS_ACTIVATION = $(subst FLOW_VARIANT=base,FLOW_VARIANT=activation,$(ORFS_BACK))
 REPORT = $(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(notdir $(1))_report \
 	CFR_DB=$(CURDIR)/$(1).odb CFR_REPORT=$(CURDIR)/$(BUILD)/$(notdir $(1))_$(2)timing.rpt > /dev/null
 WRITE_DEF = CFR_DB=$(CURDIR)/$(1).odb CFR_DEF=$(CURDIR)/$(1).def CFR_NETLIST=$(CURDIR)/$(1).v $(PNR_RUN) flow/write_def.tcl
 
 .PHONY: all synth floorplan place cts route final eco views signoff check check-layout equiv-synth equiv-place picture cases FORCE
-.PHONY: eco-src eco-choices eco-synth activation
 all: place
 
 # the stamp of a stage holds the sha256 of its inputs and changes only with them
@@ -70,19 +48,13 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/outline.py))
+$(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/outline.py flow/gate_test_enable.py))
 $(eval $(call stamp,floorplan,$(NETLIST) $(OUTLINE) $(SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(SDC) $(FLOW_CONFIG) $(BACK_CONFIG) $(CTS_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(ROUTE_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(BACK_CONFIG) $(FINAL_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(SDC) constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ECO_SCRIPTS) tools/tools.mk))
-$(eval $(call stamp,eco-src,$(ECO_PATCH) design.json $(RTL) $(ECO_TESTS)))
-$(eval $(call stamp,eco-choices,$(NETLIST) $(RTL) $(SDC) tools/synth.tcl tools/synth_choices.tcl tools/tools.mk tools/eco.mk))
-$(eval $(call stamp,eco-synth,$(ECO_PATCH) $(RTL) $(SDC) $(ECO_CHOICES) tools/synth.tcl tools/synth_like.tcl tools/tools.mk tools/eco.mk))
-$(eval $(call stamp,activation,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(NETLIST) $(ECO_NETLIST) $(SDC) \
-	$(BUILD)/scan_chains_cts.txt \
-	constraints/shift/cfr.sdc $(FLOW_CONFIG) $(BACK_CONFIG) $(ACTIVATION_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,$(notdir $(VIEWS)),$(LAYOUT)/6_final.odb $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds \
 	$(foreach mode,$(MODES),constraints/$(mode)/cfr.sdc) $(VIEW_SCRIPTS) tools/tools.mk))
 
@@ -90,6 +62,7 @@ synth: $(NETLIST) $(OUTLINE)
 $(NETLIST) $(OUTLINE) &: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/synth
 	$(SYNTH_RUN) $(BUILD)/synth $(SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	python3 flow/gate_test_enable.py $(BUILD)/synth/cfr_tied.v $(NETLIST)
 	python3 flow/outline.py $(BUILD)/synth/cells.rpt $(OUTLINE)
 
 floorplan: $(RESULTS)/2_floorplan.def
@@ -135,85 +108,6 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	$(ORFS_ECO) do-6_report do-gds
 	$(call REPORT,$(ECO_RESULTS)/6_final,eco_)
 
-# the patched copy of the sources; its design.json names the copy's RTL, bench and cases
-eco-src: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(STAMPS)/eco-src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests design.json $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	sed -i -E 's#"(rtl|tb|tests)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
-
-# the release synthesis run again on the release RTL, writing how it built each operator and
-# which polarity each register took; its netlist must be the released one byte for byte, and
-# only then is the choices file taken
-eco-choices: $(ECO_CHOICES)
-$(ECO_CHOICES): $(STAMPS)/eco-choices.sha256
-	rm -rf $(ECO_BUILD)/choices $(ECO_CHOICES)
-	@mkdir -p $(ECO_BUILD)/choices
-	$(SYNTH_CHOICES_RUN) $(ECO_BUILD)/choices $(SDC) $(RTL) > $(ECO_BUILD)/choices/synth.log 2>&1 \
-		|| (tail -20 $(ECO_BUILD)/choices/synth.log; exit 1)
-	cmp $(ECO_BUILD)/choices/cfr.v $(NETLIST) \
-		|| (echo "the choices run's netlist differs from the released netlist $(NETLIST)"; exit 1)
-	cp $(ECO_BUILD)/choices/choices.txt $(ECO_CHOICES)
-	@echo "choices: the release synthesis gives the released netlist byte for byte; $$(grep -c ' / ' $(ECO_CHOICES)) operators recorded"
-
-# the patched copy, synthesized by the release script with the operators and polarities
-# built as the release run chose them, so that the unchanged logic comes out as released
-eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(STAMPS)/eco-synth.sha256 $(ECO_SRC)/design.json
-	rm -rf $(ECO_BUILD)/synth
-	@mkdir -p $(ECO_BUILD)/synth
-	$(SYNTH_LIKE_RUN) $(ECO_CHOICES) $(ECO_BUILD)/synth $(SDC) $(ECO_SRC)/rtl/*.sv > $(ECO_BUILD)/synth/synth.log 2>&1 \
-		|| (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
-	$(SYNTH_LIKE_COUNT) $(ECO_BUILD)/synth/synth.log
-
-# the changed registers' cones of the new netlist spliced into the routed release database,
-# placed and routed incrementally; written as the fill stage of a variant of its own
-activation: $(ACTIVATION_RESULTS)/6_final.def
-$(ACTIVATION_RESULTS)/6_final.odb $(ACTIVATION_RESULTS)/6_final.def $(ACTIVATION_RESULTS)/6_final.gds &: $(STAMPS)/activation.sha256
-	@mkdir -p $(ACTIVATION_RESULTS)
-	python3 flow/eco_patch.py $(NETLIST) $(ECO_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/patch.tcl \
-		--lef $(CELL_LEFS) --liberty $(CELL_LIBERTY) --exact $(ECO_EXACT) > $(ECO_BUILD)/patch.log \
-		|| (tail -5 $(ECO_BUILD)/patch.log; exit 1)
-	$(ORFS_ACTIVATION) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_activation \
-		CFR_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb CFR_PATCH=$(CURDIR)/$(ECO_BUILD)/patch.tcl \
-		CFR_ECO_DB=$(CURDIR)/$(ACTIVATION_RESULTS)/6_1_fill.odb CFR_ECO_RECORD=$(CURDIR)/$(ECO_BUILD)/record.txt \
-		CFR_ECO_CHAINS=$(CURDIR)/$(ECO_BUILD)/scan_chains.txt \
-		> $(ECO_BUILD)/activation.log 2>&1 \
-		|| (tail -20 $(ECO_BUILD)/activation.log; exit 1)
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ACTIVATION_RESULTS)/6_1_fill.sdc
-	$(ORFS_ACTIVATION) do-6_report do-gds
-	$(call REPORT,$(ACTIVATION_RESULTS)/6_final,activation_)
-	python3 flow/eco_frozen.py $(ECO_BUILD)/record.txt $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/frozen.toml
-	@cmp -s $(ECO_BUILD)/frozen.toml signoff/cfr_activation_frozen.toml \
-		|| (echo "the removed cells differ from signoff/cfr_activation_frozen.toml: see $(ECO_BUILD)/frozen.toml"; exit 1)
-
-# the change's views, with the release's feed points, and its pins held to the release's
-ACTIVATION_VIEWS = build/views-activation
-views-activation: $(ACTIVATION_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory views LAYOUT=$(ACTIVATION_RESULTS) VIEWS=$(ACTIVATION_VIEWS) \
-		POWER_SOURCES=$(ACTIVATION_VIEWS)/power_sources.toml
-	cmp signoff/cfr_power.toml $(ACTIVATION_VIEWS)/power_sources.toml
-
-check-pins: views-activation $(VIEWS)/cfr.lef
-	python3 scripts/check_pins.py --lef $(VIEWS)/cfr.lef $(ACTIVATION_VIEWS)/cfr.lef \
-		--order $(VIEWS)/cfr_pins.txt $(ACTIVATION_VIEWS)/cfr_pins.txt
-
-# the pin check on altered copies: a moved pin shape, a changed layer in the pin order
-check-pins-cases: $(VIEWS)/cfr.lef
-	@mkdir -p build/checks/pins
-	sed -E '0,/^ *RECT/s/RECT +[0-9.]+ /RECT  0.5 /' $(VIEWS)/cfr.lef > build/checks/pins/moved.lef
-	! python3 scripts/check_pins.py --lef $(VIEWS)/cfr.lef build/checks/pins/moved.lef \
-		--order $(VIEWS)/cfr_pins.txt $(VIEWS)/cfr_pins.txt > build/checks/pins/moved.log
-	grep -q '^CHECK pins: FAIL 1 differences' build/checks/pins/moved.log
-	sed '3s/ M4$$/ M5/' $(VIEWS)/cfr_pins.txt > build/checks/pins/layer.txt
-	! python3 scripts/check_pins.py --lef $(VIEWS)/cfr.lef $(VIEWS)/cfr.lef \
-		--order $(VIEWS)/cfr_pins.txt build/checks/pins/layer.txt > build/checks/pins/layer.log
-	grep -q '^CHECK pins: FAIL 1 differences' build/checks/pins/layer.log
-	@echo "pin cases: pass"
-.PHONY: views-activation check-pins check-pins-cases
-
 # hand-off views: each corner's Liberty and SPEF in a session of its own, from the SDC
 # without its driving cells; the abstract and the GDS with the notch cut out of the L;
 # the manifest; the supply feed points for sign-off
@@ -237,6 +131,34 @@ $(VIEWS)/cfr.lef &: $(STAMPS)/$(notdir $(VIEWS)).sha256
 		--corners $(CORNERS) --modes $(MODES) --stamps $(STAMPS)
 	python3 scripts/gen_power_sources.py $(LAYOUT)/6_final.def $(POWER_SOURCES)
 
+# the pins against release 1.0's record (tests/cases/pins, written by scripts/pin_record.py),
+# so that the macro drops into the column in place of the old one
+PIN_RECORD = tests/cases/pins/release-1.0
+check-pins: $(VIEWS)/cfr.lef
+	python3 scripts/check_pins.py --lef $(PIN_RECORD).lef $(VIEWS)/cfr.lef --order $(PIN_RECORD)_pins.txt $(VIEWS)/cfr_pins.txt
+
+# the pin check on altered copies: a moved pin shape, a changed layer in the pin order
+check-pins-cases: $(VIEWS)/cfr.lef
+	@mkdir -p build/checks/pins
+	sed -E '0,/^ *RECT/s/RECT +[0-9.]+ /RECT  0.5 /' $(VIEWS)/cfr.lef > build/checks/pins/moved.lef
+	! python3 scripts/check_pins.py --lef $(PIN_RECORD).lef build/checks/pins/moved.lef \
+		--order $(PIN_RECORD)_pins.txt $(VIEWS)/cfr_pins.txt > build/checks/pins/moved.log
+	grep -q '^CHECK pins: FAIL 1 differences' build/checks/pins/moved.log
+	sed '3s/ M4$$/ M5/' $(VIEWS)/cfr_pins.txt > build/checks/pins/layer.txt
+	! python3 scripts/check_pins.py --lef $(PIN_RECORD).lef $(VIEWS)/cfr.lef \
+		--order $(PIN_RECORD)_pins.txt build/checks/pins/layer.txt > build/checks/pins/layer.log
+	grep -q '^CHECK pins: FAIL 1 differences' build/checks/pins/layer.log
+	@echo "pin cases: pass"
+.PHONY: check-pins check-pins-cases
+
+# the clock gates on a netlist: enable registers behind an inferred gate, its bit count within
+# the synthesis limits, and every gate's test enable on scan_en
+GATE_RECORD = $(BUILD)/synth/registers.tsv
+check-clock-gates:
+	python3 scripts/check_clock_gates.py $(CHECK_NETLIST) --record $(GATE_RECORD) --min-bits 2 --max-bits 32 \
+		--report build/checks/clock_gates.tsv
+.PHONY: check-clock-gates
+
 # own checks of the routed block: clock insertion at each corner, the views against its
 # timing, and the notch in the abstract and the GDS
 check-layout: $(VIEWS)/cfr.lef
@@ -247,46 +169,37 @@ check-layout: $(VIEWS)/cfr.lef
 	python3 scripts/check_views.py --views $(VIEWS) --figures $(VIEW_WORK) --sdc $(SDC)
 	python3 scripts/check_notch.py --lef $(VIEWS)/cfr.lef --gds $(VIEWS)/cfr.gds --outline $(OUTLINE)
 
-# the whole sign-off of release 1.0 and of the activation change, 45 minutes and up to 36 GB
-# each: nothing else heavy alongside. Each run records its figures in runs/signoff.csv, and
-# a failing run stops make only after the own checks of both layouts have run.
+# the whole sign-off, 45 minutes and up to 36 GB: nothing else heavy alongside. The run records
+# its figures in runs/signoff.csv, and a failing run stops make only after the own checks have run.
 SIGNOFF_FLAGS ?= --record
-signoff: $(VIEWS)/cfr.lef views-activation
+signoff: $(VIEWS)/cfr.lef
 	@mkdir -p build/signoff
 	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1; \
 		echo $$? > build/signoff/cfr.status
 	tail -n 3 build/signoff/cfr.log
-	$(MAKE) --no-print-directory check check-place check-layout checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
-		CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
-	signoff run signoff/cfr_activation.toml --out build/signoff/cfr_activation -j 8 $(SIGNOFF_FLAGS) \
-		> build/signoff/cfr_activation.log 2>&1; echo $$? > build/signoff/cfr_activation.status
-	tail -n 3 build/signoff/cfr_activation.log
-	$(MAKE) --no-print-directory check-pins check-pins-cases equiv-activation
-	$(MAKE) --no-print-directory check-layout checks LAYOUT=$(ACTIVATION_RESULTS) VIEWS=$(ACTIVATION_VIEWS) \
-		CHECK_NETLIST=$(ACTIVATION_RESULTS)/6_final.v CHECK_CHAINS=$(ECO_BUILD)/scan_chains.txt \
-		CHECK_RTL=$(ECO_SRC)/rtl CHECK_VIEW_SS=$(ACTIVATION_VIEWS)/cfr_slow.lib CHECK_VIEW_FF=$(ACTIVATION_VIEWS)/cfr_fast.lib
-	test "$$(cat build/signoff/cfr.status)" = 0 && test "$$(cat build/signoff/cfr_activation.status)" = 0
+	$(MAKE) --no-print-directory check check-place check-layout checks check-pins check-pins-cases \
+		check-clock-gates check-clock-gates-cases check-spares equiv-final \
+		CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
+	test "$$(cat build/signoff/cfr.status)" = 0
 
-# equivalence with the RTL, of the synthesized netlist and of the placed one with its scan chains
+# equivalence with the RTL, of the synthesized netlist, of the placed one with its scan chains
+# and of the routed one, guided by the synthesis's hints for its clock gates
+SYNTH_HINTS = $(BUILD)/synth/hints
 equiv-synth: $(NETLIST)
-	$(EQUIV_RUN) $(NETLIST) $(BUILD)/equiv/synth $(BUILD)/synth/stages $(RTL) > $(BUILD)/equiv-synth.log 2>&1 \
+	$(EQUIV_RUN) $(NETLIST) $(BUILD)/equiv/synth $(SYNTH_HINTS) $(RTL) > $(BUILD)/equiv-synth.log 2>&1 \
 		|| (tail -5 $(BUILD)/equiv-synth.log; exit 1)
 	tail -1 $(BUILD)/equiv-synth.log
 
 equiv-place: $(RESULTS)/3_place.def
-	$(EQUIV_RUN) $(RESULTS)/3_place.v $(BUILD)/equiv/place $(BUILD)/synth/stages $(RTL) > $(BUILD)/equiv-place.log 2>&1 \
+	$(EQUIV_RUN) $(RESULTS)/3_place.v $(BUILD)/equiv/place $(SYNTH_HINTS) $(RTL) > $(BUILD)/equiv-place.log 2>&1 \
 		|| (tail -5 $(BUILD)/equiv-place.log; exit 1)
 	tail -1 $(BUILD)/equiv-place.log
 
-# an own check outside the sign-off: the activation change's routed netlist against the patched
-# RTL, guided by the stages of the patched copy's synthesis and by those of the release synthesis,
-# which built the unchanged logic that the layout keeps (tools/README.rst gives its outcome)
-equiv-activation: $(ACTIVATION_RESULTS)/6_final.def $(ECO_NETLIST)
-	$(EQUIV_RUN) $(ACTIVATION_RESULTS)/6_final.v $(ECO_BUILD)/equiv $(ECO_BUILD)/synth/stages:$(BUILD)/synth/stages \
-		$(ECO_SRC)/rtl/*.sv \
-		> $(ECO_BUILD)/equiv.log 2>&1 || (tail -5 $(ECO_BUILD)/equiv.log; exit 1)
-	tail -1 $(ECO_BUILD)/equiv.log
-.PHONY: equiv-activation
+equiv-final: $(ECO_RESULTS)/6_final.def
+	$(EQUIV_RUN) $(ECO_RESULTS)/6_final.v $(BUILD)/equiv/final $(SYNTH_HINTS) $(RTL) > $(BUILD)/equiv-final.log 2>&1 \
+		|| (tail -5 $(BUILD)/equiv-final.log; exit 1)
+	tail -1 $(BUILD)/equiv-final.log
+.PHONY: equiv-final
 
 check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --outline $(OUTLINE) \
@@ -322,9 +235,4 @@ ir-column: $(IR_COLUMN_DEF)
 	python3 scripts/ir_column.py --def $(IR_COLUMN_DEF) --gds $(IR_COLUMN_DEF:.def=.gds) --out $(IR_COLUMN_OUT) \
 		--config $(IR_COLUMN_CONFIG)
 
-# the same on the activation change's layout
-ir-column-activation: $(ACTIVATION_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory ir-column IR_COLUMN_DEF=$(ACTIVATION_RESULTS)/6_final.def \
-		IR_COLUMN_CONFIG=signoff/cfr_activation.toml IR_COLUMN_OUT=build/ir-column-activation
-.PHONY: ir-column-activation
 .PHONY: ir-column

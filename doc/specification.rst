@@ -397,9 +397,55 @@ Clocks, resets and modes
      - ring node and the ring side of the configuration crossing
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps, with 5% early and
-late derates on cells and nets. Clock gates (ICG cells behind
-``cfr_clock_gate``, test enable on ``scan_en``) stop the IFFT stages, the
-tone generators, the peak finder, the ingress and the egress when idle.
+late derates on cells and nets.
+
+Clock gating
+~~~~~~~~~~~~
+
+The clock is gated at two levels, both with the library's integrated gate
+(``ICGx2_ASAP7_75t_L``, a latch on the enable, test enable ``SE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Registers behind them
+   * - Unit, written in the RTL as ``cfr_clock_gate``
+     - 11
+     - the IFFT stages, the tone generators, the peak finder, the ingress
+       and the egress, stopped while idle
+   * - Register, inferred by synthesis from register enables
+     - one for each enable group of 2 bits or more, at most 32 bits a gate
+     - every register that holds its value through an enable
+
+Synthesis turns each enable shared by 2 or more register bits into a gate
+in place of the recirculating multiplexers. The groups in the netlist are
+of two kinds. The class store is written one 2-bit entry at a time, so it
+holds 546 groups of 2 bits (1,092 bits, the largest share of enable bits),
+while the configuration words, pipeline registers and buffers form groups
+of 8 bits or more (3,460 bits). No group has 3 to 7 bits. A minimum of 2
+therefore takes in the class store, whose entries are written once a
+symbol and hold otherwise. Groups larger than 32 bits are split among
+several gates with one enable, so that a gate drives one leaf cluster of
+the clock tree and the gated branch adds at most one buffer level.
+
+Registers whose synchronous reset overrides the enable (627 bits of
+configuration words and counters, ``$_SDFFE_`` in the netlist) keep their
+multiplexer, because synthesis gates no enable below such a reset.
+
+Every gate's test enable is on ``scan_en``, so that shift clocks every
+flip-flop. Synthesis ties the inferred gates' test enable low, and
+``flow/gate_test_enable.py`` moves it to ``scan_en`` in the netlist before
+the floorplan. The scan enable then reaches the gates through the same
+buffer tree as the scan flip-flops.
+
+A gate's enable is checked at the gate's clock pin, which sees the clock
+before the registers behind it by the gate's delay. Enable paths start at
+registers on the same tree, so the check is an ordinary setup and hold
+check with that much less time. The clock tree builder takes each gate as
+a sink of the tree above it and builds a tree for each gated net, and the
+insertion limit of 350 ps at SS holds at every register, gated or not.
 
 Each reset has its own synchronizer (``cfr_reset_sync``), asserted
 asynchronously and released after two clock edges, and acts synchronously

@@ -31,6 +31,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_mode shift
 read_sdc $::env(CFR_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+
+# A clock gate whose test enable is held at 1 passes no clock edge in the timer, so scan_en
+# stays free here, to repair the shift paths of the gated flip-flops too.
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -32,11 +32,9 @@ unit-column:
 unit-regfile:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_regfile.sh
 
-# the unit benches of the patched copy: the activation cases, and the crossing's benches again
-unit-activation: $(ECO_SRC)/design.json
-	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash $(ECO_SRC)/tests/unit/run_activation.sh
-	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash $(ECO_SRC)/tests/unit/run_order.sh
-	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash $(ECO_SRC)/tests/unit/run_column.sh
+# the timed activation: each case to the cycle, with the cycles either side
+unit-activation:
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck --rtl $(CHECK_RTL)

@@ -39,18 +39,14 @@ step function signoff_verdict signoff/cfr.toml build/ci/function --only lock,des
 step order make unit-order
 step column make unit-column
 step regfile make unit-regfile
-
-# release 1.1: the patched copy's bench and unit benches
-step activation-source make eco-src
-step activation-function signoff_verdict signoff/cfr_activation.toml build/ci/function-activation --only lock,design,bench
-step activation-units make unit-activation
+step activation make unit-activation
 step place make place
 step placed-design make check-place
-# release 1.2: the release synthesis again, writing its choices; its netlist must be the released one
-step activation-choices make eco-choices
+step clock-gates make check-clock-gates CHECK_NETLIST=build/flow/results/asap7/cfr/base/3_place.v
 step equivalence make equiv-place
 step early bash -c 'signoff run signoff/cfr.toml --early build/flow/results/asap7/cfr/base/3_place.def --out build/ci/early | tee build/ci/early.log; [ ${PIPESTATUS[0]} -eq 0 ] && tail -n 1 build/ci/early.log | grep -Eq "^SIGNOFF PARTIAL( |\$)"'
 step floorplan make check
+step scan make check-scan
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

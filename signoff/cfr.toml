@@ -6,3 +6,8 @@ design = "design.json"
 synth = "build/flow/synth/cfr.v"
 def = "build/flow/results/asap7/cfr/eco/6_final.def"
 gds = "build/views/cfr.gds"
+
+# register-level clock gating: the workload's power, against 69.5 mW for release 1.2
+[[goal]]
+figure = "power_mw"
+max = 65.0
