@@ -12,7 +12,8 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/func/cfr.sdc
 FLOW_CONFIG = flow/config.mk
 FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/channel.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/report_place.tcl
+PLACE_SCRIPTS = flow/place_global.tcl flow/gate_split.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spare_cells.tcl \
+	flow/place_repair.tcl flow/report_place.tcl
 BACK_CONFIG = flow/backend.mk
 CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 ROUTE_SCRIPTS = flow/rc.tcl flow/fastroute.tcl
@@ -154,10 +155,60 @@ check-pins-cases: $(VIEWS)/cfr.lef
 # the clock gates on a netlist: enable registers behind an inferred gate, its bit count within
 # the synthesis limits, and every gate's test enable on scan_en
 GATE_RECORD = $(BUILD)/synth/registers.tsv
+GATE_CHECK = python3 scripts/check_clock_gates.py --record $(GATE_RECORD) --min-bits 2 --max-bits 32 \
+	--listed tests/cases/clock_gates/ungated.txt
 check-clock-gates:
-	python3 scripts/check_clock_gates.py $(CHECK_NETLIST) --record $(GATE_RECORD) --min-bits 2 --max-bits 32 \
-		--report build/checks/clock_gates.tsv
-.PHONY: check-clock-gates
+	@mkdir -p build/checks
+	$(GATE_CHECK) $(CHECK_NETLIST) --report build/checks/clock_gates.tsv
+
+# the gate checks on altered copies of the synthesized netlist: a test enable off scan_en, gates
+# of 40 and of no flip-flops, an unparsed line, an unlisted ungated word; and the test enable
+# move on a netlist whose instantiated gate is off scan_en
+GATE_CASES = build/checks/clock_gates
+check-clock-gates-cases: $(NETLIST)
+	@mkdir -p $(GATE_CASES)
+	perl -0pe 's/(clockgate\$$_1\s*\([^;]*?\.SE\()[^)]*/$${1}rst_core_n/' $(NETLIST) > $(GATE_CASES)/se_moved.v
+	! $(GATE_CHECK) $(GATE_CASES)/se_moved.v > $(GATE_CASES)/se_moved.log
+	grep -q '^CHECK clock_gates: FAIL 1 faults: gates off scan_en 1 ' $(GATE_CASES)/se_moved.log
+	{ sed '/^endmodule/,$$d' $(NETLIST); \
+	  echo ' ICGx2_ASAP7_75t_L clockgate$$_case (.CLK(clk_core), .ENA(scan_en), .SE(scan_en), .GCLK(case_gclk));'; \
+	  for i in $$(seq 40); do echo " DFFHQNx1_ASAP7_75t_L case_flop_$$i (.CLK(case_gclk), .D(scan_en), .QN(case_q_$$i));"; done; \
+	  echo endmodule; } > $(GATE_CASES)/size_40.v
+	! $(GATE_CHECK) $(GATE_CASES)/size_40.v > $(GATE_CASES)/size_40.log
+	grep -q '^CHECK clock_gates: FAIL 1 faults: inferred gates out of range 1 ' $(GATE_CASES)/size_40.log
+	{ sed '/^endmodule/,$$d' $(NETLIST); \
+	  echo ' ICGx2_ASAP7_75t_L clockgate$$_case (.CLK(clk_core), .ENA(scan_en), .SE(scan_en), .GCLK(case_gclk));'; \
+	  echo endmodule; } > $(GATE_CASES)/size_0.v
+	! $(GATE_CHECK) $(GATE_CASES)/size_0.v > $(GATE_CASES)/size_0.log
+	grep -q '^CHECK clock_gates: FAIL 1 faults: inferred gates out of range 1 ' $(GATE_CASES)/size_0.log
+	perl -0pe 's/(AO32x1_ASAP7_75t_L\s+\S+\s*\(\s*\.\w+\([^()]*\)),/$$1/' $(NETLIST) > $(GATE_CASES)/unparsed.v
+	! $(GATE_CHECK) $(GATE_CASES)/unparsed.v > $(GATE_CASES)/unparsed.log
+	grep -q '^CHECK clock_gates: FAIL 1 faults: unparsed lines 1 ' $(GATE_CASES)/unparsed.log
+	grep -v '^u_ring_node.ready ' tests/cases/clock_gates/ungated.txt > $(GATE_CASES)/listing.txt
+	! python3 scripts/check_clock_gates.py --record $(GATE_RECORD) --min-bits 2 --max-bits 32 \
+		--listed $(GATE_CASES)/listing.txt $(NETLIST) > $(GATE_CASES)/unlisted.log
+	grep -q '^CHECK clock_gates: FAIL 1 faults: enable bits ungated 1 ' $(GATE_CASES)/unlisted.log
+	sed -E '0,/\.SE\(scan_en\)/s//.SE(test_mode)/' $(NETLIST) > $(GATE_CASES)/rtl_gate.v
+	! python3 flow/gate_test_enable.py $(GATE_CASES)/rtl_gate.v $(GATE_CASES)/rtl_gate_out.v > $(GATE_CASES)/rtl_gate.log 2>&1
+	grep -q 'instantiated gate .* has SE on test_mode, not scan_en' $(GATE_CASES)/rtl_gate.log
+	@echo "clock gate cases: pass"
+.PHONY: check-clock-gates check-clock-gates-cases
+
+# the spare cells of the final layout, listed by place for the integration notes
+# (doc/spare_cells.rst is written by scripts/spare_list.py and must equal a new listing)
+spare-list: $(ECO_RESULTS)/6_final.def
+	python3 scripts/spare_list.py $(ECO_RESULTS)/6_final.def doc/spare_cells.rst
+
+check-spares: $(ECO_RESULTS)/6_final.def
+	@mkdir -p build/checks/spares
+	python3 scripts/spare_list.py $(ECO_RESULTS)/6_final.def build/checks/spares/spare_cells.rst
+	diff doc/spare_cells.rst build/checks/spares/spare_cells.rst
+	sed -E '0,/^( *- spare_[0-9]+_[0-9]+_low .*) (\( spare_[0-9]+_[0-9]+_nand2 B \))/s//    - spare_moved \2 + USE SIGNAL ;\n\1/' \
+		$(ECO_RESULTS)/6_final.def > build/checks/spares/moved.def
+	! python3 scripts/spare_list.py build/checks/spares/moved.def build/checks/spares/moved.rst 2> build/checks/spares/moved.log
+	grep -q 'nand2 B is on spare_moved' build/checks/spares/moved.log
+	@echo "spare cells: pass"
+.PHONY: spare-list check-spares
 
 # own checks of the routed block: clock insertion at each corner, the views against its
 # timing, and the notch in the abstract and the GDS

@@ -7,7 +7,9 @@ export CFR_SHIFT_SDC = $(CFR_ROOT)/constraints/shift/cfr.sdc
 export LAYER_PARASITICS_FILE = $(CFR_ROOT)/flow/rc.tcl
 export PRE_CTS_TCL = $(CFR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(CFR_ROOT)/flow/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 30
+# the tree in SLVT buffers: the gates add a level, and insertion must stay within 350 ps
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew 30 \
+	-buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5

@@ -34,8 +34,12 @@ export MACRO_ROWS_HALO_Y = $(CFR_MACRO_HALO)
 export PDN_TCL = $(CFR_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(CFR_ROOT)/flow/pdn_post.tcl
 
-# placement: chains stitched after the first global placement, then repaired
-export POST_GLOBAL_PLACE_TCL = $(CFR_ROOT)/flow/scan_stitch.tcl
+# placement: after the first global placement each clock gate from an enable is split into one
+# gate for each group of its registers within 40 um, the chains are stitched and the spare cells
+# put down; then repair
+export POST_GLOBAL_PLACE_TCL = $(CFR_ROOT)/flow/place_global.tcl
+export CFR_GATE_SPREAD = 40
+export CFR_GATE_LEAST_BITS = 4
 export CFR_CHAIN_FILE = $(CFR_BUILD)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(CFR_ROOT)/flow/place_repair.tcl
 export PLACE_DENSITY = 0.62
