@@ -422,13 +422,22 @@ The clock is gated at two levels, both with the library's integrated gate
 Synthesis turns each enable shared by 2 or more register bits into a gate
 in place of the recirculating multiplexers. The groups in the netlist are
 of two kinds. The class store is written one 2-bit entry at a time, so it
-holds 546 groups of 2 bits (1,092 bits, the largest share of enable bits),
-while the configuration words, pipeline registers and buffers form groups
-of 8 bits or more (3,460 bits). No group has 3 to 7 bits. A minimum of 2
-therefore takes in the class store, whose entries are written once a
-symbol and hold otherwise. Groups larger than 32 bits are split among
-several gates with one enable, so that a gate drives one leaf cluster of
-the clock tree and the gated branch adds at most one buffer level.
+holds 546 groups of 2 bits (1,092 bits, the most enable bits of any unit),
+while the configuration words, pipeline registers and buffers of the other
+units form groups of 8 bits or more (3,460 bits). No group has 3 to 7 bits.
+A minimum of 2 therefore takes in the class store, whose entries are
+written once a symbol and hold otherwise. Groups larger than 32 bits are
+split among several gates with one enable, so that a gate drives about one
+leaf cluster of the clock tree.
+
+Synthesis forms the groups before placement, so the registers of one gate
+can be placed far apart (the write data of one grid memory lies beside two
+memories). After the first global placement, ``flow/gate_split.tcl``
+halves each such group along its wider side until every part lies within
+40 um (width plus height), gives each part of 4 bits or more a copy of the
+gate with the same enable and test enable, and places each gate at the
+centroid of its registers. The clock tree is built of SLVT buffers, which
+keeps the insertion within 350 ps with the gate's delay added.
 
 Registers whose synchronous reset overrides the enable (627 bits of
 configuration words and counters, ``$_SDFFE_`` in the netlist) keep their
@@ -459,9 +468,8 @@ settled before its synchronized qualifier arrives.
 
 The functional mode ``func`` has ``scan_en`` and ``test_mode`` at 0. The
 shift mode ``shift`` has both at 1 and both clocks at 10 ns. There are eight
-chains: chain 0 holds the 211 ``clk_ring`` flip-flops and chains 1 to 7 the
-``clk_core`` flip-flops, about 2,010 each. The flip-flops added by the
-release 1.1 change are stitched into chains 0 and 3 (see below). The flow swaps the flip-flops for
+chains: chain 0 holds the ``clk_ring`` flip-flops and chains 1 to 7 the
+``clk_core`` flip-flops, about 2,010 each, so no chain mixes clocks. The flow swaps the flip-flops for
 scan flip-flops after the floorplan and stitches the chains by location
 after global placement. Once the clock tree is built, each chain keeps its
 flip-flops, its first and its last, and is ordered again so that it visits
@@ -554,40 +562,13 @@ Budgets
      - within 10 ps of the routed block on every boundary arc at SS, TT and
        FF
 
-Release 1.1 change
-------------------
+Release 2.0
+-----------
 
-Release 1.1 adds timed activation (``COMMIT_AT`` and ``STATUS`` bits 6 and
-7, see :doc:`interface`) and changes only the ring node, the configuration
-crossing and the strobe stage. It adds no port, and the pins, their order and
-the outline are those of release 1.0.
-
-The change was made as an engineering change order on the routed release 1.0
-database. The sources of release 1.0 stay frozen, and the change is kept as
-a patch, ``eco/activation.patch``, on ``rtl/``, ``tb/``, ``tests/`` and
-``design.json``. ``make`` applies it to a copy under ``build/eco/src`` and
-synthesizes the copy. ``flow/eco_patch.py`` compares the netlists before and
-after the change, proving the registers of the three changed units and
-simulating the rest on random values, and writes the logic cones of the
-registers whose next state changed and the new registers.
-``flow/eco_function.tcl`` splices these cones into the release 1.0 database
-and rewires the changed registers. It then sweeps the gates left without a
-load and places the new cells with every start cell held in place and size.
-Each new register is the scan twin of the synthesized flip-flop and takes the
-clock leaf and scan enable of the nearest chained register of its clock. It
-joins that register's chain right after it, and the script writes the
-chain file of the change.
-Finally it repairs the new paths and routes incrementally the nets whose pins
-changed. The fill cells make way for the new cells and are placed again. The
-scan shift check runs on the change's chain file.
-
-The change has a sign-off configuration of its own,
-``signoff/cfr_activation.toml``. It reads the patched copy's design
-description, takes the synthesized netlist of the patched RTL as the
-reference for equivalence, and holds moved and resized start cells at zero.
-Its ``[frozen]`` table, ``signoff/cfr_activation_frozen.toml``, keeps the
-ports, pins, pin order, outline and placement of the release 1.0 database,
-except for the swept cells and the fill. ``flow/eco_frozen.py`` writes the
-table from the record of the change, and ``make`` fails when a rebuild
-removes a different set of cells. For the cells added and removed, the nets
-rerouted and the timing of the new layout, see runs/eco-activation.rst.
+Release 2.0 holds the timed activation of release 1.1 (``COMMIT_AT`` and
+``STATUS`` bits 6 and 7, see :doc:`interface`) in the sources and builds the
+block anew from them, with clock gating by enable and spare cells. The pins,
+their order, the outline, the notch and the memory placement are those of
+release 1.0. Releases 1.1 and 1.2 spliced the change into the routed
+release 1.0 database as an engineering change order; their records are in
+runs/eco-activation.rst.

@@ -9,7 +9,7 @@ import shlex
 import shutil
 import sys
 
-from check_scan import CheckError, run_simulator
+from check_scan import CheckError, cell_models, run_simulator
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH_LINE = re.compile(r"^xcheck ")
@@ -28,10 +28,18 @@ PROBLEM_LINE = re.compile(r"error|fatal|unresolved|undefined|not found", re.IGNO
 
 
 def sources(args):
-    files = sorted(glob.glob(os.path.join(args.rtl, "*.sv")))
+    # a netlist runs on the kit's cell models, with its clock gates' latches from unknown too
+    if args.netlist:
+        if not os.path.isfile(args.netlist):
+            raise CheckError("no netlist %s" % args.netlist)
+        files = [args.netlist] + cell_models(args.cells, os.path.join(args.build, "cells"))
+        folders = [args.models[0]]
+    else:
+        files = sorted(glob.glob(os.path.join(args.rtl, "*.sv")))
+        folders = args.models
     if not files:
         raise CheckError("no RTL in %s" % args.rtl)
-    for folder in args.models:
+    for folder in folders:
         found = sorted(glob.glob(os.path.join(folder, "*.sv")))
         if not found:
             raise CheckError("no models in %s" % folder)
@@ -63,6 +71,9 @@ def main():
     parser.add_argument("--sim", required=True, help="four-state simulator command")
     parser.add_argument("--build", required=True, help="work folder")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    parser.add_argument("--netlist", help="a netlist in place of the RTL")
+    parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                         "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--models", nargs="+", default=[os.path.join(ROOT, "tb/macros"), os.path.join(ROOT, "tb/cells")])
     parser.add_argument("--bench", default=os.path.join(ROOT, "tests/xcheck/reset_x_tb.sv"))
     parser.add_argument("--seed", type=int, default=1)
@@ -96,6 +107,14 @@ def main():
         return 1
 
     samples, unknowns = int(seen["summary"][0]), int(seen["summary"][1])
+    judged = OUTPUTS
+    # in a netlist the chains end on functional flip-flops that no reset sets, and scan_out is
+    # read in shift only, so it is shown and not judged
+    if args.netlist and "scan_out" in outputs:
+        judged = [name for name in OUTPUTS if name != "scan_out"]
+        unknowns -= outputs["scan_out"][1]
+        unknown = [item for item in unknown if item[1] != "scan_out"]
+        print("scan_out not judged on a netlist: %d unknown of %d samples" % outputs["scan_out"][::-1])
     for name, (count, unknown_count) in sorted(outputs.items()):
         print("%s: %d samples, %d unknown" % (name, count, unknown_count))
     for time, name, value in unknown:
@@ -108,7 +127,7 @@ def main():
     if sum(outputs.get(name, (0, 0))[0] for name in OUTPUTS) != samples:
         reasons.append("the counts of the outputs do not add up")
     if unknowns:
-        named = [name for name in OUTPUTS if outputs.get(name, (0, 0))[1]]
+        named = [name for name in judged if outputs.get(name, (0, 0))[1]]
         reasons.append("unknown %s from %s ps" % (", ".join(named), unknown[0][0] if unknown else "?"))
     if "aligned" not in seen:
         reasons.append("the aligning tlast beat was never accepted")

@@ -38,6 +38,7 @@ unit-activation:
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck --rtl $(CHECK_RTL)
+	python3 scripts/check_reset_x.py --sim '$(SIM_GATE)' --build $(CHECKS_BUILD)/xcheck-netlist --netlist $(CHECK_NETLIST)
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)
