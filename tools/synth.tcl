@@ -54,5 +54,6 @@ report_results
 write_netlist $out/cfr_tied.v
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
+report_power > $out/power.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_estimate > $out/estimate.rpt
