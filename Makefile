@@ -152,6 +152,17 @@ check-pins-cases: $(VIEWS)/cfr.lef
 	@echo "pin cases: pass"
 .PHONY: check-pins check-pins-cases
 
+# the clock gates' enable timing at SS and FF on the routed block, and the sign-off's power by
+# group of cells (runs/clock-gating.rst)
+report-gates: $(VIEWS)/cfr.lef
+	@mkdir -p build/checks/gates
+	$(foreach corner,slow fast,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_gates.tcl RUN_LOG_NAME_STEM=gates_$(corner) \
+		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(LAYOUT)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_$(corner).spef \
+		CFR_REPORT=$(CURDIR)/build/checks/gates/$(corner).rpt > /dev/null &&) true
+	head -n 3 build/checks/gates/slow.rpt build/checks/gates/fast.rpt
+	python3 scripts/power_groups.py build/signoff/cfr
+.PHONY: report-gates
+
 # the clock gates on a netlist: enable registers behind an inferred gate, its bit count within
 # the synthesis limits, and every gate's test enable on scan_en
 GATE_RECORD = $(BUILD)/synth/registers.tsv
@@ -228,8 +239,8 @@ signoff: $(VIEWS)/cfr.lef
 	signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 $(SIGNOFF_FLAGS) > build/signoff/cfr.log 2>&1; \
 		echo $$? > build/signoff/cfr.status
 	tail -n 3 build/signoff/cfr.log
-	$(MAKE) --no-print-directory check check-place check-layout checks check-pins check-pins-cases \
-		check-clock-gates check-clock-gates-cases check-spares equiv-final \
+	$(MAKE) --no-print-directory -k check check-place check-layout checks check-pins check-pins-cases \
+		check-clock-gates check-clock-gates-cases check-spares equiv-final report-gates \
 		CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
 	test "$$(cat build/signoff/cfr.status)" = 0
 

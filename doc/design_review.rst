@@ -331,6 +331,133 @@ plan, and reported only faults shown with a failing case.
      - the read passes of the timed update in ``tests/unit/column_tb.sv``,
        the status checks of ``+test=core_reset`` and ``+test=ring_reset``
 
-The tests named are those of ``eco/activation.patch``, run on the patched
-copy of the sources by ``make unit-activation`` and by the testbench with
-``+test=activation``. The change answers case S5 of the second review.
+The tests named are ``make unit-activation``, ``make unit-column`` and the
+testbench with ``+test=activation``. Releases 1.1 and 1.2 ran them on a
+patched copy of the sources, and release 2.0 holds the change in ``rtl/``.
+The change answers case S5 of the second review.
+
+Review of the clock gating plan
+-------------------------------
+
+The clock gating plan of release 2.0 (:doc:`specification`, Clock gating)
+was reviewed before the layout by a reader who had no part in it and
+received only the requirements and the plan. The reader was asked what
+breaks the plan in five areas: insertion with gates in the tree, the enable
+setup against the gate's earlier clock, hold on the enables, shift through
+gated branches, and the power workload's activity on gated clock nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - G1
+     - A register behind a register gate inside a gated unit is two gates
+       and two gated branches deep, and the deepest sink sets the insertion.
+     - serious
+     - Each inferred gate is split by place and set beside its registers, and
+       the tree is built of SLVT buffers. Insertion is reported for each kind
+       of branch (none, unit gate, register gate, both), with the SDC's
+       derates.
+     - ``make check-layout`` (every sink at SS, TT and FF, limit 350 ps),
+       the table by branch in runs/clock-gating.rst
+   * - G2
+     - The gate's clock pin is early by the gate delay and the tree behind
+       it, so an enable path that met setup as a multiplexer select can fail.
+     - serious
+     - None needed beyond the ordinary checks. The gate's enable check is a
+       setup check of the gate cell at its own clock pin.
+     - the sign-off's ``slack`` at SS in both modes, ``flow/report_gates.tcl``
+       (worst enable setup at SS)
+   * - G3
+     - Output registers behind two gates are among the latest sinks, which
+       shortens the port budgets.
+     - moderate
+     - None needed. The port budgets follow the mean clock arrival.
+     - the sign-off's ``slack`` port items, ``make check-layout`` (views),
+       ``make check-column``
+   * - G4
+     - Paths into gated branches are captured later and need hold buffers,
+       which can take back setup.
+     - moderate
+     - Gates beside their registers keep the gated branches short, and the
+       hold buffers are counted against release 1.0's.
+     - the sign-off's ``slack`` at FF in both modes, the hold buffer count in
+       runs/clock-gating.rst
+   * - G5
+     - Registers behind a gate reset only if the gate passes edges in reset,
+       and a gate latch starts unknown in a four-state simulation.
+     - serious
+     - Only registers without a reset are gated by enable, since synthesis
+       keeps the multiplexer of every register whose synchronous reset
+       overrides its enable. The unit gates open in reset.
+     - ``make check-reset-x`` on the RTL and on the final netlist with every
+       latch unknown, the sign-off's ``gatesim``
+   * - G6
+     - A unit gate must open in the cycle before any of its registers
+       changes, and a delta delay in the RTL gate can make simulations
+       disagree.
+     - moderate
+     - Unchanged from release 1.0.
+     - the testbench at full throughput on the RTL and the sign-off's
+       ``gatesim`` on the final netlist
+   * - G7
+     - A gate whose test enable is missed stops its flip-flops in shift, and
+       the ``scan_en`` tree is not timed for the change between shift and
+       capture.
+     - serious
+     - Every gate's test enable is traced to ``scan_en`` on the final
+       netlist. The change of ``scan_en`` has 10 ns in shift at 100 MHz and
+       is not timed, as in release 1.0.
+     - ``make check-clock-gates`` (fails on a gate moved off ``scan_en``),
+       ``make check-scan`` (every chain on the final netlist)
+   * - G8
+     - A chain with flip-flops of both clocks needs a lockup latch, and a
+       latest-first order taken at one corner does not hold at FF.
+     - moderate
+     - No chain mixes clocks. Chain 0 holds the ``clk_ring`` flip-flops.
+     - ``make check-scan``, the sign-off's ``slack`` in shift mode at FF
+   * - G9
+     - A gate driving 32 registers far apart has a slow clock slew, and the
+       one-buffer claim is unsupported.
+     - moderate
+     - Split by place within 40 um. The tree builder buffers behind a gate
+       where its slew needs it.
+     - the sign-off's ``clocks`` and ``electrical`` items
+   * - G10
+     - Activity from an RTL simulation lacks the gated clock nets, so a power
+       analysis may give them the full clock rate.
+     - moderate
+     - The sign-off's power check simulates the final netlist. Its files
+       show the gated nets' activity.
+     - the sign-off's ``power``, the activity of gated nets in
+       runs/clock-gating.rst
+   * - G11
+     - The class store's 546 two-bit gates may cost more than they save.
+     - moderate
+     - Measured by the power of the class store's registers and gates.
+     - runs/clock-gating.rst (class store by group)
+   * - G12
+     - Equivalence must hold ``scan_en`` at 0 and read the gates, or it fails
+       the gated registers or passes unchecked enables.
+     - moderate
+     - The synthesis's hints guide the proof, with ``scan_en`` at 0.
+     - ``make equiv-place`` in CI, ``make equiv-final``, the sign-off's
+       ``equiv`` and ``rtl``
+   * - G13
+     - A gate whose enable comes from the other clock without a
+       synchronizer would glitch its gated clock.
+     - moderate
+     - None needed. The crossings are those of release 1.0.
+     - the sign-off's ``crossings``
+   * - G14
+     - The plan does not say which memories sit behind gates, and hold at
+       their inputs rests on typical views.
+     - minor
+     - Five IFFT memories are behind their pair's unit gate. Their leaf
+       moves up the tree only as far as that gate.
+     - the sign-off's ``slack`` at FF (memory inputs)

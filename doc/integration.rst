@@ -8,20 +8,18 @@ south pins of the instance above, so the symbol strobe and the register ring
 climb the column one instance per cycle. The notch of each instance holds
 the path's gain and power-meter block, which belongs to the top.
 
-A release is named by its commit. Figures that come from the layout are
-those of release 1.0, the run of ``make signoff`` on commit ``11e4479``
-(runs/release-1.0.rst), whose layout is that of the first clean run at
-``e6664a8``. Releases 1.1 and 1.2 and what they change for the top are
-described in Release 1.1 and Release 1.2 below.
+A release is named by its commit. The figures of this document are those
+of release 2.0 (runs/release-2.0.rst), a new build of the function of
+release 1.2 with clock gating by enable and spare cells. Its pins, pin
+order, outline, notch, supply pins and memory placement are those of
+release 1.0, so it drops into the column in place of any earlier release.
+What changes for the top is described in Release 2.0 below.
 
 Hand-off views
 --------------
 
 ``make views`` writes every view from the signed-off database
 (``build/flow/results/asap7/cfr/eco/6_final.*``) into ``build/views/``.
-``make views-activation`` writes the same files for the activation change
-(release 1.2) from ``build/flow/results/asap7/cfr/activation/6_final.*``
-into ``build/views-activation/``.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +55,7 @@ into ``build/views-activation/``.
      -
 
 Sign-off runs DRC and LVS on ``cfr.gds`` itself, so the GDS handed over is
-the file that passed them, for both releases. The database's
+the file that passed them. The database's
 ``6_final.gds``, which still carries the placement blockage over the notch
 (layer 31/0) and the bounding box on 235/0, is not handed over.
 
@@ -356,7 +354,7 @@ The ring controller at the bottom of the column addresses instance ``n``
 with hop count ``n`` and receives every frame back from the top of the
 column with its status (done or refused). The frame format is given in
 :doc:`interface`, Register ring, and the update of a column's configuration
-in Release 1.1 below.
+with ``COMMIT_AT`` in :doc:`interface`, Column update.
 
 Scan
 ----
@@ -375,128 +373,102 @@ synchronizers, so that the reset pins control the flip-flops directly.
      - Data at ``scan_out``
    * - 0
      - ``clk_ring``
-     - 211
-     - inverted
-   * - 1
-     - ``clk_core``
-     - 2,009
-     - inverted
-   * - 2 to 7
-     - ``clk_core``
-     - 2,010 each
+     - 238
      - as shifted in
+   * - 1 and 4
+     - ``clk_core``
+     - 2,012 each
+     - as shifted in
+   * - 2, 3, 5, 6 and 7
+     - ``clk_core``
+     - 2,013 each
+     - inverted
 
 Every stage inverts, because the ASAP7 scan flip-flop has only an inverting
 output, so a chain of odd length returns the complement of what was shifted
-in. The lengths are those of the placement of commit ``6d65362``.
+in. The lengths are those of release 2.0. Every clock gate's test enable is
+on ``scan_en``, so shift clocks every flip-flop behind a gate.
 ``flow/scan_stitch.tcl`` stitches the chains by location after global
 placement and writes their order to ``build/flow/scan_chains.txt``, and
 ``flow/scan_reorder.tcl`` orders each chain again once the clock tree is
 built and writes ``build/flow/scan_chains_cts.txt``. The final netlist
 ``cfr.v`` holds the order that the layout has.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds timed configuration activation, so that the 16 instances
-of a column take a new set at the same strobe wherever that strobe falls
-among the commit frames. It was made as an engineering change order on the
-release 1.0 layout (:doc:`specification`, Release 1.1 change).
-
-The controller updates a column by the procedure of :doc:`interface`,
-Configuration activation, Column update. It reads ``STROBE_COUNT`` of every
-instance in passes at least 2 us apart until two agree, writes ``COMMIT_AT``
-with each instance's count plus 2, and checks ``STATUS``, the counts and the
-shadow registers after the commits and again after the activating strobe.
-The untimed form with ``COMMIT`` works as in release 1.0 and can split the
-column for one symbol when a strobe falls among the commit frames.
+Release 2.0 has the function and register map of release 1.2, the timed
+activation with ``COMMIT_AT`` included (:doc:`interface`, Configuration
+activation). It is built anew from the sources, so every view changes, while
+nothing changes at the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.0
-     - Release 1.1
-   * - register 0x0B
-     - reads 0, writes ignored
-     - ``COMMIT_AT``, a write commits with an activation count
-   * - ``STATUS`` bits 6 and 7
-     - read 0
-     - ``late`` and ``timed``
-   * - ports, pin order, outline, LEF pins, supply pins
-     - as in this document
-     - unchanged
+     - Release 1.2
+     - Release 2.0
+   * - ports, pins, pin order, outline, notch, supply pins
+     - those of release 1.0
+     - those of release 1.0, compared by ``make check-pins`` with the record
+       ``tests/cases/pins/release-1.0.*``
    * - views
-     - ``make views``, ``build/views/``
-     - ``make views-activation``, ``build/views-activation/``
+     - ``build/views-activation/`` of its commit
+     - ``build/views/``, all files new
+   * - clock gates
+     - 11, whole units
+     - 11 unit gates and @GATES@ gates from register enables
    * - scan chains
-     - as in Scan
-     - the 27 new ``clk_ring`` flip-flops join chain 0 and the 20 new
-       ``clk_core`` flip-flops join a ``clk_core`` chain, each after its
-       nearest chained flip-flop
+     - 8 chains, 14,327 flip-flops
+     - 8 chains, 14,327 flip-flops, new order
+   * - spare cells
+     - none
+     - @SPARES@, see Spare cells
+   * - power, workload at TT
+     - 69.5 mW
+     - @POWER@
 
-A controller written for release 1.0 must no longer write address 0x0B,
-since such a write now commits. ``scripts/check_pins.py`` compares every
-pin of both abstracts with its shapes, the abstracts' size and the pin order
-of both releases, as part of ``make signoff``.
+The top reads every view of ``build/views/`` and times the column again.
+The boundary, insertion and IR figures of this document are those of
+release 2.0. The clock gates lie inside the block, so the top's tree sees
+the same two clock pins, and the views' clock tree arcs give the new
+insertion.
 
-The timing views must be refreshed. The change adds cells and nets to the
-ring node, the strobe stage and the crossing, which lie beside the ring and
-strobe pins, and the Liberty models, parasitics and netlist of release 1.0
-do not describe them. The top reads every view of ``build/views-activation/``
-and times the column again with them. ``make signoff`` runs the column check
-and the views check on the activation change's views. The boundary,
-insertion and IR figures of this document are those of release 1.0, and
-those of the change's layouts are not repeated here (see
-runs/eco-activation.rst).
-
-Release 1.2
+Spare cells
 -----------
 
-Release 1.2 has the function, registers, ports, pin order, outline and LEF
-pins of release 1.1. Its layout is the activation change spliced again into
-the release 1.0 database from a new reference netlist (runs/eco-activation.rst,
-Release 1.2), without the seven buffers that release 1.1's splice had put on
-unchanged nets. Its cells and wires differ from release 1.1's, so its views
-replace those of release 1.1: ``make views-activation`` writes them to
-``build/views-activation/``, and the top times the column again with them.
-``scripts/check_pins.py`` compares its pins and pin order with release 1.0's
-as part of ``make signoff``.
+The block holds @SPARES@ for a metal-only fix, about 1% of its standard
+cells. Each cluster has one of each: ``INVx2``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``XOR2x1``, ``BUFx4``,
+``DFFHQNx1`` (all LVT) and the ``TIELOx1`` that ties every input of the
+cluster, the flip-flop's clock and data included. The outputs are open.
+The clusters stand on a regular grid over the standard-cell area, placed
+after the first global placement and legalized with the rest. They are
+marked dont_touch, so no repair sizes, buffers or removes them, and their
+flip-flops are in no scan chain.
 
-For the integrator, only the views' figures change; ports, pins, pin order,
-outline, supply pins, scan chains and the register map are those of
-release 1.1. From the clean run of release 1.2 (runs/release-1.2.rst):
+A fix takes the nearest cluster of the kind it needs, cuts the tie on the
+inputs that it uses and connects them and the output in metal. The
+flip-flop's clock then joins the nearest leaf net of its clock. A
+metal-only change is signed off with a ``[frozen]`` table whose start is
+the release's final DEF and whose ``keep`` holds ``base_layers`` (the same
+cells in the same places, fill too), ``pins``, ``pin_order`` and
+``outline``, so the sign-off fails on any change below the metal.
+``scripts/spare_list.py`` writes the list below from the final DEF, and
+``make check-spares`` fails when the list differs from the layout.
 
-.. list-table::
-   :header-rows: 1
+.. include:: spare_cells.rst
 
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-     - Release 1.2
-   * - strobe setup between abutted instances, SS
-     - 530.7 ps
-     - 506.5 ps
-     - 486.7 ps
-   * - ring hold between abutted instances, FF
-     - 61.8 ps
-     - 61.5 ps
-     - 62.2 ps
-   * - latest clock insertion, SS
-     - 326.9 ps
-     - 327.2 ps
-     - 327.1 ps
-   * - views against routed timing, largest gap
-     - 0.7 ps
-     - 0.7 ps
-     - 0.7 ps
-   * - worst static IR drop of the 16 heights
-     - 1.55%
-     - 1.55%
-     - 1.55%
+Earlier releases
+----------------
 
-The top reads the views of ``build/views-activation/`` of release 1.2 in
-place of release 1.1's.
+Release 1.1 (commit ``1e290c2``) added the timed activation as an
+engineering change order on the routed release 1.0 database, and release
+1.2 (commit ``5ed98b9``) spliced it again without the buffers that had
+changed an unchanged hold path. Both kept the pins, pin order and outline
+of release 1.0 and had views of their own. A controller written for
+release 1.0 must no longer write address 0x0B, since such a write commits
+with an activation count. Release 2.0 replaces both layouts.
 
 Known weaknesses
 ----------------

@@ -309,9 +309,11 @@ def main():
         problems.append(f"aspect {width / height:.3f}, not {ASPECT}")
     if abs(notch_width / width * 4 - 1) > 0.02 or abs(notch_height / height * 3 - 1) > 0.02:
         problems.append(f"notch {notch_width:.2f} x {notch_height:.2f} um is not a quarter by a third")
+    # the outline was sized at the RTL freeze and is kept for every release, so a later netlist
+    # may fill it less, never more
     synthesized = float(outline["CFR_CELL_AREA"]) + float(outline["CFR_MACRO_AREA"])
-    if abs(synthesized / area / UTILIZATION - 1) > 0.01:
-        problems.append(f"synthesized utilization {synthesized / area:.3f}, not {UTILIZATION}")
+    if synthesized / area / UTILIZATION - 1 > 0.01:
+        problems.append(f"synthesized utilization {synthesized / area:.3f}, over {UTILIZATION}")
     placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values())
     print(f"     L area {area:.1f} um2, synthesized utilization {synthesized / area:.3f}, placed {placed / area:.3f}")
     if placed / area > 0.70:

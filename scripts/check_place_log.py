@@ -39,17 +39,29 @@ def main():
     if not inputs:
         faults.append("the port to port check did not run")
 
-    # every line of the constraint check is a warning with its count or a listed object
-    for line in setup:
-        if line.strip():
-            faults.append(f"constraint gap: {line.strip()}")
+    # every line of the constraint check is a warning with its count or a listed object, but for
+    # the spare flip-flops, whose clock is tied off until a metal fix uses them
+    spare = re.compile(r"spare_\d+_\d+_dff/CLK")
+    spares = 0
+    lines = [line.strip() for line in setup if line.strip()]
+    for number, line in enumerate(lines):
+        match = re.fullmatch(r"Warning: There are (\d+) unclocked register/latch pins\.", line)
+        if match:
+            listed = lines[number + 1:number + 1 + int(match.group(1))]
+            if len(listed) == int(match.group(1)) and all(spare.fullmatch(pin) for pin in listed):
+                spares = len(listed)
+                del lines[number:number + 1 + spares]
+            break
+    for line in lines:
+        faults.append(f"constraint gap: {line}")
 
     if faults:
         for fault in faults[:20]:
             print(fault)
         print(f"CHECK place: FAIL {len(faults)} faults")
         return 1
-    print("CHECK place: PASS no unconstrained endpoint, 9 legal macros, supplies joined, no input to output path")
+    print("CHECK place: PASS no unconstrained endpoint, 9 legal macros, supplies joined, no input to output path, "
+          f"{spares} spare flip-flops unclocked")
     return 0
 
 

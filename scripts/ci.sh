@@ -42,7 +42,7 @@ step regfile make unit-regfile
 step activation make unit-activation
 step place make place
 step placed-design make check-place
-step clock-gates make check-clock-gates CHECK_NETLIST=build/flow/results/asap7/cfr/base/3_place.v
+step clock-gates make check-clock-gates check-clock-gates-cases CHECK_NETLIST=build/flow/results/asap7/cfr/base/3_place.v
 step equivalence make equiv-place
 step early bash -c 'signoff run signoff/cfr.toml --early build/flow/results/asap7/cfr/base/3_place.def --out build/ci/early | tee build/ci/early.log; [ ${PIPESTATUS[0]} -eq 0 ] && tail -n 1 build/ci/early.log | grep -Eq "^SIGNOFF PARTIAL( |\$)"'
 step floorplan make check

@@ -69,8 +69,8 @@ reason = "four-phase handshake bits of the configuration and status transfers an
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.send_set"]
-to = ["u_config_sync.cfg_iterations", "u_config_sync.cfg_threshold", "u_config_sync.cfg_weight_16qam", "u_config_sync.cfg_weight_qpsk", "u_config_sync.cfg_weight_unused"]
-reason = "configuration snapshot, held from a ring cycle before the request rises until the acknowledge returns, captured by the synchronized request"
+to = ["u_config_sync.cfg_iterations", "u_config_sync.cfg_threshold", "u_config_sync.cfg_weight_16qam", "u_config_sync.cfg_weight_qpsk", "u_config_sync.cfg_weight_unused", "u_config_sync.cfg_timed", "u_config_sync.cfg_count"]
+reason = "configuration snapshot with its timed flag and activation count, held from a ring cycle before the request rises until the acknowledge returns, captured by the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,37 @@
+# the clock gates of the routed block at one corner: enable setup and hold, and the clock
+# arrival at each gate and at the registers behind it
+set corner $::env(CFR_CORNER)
+switch $corner {
+  slow { set libraries $::env(SLOW_LIB_FILES) }
+  fast { set libraries $::env(FAST_LIB_FILES) }
+  default { error "unknown corner $corner" }
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(CFR_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CFR_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(CFR_SPEF)
+
+set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+set report [open $::env(CFR_REPORT) w]
+puts $report "# corner $corner, [llength $enables] gate enables"
+foreach check {max min} {
+  set worst 1e9
+  set worst_pin ""
+  foreach pin $enables {
+    set slack [get_property $pin [expr {$check eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $report [format "enable %s worst slack %.1f at %s" [expr {$check eq "max" ? "setup" : "hold"}] $worst $worst_pin]
+}
+close $report
+report_checks -path_delay max -through [lindex [lsort $enables] 0] -format full_clock_expanded -digits 1 >> $::env(CFR_REPORT)
+foreach check {max min} {
+  report_checks -path_delay $check -to $enables -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $::env(CFR_REPORT)
+}
