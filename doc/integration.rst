@@ -101,7 +101,7 @@ applies its own.
 with the routed block's own timing at the same pin transitions and loads. It
 fails on a gap over 10 ps, on an arc of a view that the layout does not
 have, and on a path of the layout that no arc models. The largest gap is
-0.7 ps, at the clock-to-output arc of ``s_axis_tready`` at SS and TT.
+1.2 ps, at the early clock-to-output arc of ``scan_out[4]`` at SS.
 
 Outline and notch
 -----------------
@@ -203,11 +203,11 @@ a clock transition of 60 ps at the clock pins.
      - Setup slack at SS
      - Hold slack at FF
    * - ``sym_strobe_out`` to ``sym_strobe_in``
-     - 530.7 ps
-     - 108.0 ps
+     - 541.8 ps
+     - 101.2 ps
    * - ``ring_out_*`` to ``ring_in_*``, worst bit
-     - 7,347.9 ps (``ring_out_valid``)
-     - 61.8 ps (``ring_out_data[4]``)
+     - 7,344.9 ps (``ring_out_valid``)
+     - 57.1 ps (``ring_out_data[0]``)
 
 Clock insertion
 ---------------
@@ -237,26 +237,30 @@ latest late arrival at SS to 350 ps.
      - Memory pins, smallest to largest
      - Latest late arrival
    * - SS
-     - 14,082
-     - 217.1 ps
-     - 266.3 ps
-     - 302.6 ps
-     - 217.1 to 272.1 ps
-     - 326.9 ps, at most 350 ps
+     - 14,102
+     - 208.2 ps
+     - 255.1 ps
+     - 284.8 ps
+     - 208.2 to 237.0 ps
+     - 304.2 ps, at most 350 ps
    * - TT
-     - 14,082
-     - 165.2 ps
-     - 197.8 ps
-     - 222.6 ps
-     - 165.2 to 199.9 ps
-     - 239.8 ps
+     - 14,102
+     - 154.3 ps
+     - 193.7 ps
+     - 223.4 ps
+     - 154.3 to 181.3 ps
+     - 238.3 ps
    * - FF
-     - 14,082
-     - 135.6 ps
-     - 159.4 ps
-     - 178.1 ps
-     - 135.6 to 159.6 ps
-     - 191.4 ps
+     - 14,102
+     - 124.3 ps
+     - 160.1 ps
+     - 190.1 ps
+     - 124.3 to 151.5 ps
+     - 202.6 ps
+
+The sinks behind a clock gate, unit gate or gate from an enable, lie within
+these figures. The latest late arrival at SS is a register behind a gate
+from an enable. runs/clock-gating.rst gives the arrivals by kind of branch.
 
 The memories are clocked ahead of the registers that feed them, to save hold
 buffers at their inputs, so their pins hold the smallest arrivals. The views
@@ -325,11 +329,11 @@ The worst case for a rail is its first line a whole pitch above the south
 edge, because the cells and memories along that edge then hang 43.2 um from
 their nearest feed. ``signoff/cfr_power.toml`` is written for that case on
 VSS (first VDD line 21.6 um and first VSS line 43.2 um above the south
-edge), where the release run read 1.56% on VSS. All 16 heights of the
-table were run on the release layout (``make ir-column``,
-runs/ir-column.rst). The worst is instance 0 on VDD at 1.55%, and every
-height passes on both rails. The chip grid's own drop comes on top of
-these figures.
+edge), where the release 2.0 run read 1.55% on VSS. All 16 heights of the
+table were run on the release 2.0 layout (``make ir-column``,
+runs/release-2.0.rst). The worst is instance 0 on VDD at 1.54%, and every
+height passes on both rails. The chip grid's own drop comes on top
+of these figures.
 
 The SRAMs are modelled at 1.2 mW for each 256x256 and 0.5 mW for each
 smaller one, which is an estimate.
@@ -417,16 +421,16 @@ nothing changes at the pins.
      - ``build/views/``, all files new
    * - clock gates
      - 11, whole units
-     - 11 unit gates and @GATES@ gates from register enables
+     - 11 unit gates and 743 gates from register enables
    * - scan chains
      - 8 chains, 14,327 flip-flops
      - 8 chains, 14,327 flip-flops, new order
    * - spare cells
      - none
-     - @SPARES@, see Spare cells
+     - 49 clusters, 539 cells, see Spare cells
    * - power, workload at TT
      - 69.5 mW
-     - @POWER@
+     - 65.6 mW
 
 The top reads every view of ``build/views/`` and times the column again.
 The boundary, insertion and IR figures of this document are those of
@@ -437,7 +441,7 @@ insertion.
 Spare cells
 -----------
 
-The block holds @SPARES@ for a metal-only fix, about 1% of its standard
+The block holds 49 clusters of 11 spare cells (539 cells) for a metal-only fix, about 1% of its standard
 cells. Each cluster has one of each: ``INVx2``, ``NAND2x1``, ``NOR2x1``,
 ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``XOR2x1``, ``BUFx4``,
 ``DFFHQNx1`` (all LVT) and the ``TIELOx1`` that ties every input of the
@@ -478,10 +482,15 @@ Known weaknesses
   top's DRC and LVS cannot see inside them. Every figure that rests on them
   (setup and hold at their pins, power, IR drop) is an estimate.
 - The strobe between abutted instances has 73 ps of budget for the
-  variation of two unshared trees, against 35 ps of it that the column check
-  assumes. A top whose trees vary more than 5% of the insertion must time
+  variation of two unshared trees, against 28 ps of it that the column check
+  assumes (5% of each instance's insertion of up to 278 ps at SS in the
+  views). A top whose trees vary more than 5% of the insertion must time
   the column flat.
-- The insertion cap of 350 ps at SS leaves 23.1 ps of margin.
+- The insertion cap of 350 ps at SS leaves 45.8 ps of margin.
+- The spare flip-flops lie in no scan chain, so a fix that uses one adds a
+  flip-flop that scan does not reach.
+- The power of 65.6 mW misses the block's own goal of 65.0 mW
+  (runs/clock-gating.rst), and the memories' share of it is an estimate.
 - The abstract obstructs M1 to M7 over the whole L, so the top cannot route
   over the block below M8.
 - The views' tables are checked at zero transition on the data pins, the

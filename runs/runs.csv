@@ -34,3 +34,13 @@ ci-release-1.2,021df73,ci,,,,,,,
 activation-1.1-rebuilt,1e290c2,activation,,,,,,,
 release-1.2-second,021df73,signoff,35.9,0.0,9.1,0,86608,,61446
 ci-release-1.2-records,ce79c58,ci,,,,,,,
+gating-cts-lvt,df349ac,cts,25.2,0.0,6.1,,,26245,
+gating-cts-split-slvt,004cf92,cts,22.0,0.0,5.6,,,26016,
+release-2.0-dev,03b9b3a,eco,26.8,0.0,9.9,0,0,26332,
+release-2.0-dev-signoff,03b9b3a,signoff,33.5,0.0,9.7,0,86370,,56688
+power-recover-margin-20,03b9b3a,eco,26.8,0.0,9.9,0,,,
+power-recover-margin-5,03b9b3a,eco,26.8,0.0,9.9,0,,,
+power-leaf-clusters-40,03b9b3a,eco,27.3,0.0,10.5,0,,,
+release-2.0,19a3bf3,signoff,33.5,0.0,9.7,0,86370,26332,56688
+ir-column-2.0,19a3bf3,ir-column,,,,,,,
+ci-release-2.0,19a3bf3,ci,,,,,,,

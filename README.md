@@ -14,59 +14,49 @@ The four grid memories stand along the north edge in two facing pairs, with
 the ring and strobe channel between them. The IFFT's two large delay-line
 memories sit under the notch, which belongs to the top, and the three small
 ones on the south edge. Cells are coloured by unit. The routed layout is in
-`doc/layout.png`. Both pictures come from the release 1.0 layout. The
-activation change (release 1.2) adds 407 cells in the channel and leaves
-the rest in place.
+`doc/layout.png`. Both pictures come from the release 2.0 layout.
 
 ## Status
 
-**Release 1.2 is commit 5ed98b9.** `make signoff` from a clean checkout of
-it, with `build/` empty and the locked limits beside it, ran in 120 minutes
-and exited 0. It rebuilt release 1.0
-bit for bit (final DEF sha256 `93eccb15...`), synthesized the patched copy
-with the choices that the release synthesis recorded, spliced the
-activation change into the release database from that netlist, built both
-sets of views and ran both sign-offs and the project's own checks of both
-layouts, every one of which passed (runs/release-1.2.rst). A second clean
-run, of commit 021df73 (records and one make line after it), gave the same
-layouts, verdicts and figures:
+**Release 2.0 is commit 19a3bf3.** It is the function of release 1.2, the
+timed activation included, built anew from the sources with clock gating by
+register enable and spare cells, in the floorplan, pins, pin order, outline
+and notch of release 1.0. `make signoff` from a clean checkout of it, with
+`build/` empty and the locked limits beside it, ran in 57 minutes, exited 0, and built it
+from synthesis to GDS and views, ran the sign-off and every check of the
+project's own (runs/release-2.0.rst).
 
 | Configuration | Layout | Verdict |
 |---|---|---|
-| `signoff/cfr.toml` | release 1.0 | `SIGNOFF PASS`, 28 passed |
-| `signoff/cfr_activation.toml` | release 1.2 | `SIGNOFF OPEN`, 28 passed, `equiv` open |
+| `signoff/cfr.toml` | release 2.0 | `SIGNOFF OPEN`, 27 passed, `goals` open (power) |
 
-The one open item of release 1.2 is the sign-off's `equiv` of the change:
-64 registers of `gen_tone[0]`, the product sums of one tone generator, stay
-undecided between the routed netlist and the reference. The reference is
-the patched RTL synthesized with the release synthesis's recorded choices,
-and it still builds those four product sums in radix-4 digits where the
-release, and so the layout, has AND rows; the recorded choices do not hold
-that pick (runs/equiv-choices.rst, two tries, 64 before and after each;
-no third try, since the synthesis has no setting that picks a product
-form). The row in `signoff/pending` says so; it is not a fault of the
-command. No register differs. The project's own equivalence run (`make
-equiv-activation`, in the clean run) proves the routed netlist equal to the
-patched RTL, and the sign-off's `rtl` and `gatesim` pass. Only `SIGNOFF PASS` is signed off,
-so release 1.2 is handed over with this item open.
+The one open item is the project's power goal in `signoff/cfr.toml`: 65.6
+mW on the workload at TT against 65.0 mW (69.5 mW in release 1.2). Clock
+gating took the flip-flops from 18.8 to 14.9 mW. What stays is mostly the
+memories (38.1 mW, whose views charge an energy at every clock edge) and the
+IFFT's 6,655 flip-flops without an enable, clocked while it runs. Two more
+attempts at causes in the power report did not lower it
+(runs/clock-gating.rst, Power). The row in `signoff/pending` says so. Only
+`SIGNOFF PASS` is signed off, so release 2.0 is handed over with this item
+open.
 
-Release 1.2 also removes the cause of release 1.1's hold change: the
-splice's load repair had buffered seven unchanged nets, one of them
-shielding a long scan wire from a grid memory's write data, whose hold
-slack fell from 39.5 to 6.9 ps (runs/eco-activation.rst, Release 1.2). On
-release 1.2 that path has 39.5 ps again, and the worst hold is 9.1 ps, as on
-release 1.0.
-
-**Release 1.1 is commit 1e290c2** (runs/release-1.1.rst). Its layout is
-replaced by release 1.2's, which has the same function, registers, pins and
-views' names.
-
-**Release 1.0 is commit 11e4479.** Its own clean run gave `SIGNOFF PASS`
-with 28 checks and every own check passing (runs/release-1.0.rst).
+Synthesis puts a library clock gate (`ICGx2_ASAP7_75t_L`) on every enable
+shared by 2 to 32 register bits: 692 gates for 4,554 bits, split by place
+into 743 after the first global placement, beside the 11 unit gates of the
+RTL. Every gate's test enable is on `scan_en`. 49 clusters of 11 spare
+cells (539 cells, 1% of the standard cells) stand on a regular grid, listed
+in doc/spare_cells.rst.
 
 Open, with the reason for each:
 
-- The sign-off's `equiv` of release 1.2 (above).
+- The power goal (above).
+- 627 enable bits in 85 register words keep their multiplexer: 626 bits of
+  registers whose synchronous reset overrides the enable, which synthesis
+  does not gate, and `u_ring_node.ready`, one bit with an enable of its own.
+  So the target that every enable group of 2 bits or more is behind a gate
+  is not met for them. `make check-clock-gates` lists them from
+  `tests/cases/clock_gates/ungated.txt` and fails on any other ungated word
+  (runs/clock-gating.rst, Synthesis).
 - Two mutants of the sign-off's draw survive, a clock gate's test enable
   stuck at 1 and an inverted write clock of the 128x64 register file. Both
   leave every port unchanged, so no top-level test can catch them. The IFFT
@@ -75,102 +65,69 @@ Open, with the reason for each:
 - The sign-off's mutant chain misreads a variable part-select into a wide
   word, so `cfr_cancel` writes its grid word by constant slot indices
   (runs/mutants-part-select.rst).
-- The DRC deck reports markers in 13 rules that stock blocks break too,
-  which the sign-off does not judge: 86,088 on release 1.0 and 86,608 on
-  release 1.2. Their causes are counted in runs/drc-markers.rst. The grid's
-  V6 markers (56,468 on a routed build) would need narrower M7 straps, which
-  change the supply pins and crowd M6, so they stay.
-- The column's strobe setup fell from 530.7 ps on release 1.0 to 506.5 ps
-  on release 1.1 and 486.7 ps on release 1.2: `strobe_out`'s register output
-  also drives two cone cells of the change, and its routed wire grew from
-  30.4 um to 42.5 um and 50.1 um as the splice placed them
-  (runs/release-1.2.rst). The limit is 0 ps.
-- The change's cones copy the ring reset's test bypass (an AND-OR cell that
-  chooses `rst_ring_n` under `test_mode`) from the patched netlist, so
-  registers of the change take their reset through a copy of that cell,
-  behind the port's buffer (runs/eco-activation.rst, Input ports keep
-  their buffers). The sign-off's `crossings` and the four-state reset check
-  pass on it.
+- The DRC deck reports 86,370 markers in 12 rules that stock blocks break
+  too, which the sign-off does not judge (runs/drc-markers.rst gives their
+  causes on release 1.0). The grid's V6 markers would need narrower M7
+  straps, which change the supply pins and crowd M6, so they stay.
+- The spare flip-flops have their clocks tied off and lie in no scan chain,
+  and `scripts/spare_list.py` fails once a fix uses a spare cell, so a
+  metal-only change updates that listing with its fix.
 - A plain `COMMIT` still activates at the next strobe, so a column updated
   with it splits for one symbol when a strobe falls among the 16 commit
   frames. `COMMIT_AT` removes the split (doc/interface.rst, Column update).
-- `tests/unit/core_smoke_tb.sv` fails its long and short symbol case (17
-  passed, 2 failed, a latency of 70,697 cycles) on the release RTL and on the
-  patched copy alike. The bench predates the registered `s_axis_tready` and
-  counts a deferred short symbol's latency from its closing beat, where
-  doc/interface.rst (Input stream) counts it from the rise of the ready. It
-  is not one of the benches that CI runs, and it stays in as a listed miss.
-  The top-level bench's `+test=longshort` run, which follows the interface,
-  passes.
+- `tests/unit/core_smoke_tb.sv` fails its long and short symbol case. The
+  bench predates the registered `s_axis_tready` and counts a deferred short
+  symbol's latency from its closing beat, where doc/interface.rst (Input
+  stream) counts it from the rise of the ready. It is not one of the benches
+  that CI runs, and it stays in as a listed miss. The top-level bench's
+  `+test=longshort` run, which follows the interface, passes.
 - Crest-factor reduction at the default weights is modest, about 0.5 dB on
   the workload case (model report).
 - Every figure that rests on the memories' typical-only views (setup and
   hold at memory pins, power, IR drop) is an estimate.
 
-## Release 1.1 and 1.2
+## Releases
 
-Release 1.1 changes one thing: the `COMMIT_AT` register (0x0B), whose write
-commits the shadow registers with the strobe count at which the set becomes
-active. A controller that follows the procedure of doc/interface.rst
-(Column update) makes all 16 instances take a new set at one common symbol
-wherever the strobe falls among the commit frames. `STATUS` gains `late`
-(bit 6) and `timed` (bit 7). Pins, pin order, outline and LEF pins are those
-of release 1.0, which `make check-pins` compares. doc/integration.rst says
-what changed for the integrator.
+| Release | Commit | What it is | Verdict of its clean run | How to build |
+|---|---|---|---|---|
+| 2.0 | 19a3bf3 | release 1.2's function built anew, clock gating by enable, spare cells | `SIGNOFF OPEN`, power goal | `make signoff` |
+| 1.2 | 5ed98b9 | the timed activation spliced into the release 1.0 layout again | `SIGNOFF OPEN`, `equiv` of the change | `git checkout 5ed98b9 && make signoff` (runs/release-1.2.rst) |
+| 1.1 | 1e290c2 | the timed activation as an ECO on the release 1.0 layout | `SIGNOFF OPEN`, `equiv` of the change | `git checkout 1e290c2 && make signoff` (runs/release-1.1.rst) |
+| 1.0 | 11e4479 | the first release | `SIGNOFF PASS` | `git checkout 11e4479 && make signoff` (runs/release-1.0.rst) |
 
-The change is an ECO on the routed release 1.0 database. The RTL and test
-change is `eco/activation.patch`, which make applies to a copy in
-`build/eco/src`. Release 1.2 keeps that patch and builds the change anew:
-`make eco-choices` runs the release synthesis again, writing how it built
-each operator (its netlist is the released one byte for byte), and
-`make eco-synth` synthesizes the patched copy following that record.
-`flow/eco_patch.py` and `flow/eco_function.tcl` splice the changed
-registers' cones from that netlist into the database (runs/eco-activation.rst):
-57 registers rewired and 47 added with 360 cone cells, 109 dead cells swept,
-no start cell moved or resized, no repair on an unchanged net, new loads of
-an input port behind its buffer, and the new registers stitched into the
-scan chains.
-
-## RTL freeze
-
-The RTL was frozen at commit 2e8763d. The outline computed from its netlist
-at 53% starting utilization is a bounding box of 267.84 um by 191.16 um
-(51,200 um2, the limit of `die_area_um2`), with a 66.96 um by 63.72 um notch
-at the northeast corner, so the L covers 46,934 um2. `flow/outline.py` keeps
-that outline for every later netlist. One change followed the freeze, from
-the layout review (doc/design_review.rst, L1): `s_axis_tready` is driven by
-a register. The release 1.0 RTL is now in the locked limits, and releases 1.1
-and 1.2 change it only through `eco/activation.patch`.
-
-The block is one level, so there is no flat timing across a hierarchy: the
-sign-off's own timing of the flat layout is the block's timing.
+An earlier release builds from its own commit with `build/` empty. The lock
+now holds release 1.2's function as sources, so the sign-off's `lock` check
+of a checkout of 1.0 to 1.2 passes only with the locked limits of its own
+time beside it, and the records give the verdicts of their own runs. Release 1.2's open `equiv`
+item stays in runs/equiv-choices.rst as it was. Release 2.0 proves the same
+function against its own synthesis.
 
 ## Targets and results
 
-Figures are from the clean run of commit 5ed98b9 (runs/release-1.2.rst)
-unless the source says otherwise. The release 1.0 figures equal those of its
-own release run; release 1.1's are in runs/release-1.1.rst.
+Release 2.0's figures are from its clean run (runs/release-2.0.rst) and
+release 1.2's from its own (runs/release-1.2.rst).
 
-| Target | Limit | Release 1.0 | Release 1.2 | Source |
+| Target | Limit | Release 1.2 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Setup slack, SS, both modes | >= 0 | 35.9 ps | 35.9 ps | sign-off `slack` |
-| Hold slack, SS and FF | >= 0 | 9.1 ps | 9.1 ps | sign-off `slack` |
-| Clock insertion, SS, every sink | <= 350 ps | 326.9 ps | 327.1 ps | `scripts/check_insertion.py` |
-| Static IR drop per rail, all 16 heights | <= 2% | 1.55% (VDD, instance 0) | 1.55% (VDD, instance 0) | runs/ir-column.rst, runs/release-1.2.rst |
-| Static IR drop, committed feed points | <= 2% | 1.56% (VSS) | 1.56% (VSS) | sign-off `ir` |
+| Setup slack, SS, both modes | >= 0 | 35.9 ps | 33.5 ps | sign-off `slack` |
+| Hold slack, SS and FF | >= 0 | 9.1 ps | 9.7 ps | sign-off `slack` |
+| Clock insertion, SS, every sink, gated ones included | <= 350 ps | 327.1 ps | 304.2 ps | `scripts/check_insertion.py` |
+| Static IR drop per rail, all 16 heights | <= 2% | 1.55% | 1.54% (VDD, instance 0) | `make ir-column`, runs/release-2.0.rst |
+| Static IR drop, committed feed points | <= 2% | 1.56% (VSS) | 1.55% (VSS) | sign-off `ir` |
 | Symbol throughput | <= 37,900 cycles | 36,862 cycles | 36,862 cycles | bench `+test=workload` |
 | Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | 36,861 cycles | bench, all runs |
-| SLVT share of cells | <= 25% | 5.40% | 5.38% | `scripts/check_slvt.py` |
-| Liberty views against routed timing, every arc | <= 10 ps | 0.7 ps | 0.7 ps | `scripts/check_views.py` |
-| Strobe and ring between abutted instances | >= 0 | setup 530.7 ps, hold 61.8 ps | setup 486.7 ps, hold 62.2 ps | `scripts/check_column.py` |
-| Scan shift through every chain | passes | 8 chains, 14,280 flops | 8 chains, 14,327 flops | `scripts/check_scan.py` |
-| Four-state reset | no unknown | 0 of 10,238 samples | 0 of 10,238 samples | `scripts/check_reset_x.py` |
-| Pins, pin order and outline as release 1.0 | equal | | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, sign-off `frozen` |
-| Start cells moved or resized by the change | 0 | | 0 and 0 (407 added, 109 removed, 900 nets rerouted) | sign-off `frozen`, `goals` |
+| SLVT share of cells | <= 25% | 5.38% | 7.42% | `scripts/check_slvt.py` |
+| Liberty views against routed timing, every arc | <= 10 ps | 0.7 ps | 1.2 ps | `scripts/check_views.py` |
+| Strobe and ring between abutted instances | >= 0 | setup 486.7 ps, hold 62.2 ps | setup 541.8 ps, hold 57.1 ps | `scripts/check_column.py` |
+| Scan shift through every chain | passes | 8 chains, 14,327 flops | 8 chains, 14,327 flops | `scripts/check_scan.py` |
+| Four-state reset, RTL and final netlist | no unknown | 0 of 10,238 samples | 0 of 10,238 samples each | `scripts/check_reset_x.py` |
+| Gates' test enable on `scan_en` | every gate | 11 of 11 | 754 of 754 | `scripts/check_clock_gates.py` |
+| Enable bits behind a gate from an enable | every group of 2 or more | 0 of 5,181 | 4,554 of 5,181 (627 listed) | `scripts/check_clock_gates.py` |
+| Pins, pin order, outline, notch as release 1.0 | equal | equal | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, `scripts/check_notch.py` |
+| Spare cells | about 1% | none | 539 cells in 49 clusters | `scripts/spare_list.py` |
+| Power, workload at TT | <= 65.0 mW (goal) | 69.5 mW | 65.6 mW | sign-off `power`, `goals` |
+| Cells | about 50,000 | 56,463 synthesized, 61,446 routed | 50,560 synthesized, 56,688 placed | sign-off `size`, `scripts/check_slvt.py` |
 | Outline | 51,200.3 um2 | 51,200 um2 | 51,200 um2 | sign-off `goals` |
-| Cells | about 50,000 | 56,277 synthesized, 61,148 routed | 56,463 synthesized, 61,446 routed | sign-off `size`, `scripts/check_slvt.py` |
-| Utilization over the L | 53% at start | 54% | 54% | `flow/outline.py` |
-| Power, workload at TT | | 69.4 mW | 69.5 mW | sign-off `power` |
 
 ## Layout of the repository
 
@@ -179,14 +136,13 @@ own release run; release 1.1's are in runs/release-1.1.rst.
 | `rtl/` | SystemVerilog, one module per file, top `cfr` |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tb/` | top-level testbench and the behavioural models of the five memories |
-| `tests/` | cases from the model, unit benches, scan and reset benches |
+| `tests/` | cases from the model, unit benches, scan and reset benches, pin record, listed ungated words |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, memory placement, power grid, scan, clock tree, ECO, splice and view scripts |
-| `eco/` | the activation change (releases 1.1 and 1.2) as a patch on the frozen RTL and tests |
+| `flow/` | floorplan, memory placement, power grid, scan, clock gates, spare cells, clock tree, ECO and view scripts |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, power feed points, open items |
 | `scripts/` | the project's own checks and CI |
-| `doc/` | specification, interface, design review, integration notes, pictures |
+| `doc/` | specification, interface, design review, integration notes, spare cell list, pictures |
 | `runs/` | run table and records |
 
 ## Building and testing
@@ -196,17 +152,18 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column and register file unit benches, the patched copy's `signoff run --only lock,design,bench` and unit benches, the flow through placement, the placed-design check, the release synthesis run again with its recorded choices (its netlist compared with the released one), equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan check |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file and activation unit benches, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
-| `make activation views-activation` | the activation change: the patched copy, the release synthesis's recorded choices, the patched copy's synthesis, the splice into the release database, and its views in `build/views-activation/` |
-| `make signoff` | everything above, both whole sign-off runs with `--record`, and the project's own checks of both layouts, the pin comparison and the change's own equivalence run included |
-| `make checks check-layout` | the project's own checks: scan shift, four-state reset, SLVT, column, insertion, views, notch |
-| `make check-pins check-pins-cases` | the change's LEF pins and pin order against release 1.0's, and the same check on two altered copies |
-| `make equiv-activation` | the project's own equivalence run of the change's routed netlist against the patched RTL (part of `make signoff`) |
-| `make ir-column`, `make ir-column-activation` | the static IR drop at the 16 heights of the column on either layout, outside CI (about two hours each) |
-| `make unit-activation` | the activation, order and column unit benches of the patched copy |
-| `make floorplan-picture picture` | `doc/floorplan.png` and `doc/layout.png` from the final DEF and GDS |
+| `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
+| `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
+| `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
+| `make check-pins check-pins-cases` | LEF pins and pin order against release 1.0's record, and on two altered copies |
+| `make check-spares`, `make spare-list` | the spare cells against doc/spare_cells.rst, and that listing written again |
+| `make equiv-synth equiv-place equiv-final` | equivalence of each netlist with the RTL |
+| `make report-gates` | the gates' enable timing and the power by group of cells |
+| `make ir-column` | the static IR drop at the 16 heights of the column, outside CI (about two hours) |
+| `make floorplan-picture picture` | `doc/floorplan.png` and `doc/layout.png` from the final DEF |
 | `make cases` | the test cases from the reference model |
 
 Each stage restarts from the saved result of the stage before and runs again
