@@ -118,6 +118,16 @@ the clean run. Every height passes on both rails:
 On the other 13 heights no rail exceeds 1.31%. Release 1.2's worst was
 1.55% (VDD, instance 0).
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of ``19a3bf3`` with an empty ``HOME``
+passed its 14 steps in 9.5 minutes (22:30 to 22:40 UTC), beside the IR runs:
+the lock, design, bench, coverage and mutants, the four unit benches, the
+flow through placement, the placed-design check, the clock gate check and
+its altered inputs, the placed netlist's equivalence with the RTL,
+``signoff run --early``, the floorplan check and scan shift.
+
 Not run
 -------
 
