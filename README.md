@@ -22,9 +22,10 @@ ones on the south edge. Cells are coloured by unit. The routed layout is in
 timed activation included, built anew from the sources with clock gating by
 register enable and spare cells, in the floorplan, pins, pin order, outline
 and notch of release 1.0. `make signoff` from a clean checkout of it, with
-`build/` empty and the locked limits beside it, ran in 57 minutes, exited 0, and built it
-from synthesis to GDS and views, ran the sign-off and every check of the
-project's own (runs/release-2.0.rst).
+`build/` empty and the locked limits beside it, ran in 57 minutes and exited
+0. It built the block from synthesis to GDS and views and ran the sign-off
+and the project's own checks, every one of which passed
+(runs/release-2.0.rst).
 
 | Configuration | Layout | Verdict |
 |---|---|---|
@@ -126,7 +127,7 @@ release 1.2's from its own (runs/release-1.2.rst).
 | Pins, pin order, outline, notch as release 1.0 | equal | equal | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, `scripts/check_notch.py` |
 | Spare cells | about 1% | none | 539 cells in 49 clusters | `scripts/spare_list.py` |
 | Power, workload at TT | <= 65.0 mW (goal) | 69.5 mW | 65.6 mW | sign-off `power`, `goals` |
-| Cells | about 50,000 | 56,463 synthesized, 61,446 routed | 50,560 synthesized, 56,688 placed | sign-off `size`, `scripts/check_slvt.py` |
+| Cells | about 50,000 | 56,463 synthesized, 61,446 routed | 50,560 synthesized, 56,688 routed | sign-off `size`, `scripts/check_slvt.py` |
 | Outline | 51,200.3 um2 | 51,200 um2 | 51,200 um2 | sign-off `goals` |
 
 ## Layout of the repository
