@@ -126,7 +126,9 @@ passed its 14 steps in 9.5 minutes (22:30 to 22:40 UTC), beside the IR runs:
 the lock, design, bench, coverage and mutants, the four unit benches, the
 flow through placement, the placed-design check, the clock gate check and
 its altered inputs, the placed netlist's equivalence with the RTL,
-``signoff run --early``, the floorplan check and scan shift.
+``signoff run --early``, the floorplan check and scan shift. Again on
+``2b08ac4`` (records after the release commit), on an idle machine: 14
+passed in 10.2 minutes.
 
 Not run
 -------
