@@ -100,11 +100,12 @@ routing ended with no violation.
 IR drop at the 16 heights
 -------------------------
 
-``make ir-column`` (``scripts/ir_column.py``, three runs of two threads side
-by side) ran the sign-off's power and IR checks once for each of the 16
-heights of doc/integration.rst on the release layout (final DEF
-``18fee695...``, the same as this run's), from 21:33 to 23:10 UTC, beside
-the clean run. Every height passes on both rails:
+``scripts/ir_column.py``, the script behind ``make ir-column``, ran the
+sign-off's power and IR checks once for each of the 16 heights of
+doc/integration.rst, three runs of two threads side by side, from 21:33 to
+23:10 UTC beside the clean run. It was started directly on the development
+build of ``03b9b3a``, whose final DEF (``18fee695...``) is this run's. Every
+height passes on both rails:
 
 .. code-block:: text
 
