@@ -283,6 +283,7 @@ module cfr #(
   cfr_grid_buffer u_grid_buffer (
     .clk                   (clk_core),
     .rst_n                 (rst_core_sync_n),
+    .scan_en               (scan_en),
     .fill_write            (fill_write),
     .fill_grid             (fill_grid),
     .fill_address          (fill_address),

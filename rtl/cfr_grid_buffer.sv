@@ -1,6 +1,7 @@
 module cfr_grid_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         fill_write,
   input  logic         fill_grid,
   input  logic [8:0]   fill_address,
@@ -59,12 +60,15 @@ module cfr_grid_buffer (
 
   for (genvar m = 0; m < 4; m++) begin : gen_macro
     cfr_sram_256x256 u_sram (
-      .clk        (clk),
-      .enable     (macro_enable[m]),
-      .write      (macro_write[m]),
-      .address    (macro_address[m]),
-      .write_data (macro_write_data[m]),
-      .read_data  (macro_read_data[m])
+      .clk         (clk),
+      .free_clk    (clk),
+      .unit_enable (1'b1),
+      .scan_en     (scan_en),
+      .enable      (macro_enable[m]),
+      .write       (macro_write[m]),
+      .address     (macro_address[m]),
+      .write_data  (macro_write_data[m]),
+      .read_data   (macro_read_data[m])
     );
   end
 

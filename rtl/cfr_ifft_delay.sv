@@ -2,7 +2,10 @@ module cfr_ifft_delay #(
   parameter int LENGTH = 1
 ) (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        unit_enable,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [23:0] data_in,
   output logic [23:0] data_out
 );
@@ -27,10 +30,13 @@ module cfr_ifft_delay #(
         .ROW_BITS  (6),
         .LENGTH    (LENGTH)
       ) u_ram (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .data_in  (data_in),
-        .data_out (data_out)
+        .clk         (clk),
+        .free_clk    (free_clk),
+        .unit_enable (unit_enable),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .data_in     (data_in),
+        .data_out    (data_out)
       );
     end else if (LENGTH <= 256) begin : g_regfile128
       cfr_ifft_ram_delay #(
@@ -38,10 +44,13 @@ module cfr_ifft_delay #(
         .ROW_BITS  (7),
         .LENGTH    (LENGTH)
       ) u_ram (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .data_in  (data_in),
-        .data_out (data_out)
+        .clk         (clk),
+        .free_clk    (free_clk),
+        .unit_enable (unit_enable),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .data_in     (data_in),
+        .data_out    (data_out)
       );
     end else if (LENGTH <= 512) begin : g_ram64
       cfr_ifft_ram_delay #(
@@ -49,10 +58,13 @@ module cfr_ifft_delay #(
         .ROW_BITS  (8),
         .LENGTH    (LENGTH)
       ) u_ram (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .data_in  (data_in),
-        .data_out (data_out)
+        .clk         (clk),
+        .free_clk    (free_clk),
+        .unit_enable (unit_enable),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .data_in     (data_in),
+        .data_out    (data_out)
       );
     end else if (LENGTH <= 1024) begin : g_ram128
       cfr_ifft_ram_delay #(
@@ -60,10 +72,13 @@ module cfr_ifft_delay #(
         .ROW_BITS  (8),
         .LENGTH    (LENGTH)
       ) u_ram (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .data_in  (data_in),
-        .data_out (data_out)
+        .clk         (clk),
+        .free_clk    (free_clk),
+        .unit_enable (unit_enable),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .data_in     (data_in),
+        .data_out    (data_out)
       );
     end else begin : g_ram256
       cfr_ifft_ram_delay #(
@@ -71,10 +86,13 @@ module cfr_ifft_delay #(
         .ROW_BITS  (8),
         .LENGTH    (LENGTH)
       ) u_ram (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .data_in  (data_in),
-        .data_out (data_out)
+        .clk         (clk),
+        .free_clk    (free_clk),
+        .unit_enable (unit_enable),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .data_in     (data_in),
+        .data_out    (data_out)
       );
     end
   endgenerate

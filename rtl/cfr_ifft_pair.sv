@@ -44,13 +44,16 @@ module cfr_ifft_pair #(
     .HALVE       (1'b1),
     .FIRST       (FIRST)
   ) u_halving (
-    .clk    (gated_clk),
-    .rst_n  (rst_n),
-    .start  (start),
-    .in_re  (in_re),
-    .in_im  (in_im),
-    .out_re (halved_re),
-    .out_im (halved_im)
+    .clk         (gated_clk),
+    .free_clk    (clk),
+    .unit_enable (enable),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (start),
+    .in_re       (in_re),
+    .in_im       (in_im),
+    .out_re      (halved_re),
+    .out_im      (halved_im)
   );
 
   // +j on the last quarter
@@ -80,13 +83,16 @@ module cfr_ifft_pair #(
     .HALVE       (1'b0),
     .FIRST       (PLAIN_FIRST)
   ) u_plain (
-    .clk    (gated_clk),
-    .rst_n  (rst_n),
-    .start  (start),
-    .in_re  (turned_re),
-    .in_im  (turned_im),
-    .out_re (plain_re),
-    .out_im (plain_im)
+    .clk         (gated_clk),
+    .free_clk    (clk),
+    .unit_enable (enable),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (start),
+    .in_re       (turned_re),
+    .in_im       (turned_im),
+    .out_re      (plain_re),
+    .out_im      (plain_im)
   );
 
   generate

@@ -4,7 +4,10 @@ module cfr_ifft_ram_delay #(
   parameter int LENGTH    = 2047
 ) (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        unit_enable,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [23:0] data_in,
   output logic [23:0] data_out
 );
@@ -93,30 +96,39 @@ module cfr_ifft_ram_delay #(
 
       if (SLOT_BITS == 3) begin : g_ram256
         cfr_sram_256x256 u_sram (
-          .clk        (clk),
-          .enable     (access),
-          .write      (write),
-          .address    (row),
-          .write_data (write_data),
-          .read_data  (read_data)
+          .clk         (clk),
+          .free_clk    (free_clk),
+          .unit_enable (unit_enable),
+          .scan_en     (scan_en),
+          .enable      (access),
+          .write       (write),
+          .address     (row),
+          .write_data  (write_data),
+          .read_data   (read_data)
         );
       end else if (SLOT_BITS == 2) begin : g_ram128
         cfr_sram_256x128 u_sram (
-          .clk        (clk),
-          .enable     (access),
-          .write      (write),
-          .address    (row),
-          .write_data (write_data),
-          .read_data  (read_data)
+          .clk         (clk),
+          .free_clk    (free_clk),
+          .unit_enable (unit_enable),
+          .scan_en     (scan_en),
+          .enable      (access),
+          .write       (write),
+          .address     (row),
+          .write_data  (write_data),
+          .read_data   (read_data)
         );
       end else begin : g_ram64
         cfr_sram_256x64 u_sram (
-          .clk        (clk),
-          .enable     (access),
-          .write      (write),
-          .address    (row),
-          .write_data (write_data),
-          .read_data  (read_data)
+          .clk         (clk),
+          .free_clk    (free_clk),
+          .unit_enable (unit_enable),
+          .scan_en     (scan_en),
+          .enable      (access),
+          .write       (write),
+          .address     (row),
+          .write_data  (write_data),
+          .read_data   (read_data)
         );
       end
     end else begin : g_dual_port
@@ -131,6 +143,9 @@ module cfr_ifft_ram_delay #(
       if (ROW_BITS == 7) begin : g_regfile128
         cfr_sram_rf128x64 u_sram (
           .clk           (clk),
+          .free_clk      (free_clk),
+          .unit_enable   (unit_enable),
+          .scan_en       (scan_en),
           .read_enable   (read),
           .read_address  (read_row),
           .read_data     (read_data),
@@ -141,6 +156,9 @@ module cfr_ifft_ram_delay #(
       end else begin : g_regfile64
         cfr_sram_rf64x64 u_sram (
           .clk           (clk),
+          .free_clk      (free_clk),
+          .unit_enable   (unit_enable),
+          .scan_en       (scan_en),
           .read_enable   (read),
           .read_address  (read_row),
           .read_data     (read_data),

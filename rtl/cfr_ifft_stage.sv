@@ -4,7 +4,10 @@ module cfr_ifft_stage #(
   parameter int FIRST       = 1
 ) (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               unit_enable,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic signed [11:0] in_re,
   input  logic signed [11:0] in_im,
@@ -91,10 +94,13 @@ module cfr_ifft_stage #(
   cfr_ifft_delay #(
     .LENGTH (LENGTH - 1)
   ) u_delay (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (push),
-    .data_out (feedback)
+    .clk         (clk),
+    .free_clk    (free_clk),
+    .unit_enable (unit_enable),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .data_in     (push),
+    .data_out    (feedback)
   );
 
 endmodule

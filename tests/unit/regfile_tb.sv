@@ -21,6 +21,9 @@ module regfile_check #(
     if (ROW_BITS == 7) begin : g_rf128
       cfr_sram_rf128x64 u_wrapper (
         .clk           (clk),
+        .free_clk      (clk),
+        .unit_enable   (1'b1),
+        .scan_en       (1'b0),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (read_data),
@@ -31,6 +34,9 @@ module regfile_check #(
     end else begin : g_rf64
       cfr_sram_rf64x64 u_wrapper (
         .clk           (clk),
+        .free_clk      (clk),
+        .unit_enable   (1'b1),
+        .scan_en       (1'b0),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (read_data),

@@ -16,10 +16,12 @@ fi
 
 cat > "$build/files.f" <<LIST
 --timescale 1ns/1ps
+$root/rtl/cfr_clock_gate.sv
 $root/rtl/cfr_sram_rf128x64.sv
 $root/rtl/cfr_sram_rf64x64.sv
 $root/tb/macros/fakeregfile_128x64.sv
 $root/tb/macros/fakeregfile_64x64.sv
+$root/tb/cells/ICGx2_ASAP7_75t_L.sv
 $root/tests/unit/regfile_tb.sv
 LIST
 
