@@ -49,7 +49,7 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/outline.py flow/gate_test_enable.py))
+$(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/synth_sdc.py flow/outline.py flow/gate_test_enable.py))
 $(eval $(call stamp,floorplan,$(NETLIST) $(OUTLINE) $(SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(SDC) $(FLOW_CONFIG) $(BACK_CONFIG) $(CTS_SCRIPTS) tools/tools.mk))
@@ -62,7 +62,8 @@ $(eval $(call stamp,$(notdir $(VIEWS)),$(LAYOUT)/6_final.odb $(LAYOUT)/6_final.d
 synth: $(NETLIST) $(OUTLINE)
 $(NETLIST) $(OUTLINE) &: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/synth
-	$(SYNTH_RUN) $(BUILD)/synth $(SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	python3 flow/synth_sdc.py $(SDC) $(BUILD)/synth/cfr_synth.sdc
+	$(SYNTH_RUN) $(BUILD)/synth $(BUILD)/synth/cfr_synth.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	python3 flow/gate_test_enable.py $(BUILD)/synth/cfr_tied.v $(NETLIST)
 	python3 flow/outline.py $(BUILD)/synth/cells.rpt $(OUTLINE)
 
