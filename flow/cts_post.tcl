@@ -34,12 +34,14 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# each memory clock pin gets a leaf cell of its own, beside the nearest leaf of its clock
+# each memory clock pin, or the clock pin of the memory's own gate, gets a leaf cell of its own,
+# fed beside the nearest leaf of its clock
 set index 0
+set ::cfr_memory_inputs {}
 foreach record $::cfr_memory_clocks {
-  lassign $record name pin net_name
-  set memory [$block findInst $name]
-  set iterm [$memory findITerm $pin]
+  lassign $record name pin net_name memory_name memory_pin
+  set sink [$block findInst $name]
+  set iterm [$sink findITerm $pin]
   set root [$block findNet $net_name]
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
@@ -66,15 +68,21 @@ foreach record $::cfr_memory_clocks {
   [$cell findITerm A] connect $source
   [$cell findITerm Y] connect $net
   $iterm connect $net
-  set box [$memory getBBox]
-  set clearance [expr {round(($::env(CFR_MACRO_HALO) + 1) * $dbu)}]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - $clearance}]
+  if {$name eq $memory_name} {
+    set box [$sink getBBox]
+    set clearance [expr {round(($::env(CFR_MACRO_HALO) + 1) * $dbu)}]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x [expr {[$box xMin] - $clearance}]
+    } else {
+      set x [expr {[$box xMax] + $clearance}]
+    }
+    $cell setLocation $x [expr {round($pin_y)}]
   } else {
-    set x [expr {[$box xMax] + $clearance}]
+    $cell setLocation {*}[$best getLocation]
   }
-  $cell setLocation $x [expr {round($pin_y)}]
   $cell setPlacementStatus PLACED
+  lappend ::cfr_memory_inputs [list memory_clock_leaf_$index $memory_name $memory_pin \
+    [expr {$name eq $memory_name ? "" : $name}]]
   puts "memory clock $name/$pin beside [$best getName] ([[$best getMaster] getName], [expr {$best_distance / $dbu}] um away)"
   incr index
 }
@@ -89,9 +97,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # A memory asks for 50 ps of hold, so clocked with the registers that feed it, each of its
-# inputs needs hold buffers. Its leaf moves up the tree, one level at a time, while the
-# memory's inputs miss hold and its inputs and outputs keep the setup margin.
-proc memory_slacks {memory} {
+# inputs needs hold buffers. Its leaf moves up the tree one level at a time, while the memory's
+# inputs miss hold and its pins and its gate's enable keep the setup margin. The leaf goes beside
+# the cell that it now sits beside on the upper net, so that the net above gains a short stub
+# only and the leaf drives the long wire.
+proc memory_slacks {memory gate} {
   set hold 1e9
   set setup 1e9
   foreach pin [get_pins -of_objects [get_cells [$memory getName]]] {
@@ -102,21 +112,20 @@ proc memory_slacks {memory} {
     }
     set setup [expr {min($setup, [get_property $pin slack_max])}]
   }
+  if {$gate ne ""} {
+    set setup [expr {min($setup, [get_property [get_pins $gate/ENA] slack_max])}]
+  }
   return [list $hold $setup]
 }
 
 set setup_floor $::env(CFR_MEMORY_SETUP_FLOOR)
-foreach leaf [lsort [get_cells memory_clock_leaf_*]] {
-  set cell [$block findInst [get_full_name $leaf]]
-  set input [$cell findITerm A]
-  foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set memory [$iterm getInst]
-      set memory_pin [[$iterm getMTerm] getName]
-    }
-  }
-  set clock_pin [get_pins [get_full_name $leaf]/Y]
-  lassign [memory_slacks $memory] hold setup
+foreach record $::cfr_memory_inputs {
+  lassign $record name memory_name memory_pin gate
+  set leaf [$block findInst $name]
+  set input [$leaf findITerm A]
+  set memory [$block findInst $memory_name]
+  set clock_pin [get_pins $memory_name/$memory_pin]
+  lassign [memory_slacks $memory $gate] hold setup
   set start_arrival [get_property $clock_pin arrival_max_rise]
   set levels 0
   while {$hold < 0} {
@@ -124,13 +133,16 @@ foreach leaf [lsort [get_cells memory_clock_leaf_*]] {
     set driver [$source getFirstOutput]
     if {$driver eq "NULL" || ![tree_cell [$driver getInst]] || [inverting [$driver getInst]]} break
     set upper [[[$driver getInst] findITerm A] getNet]
+    set location [$leaf getLocation]
     $input disconnect
     $input connect $upper
+    $leaf setLocation {*}[[$driver getInst] getLocation]
     estimate_parasitics -placement
-    lassign [memory_slacks $memory] next_hold next_setup
+    lassign [memory_slacks $memory $gate] next_hold next_setup
     if {$next_setup < $setup_floor} {
       $input disconnect
       $input connect $source
+      $leaf setLocation {*}$location
       estimate_parasitics -placement
       break
     }
@@ -139,7 +151,7 @@ foreach leaf [lsort [get_cells memory_clock_leaf_*]] {
     incr levels
   }
   puts [format "memory clock %s/%s: %d levels up, arrival %.1f to %.1f ps, hold slack %.1f, setup slack %.1f" \
-    [$memory getName] $memory_pin $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup]
+    $memory_name $memory_pin $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup]
 }
 
 source $::env(CFR_ROOT)/flow/scan_reorder.tcl

@@ -1,4 +1,5 @@
-# memories leave the tree while it is built
+# memories leave the tree while it is built; a memory behind its own clock gate stays on the
+# gate, and the gate's clock pin leaves the tree instead
 set block [ord::get_db_block]
 set ::cfr_memory_clocks {}
 foreach inst [$block getInsts] {
@@ -8,8 +9,16 @@ foreach inst [$block getInsts] {
     if {$pin ni {clk wclk rclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend ::cfr_memory_clocks [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set clock [$gate findITerm CLK]
+      lappend ::cfr_memory_clocks [list [$gate getName] CLK [[$clock getNet] getName] [$inst getName] $pin]
+      $clock disconnect
+    } else {
+      lappend ::cfr_memory_clocks [list [$inst getName] $pin [$net getName] [$inst getName] $pin]
+      $iterm disconnect
+    }
   }
 }
 puts "memory clock pins taken off the tree: [llength $::cfr_memory_clocks]"
