@@ -39,14 +39,29 @@ foreach clock [all_clocks] {
 
 # inputs: setup and hold against the clock's edge at its port, derated, no uncertainty.
 # The view drops the resets' set_max_delay and times their release as recovery, so the
-# exception goes here too.
+# exception goes here too. A clock gate's enable is an endpoint of the view as well.
 set_clock_uncertainty 0 [all_clocks]
 unset_path_exceptions -setup -from [get_ports {rst_core_n rst_ring_n}]
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate] {
+    if {[get_property $pin lib_pin_name] ne "ENA"} continue
+    set gate_clocks [lmap gate_clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] {
+      get_full_name $gate_clock
+    }]
+    foreach gate_clock $gate_clocks {
+      dict lappend gate_enables $gate_clock $pin
+    }
+  }
+}
 foreach item $ports {
   lassign $item port port_name direction clock
   if {$direction ne "input"} continue
   set period [get_property [get_clocks $clock] period]
   set endpoints [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -async_pins]]
+  if {[dict exists $gate_enables $clock]} {
+    lappend endpoints {*}[dict get $gate_enables $clock]
+  }
   set_input_delay 0 -clock $clock $port
   foreach edge {rise fall} {
     set late [find_timing_paths -${edge}_from $port -to $endpoints -path_delay max]
