@@ -13,7 +13,8 @@ COLUMN_CASES = tests/cases/column
 # measured clock insertion as CLOCK=PS words, used only where a view has none
 CHECK_INSERTION ?=
 
-.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column unit-regfile unit-activation
+.PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column unit-regfile unit-activation \
+	unit-lockstep unit-lockstep-cases
 
 checks: check-scan check-reset-x check-slvt check-column
 
@@ -35,6 +36,48 @@ unit-regfile:
 # the timed activation: each case to the cycle, with the cycles either side
 unit-activation:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
+
+# release 2.0's memory wrappers and the units above them, run beside the working ones cycle by cycle
+LOCKSTEP_ALTERED = build/unit/lockstep/altered
+LOCKSTEP_CLOSING = [0-9]+ cycles compared, [1-9][0-9]* mismatches$$
+
+unit-lockstep:
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh
+
+# the benches on altered copies of the RTL, each of which must fail with mismatches: the output
+# register loading after a write, the macro clocks enabled when idle, bit 0 of each word inverted,
+# and the IFFT memories clocked while their stage pair is stopped
+unit-lockstep-cases:
+	rm -rf $(LOCKSTEP_ALTERED)
+	mkdir -p $(LOCKSTEP_ALTERED)
+	cp -r rtl $(LOCKSTEP_ALTERED)/read-on-write
+	cp -r rtl $(LOCKSTEP_ALTERED)/gate-inverted
+	cp -r rtl $(LOCKSTEP_ALTERED)/flipped-bit
+	cp -r rtl $(LOCKSTEP_ALTERED)/unit-ignored
+	sed -i 's/read_done <= enable & ~write;/read_done <= enable \& write;/' $(LOCKSTEP_ALTERED)/read-on-write/cfr_sram_*.sv
+	test $$(cat $(LOCKSTEP_ALTERED)/read-on-write/cfr_sram_*.sv | grep -c 'read_done <= enable & write;') -eq 3
+	sed -i -E 's/^( *\.enable +\()(enable|read_enable|write_enable) & unit_enable\)/\1~\2 \& unit_enable)/' \
+		$(LOCKSTEP_ALTERED)/gate-inverted/cfr_sram_*.sv
+	test $$(cat $(LOCKSTEP_ALTERED)/gate-inverted/cfr_sram_*.sv | grep -cE '^ *\.enable +\(~') -eq 7
+	sed -i 's/read_data <= macro_data;/read_data <= macro_data ^ 1;/' $(LOCKSTEP_ALTERED)/flipped-bit/cfr_sram_*.sv
+	test $$(cat $(LOCKSTEP_ALTERED)/flipped-bit/cfr_sram_*.sv | grep -c 'read_data <= macro_data ^ 1;') -eq 5
+	sed -i 's/ & unit_enable)/)/' $(LOCKSTEP_ALTERED)/unit-ignored/cfr_sram_*.sv
+	test $$(cat $(LOCKSTEP_ALTERED)/unit-ignored/cfr_sram_*.sv | grep -c 'unit_enable)') -eq 0
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/read-on-write \
+		--work $(LOCKSTEP_ALTERED)/read-on-write/runs 1 > $(LOCKSTEP_ALTERED)/read-on-write.log
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/gate-inverted \
+		--work $(LOCKSTEP_ALTERED)/gate-inverted/runs 1 > $(LOCKSTEP_ALTERED)/gate-inverted.log
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/flipped-bit \
+		--work $(LOCKSTEP_ALTERED)/flipped-bit/runs 1 > $(LOCKSTEP_ALTERED)/flipped-bit.log
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/unit-ignored \
+		--work $(LOCKSTEP_ALTERED)/unit-ignored/runs --bench ifft 1 > $(LOCKSTEP_ALTERED)/unit-ignored.log
+	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit,$(LOCKSTEP_ALTERED)/$(case)/runs/*_seed1.log) \
+		| grep -cE '^lockstep (grid|delay|ifft): $(LOCKSTEP_CLOSING)') -eq 9
+	test $$(grep -cE '^lockstep ifft: $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/unit-ignored/runs/ifft_seed1.log) -eq 1
+	test $$(grep -cE '^lockstep delay (511|1023|2047): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/read-on-write/runs/delay_seed1.log) -eq 3
+	test $$(grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/gate-inverted/runs/delay_seed1.log) -eq 5
+	test $$(grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/flipped-bit/runs/delay_seed1.log) -eq 5
+	@echo "lockstep cases: pass"
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck --rtl $(CHECK_RTL)

@@ -40,6 +40,7 @@ step order make unit-order
 step column make unit-column
 step regfile make unit-regfile
 step activation make unit-activation
+step lockstep make unit-lockstep unit-lockstep-cases
 step place make place
 step placed-design make check-place
 step clock-gates make check-clock-gates check-clock-gates-cases CHECK_NETLIST=build/flow/results/asap7/cfr/base/3_place.v
