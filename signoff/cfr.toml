@@ -7,7 +7,8 @@ synth = "build/flow/synth/cfr.v"
 def = "build/flow/results/asap7/cfr/eco/6_final.def"
 gds = "build/views/cfr.gds"
 
-# register-level clock gating: the workload's power, against 69.5 mW for release 1.2
+# clock gating at the registers and the memories: the workload's power, against 65.6 mW
+# for release 2.0
 [[goal]]
 figure = "power_mw"
-max = 65.0
+max = 48.0
