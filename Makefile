@@ -160,7 +160,7 @@ report-gates: $(VIEWS)/cfr.lef
 	$(foreach corner,slow fast,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_gates.tcl RUN_LOG_NAME_STEM=gates_$(corner) \
 		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(LAYOUT)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_$(corner).spef \
 		CFR_REPORT=$(CURDIR)/build/checks/gates/$(corner).rpt > /dev/null &&) true
-	head -n 3 build/checks/gates/slow.rpt build/checks/gates/fast.rpt
+	head -n 7 build/checks/gates/slow.rpt build/checks/gates/fast.rpt
 	python3 scripts/power_groups.py build/signoff/cfr
 .PHONY: report-gates
 

@@ -1,5 +1,5 @@
-# the clock gates of the routed block at one corner: enable setup and hold, and the clock
-# arrival at each gate and at the registers behind it
+# the clock gates of the routed block at one corner: enable setup and hold, the memories' own
+# gates and the memories' inputs, and the paths of the worst enables
 set corner $::env(CFR_CORNER)
 switch $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
@@ -29,6 +29,28 @@ foreach check {max min} {
     }
   }
   puts $report [format "enable %s worst slack %.1f at %s" [expr {$check eq "max" ? "setup" : "hold"}] $worst $worst_pin]
+}
+
+# the memories' own gates, and the memories' inputs behind them
+set memory_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *u_sram.*] -filter "lib_pin_name == ENA"]
+set memory_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"] {
+  if {![get_property $pin is_clock]} { lappend memory_inputs $pin }
+}
+foreach {kind pins} [list "memory gate enable" $memory_enables "memory input" $memory_inputs] {
+  foreach check {max min} {
+    set worst 1e9
+    set worst_pin ""
+    foreach pin $pins {
+      set slack [get_property $pin [expr {$check eq "max" ? "slack_max" : "slack_min"}]]
+      if {$slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts $report [format "%s %s worst slack %.1f at %s (%d pins)" $kind [expr {$check eq "max" ? "setup" : "hold"}] \
+      $worst $worst_pin [llength $pins]]
+  }
 }
 close $report
 report_checks -path_delay max -through [lindex [lsort $enables] 0] -format full_clock_expanded -digits 1 >> $::env(CFR_REPORT)
