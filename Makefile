@@ -153,14 +153,15 @@ check-pins-cases: $(VIEWS)/cfr.lef
 	@echo "pin cases: pass"
 .PHONY: check-pins check-pins-cases
 
-# the clock gates' enable timing at SS and FF on the routed block, and the sign-off's power by
-# group of cells (runs/clock-gating.rst)
+# the clock gates' enable timing at SS and FF on the routed block, the insertion at SS by the
+# gates on each sink's clock path (after check-layout), and the sign-off's power by group of cells
 report-gates: $(VIEWS)/cfr.lef
 	@mkdir -p build/checks/gates
 	$(foreach corner,slow fast,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_gates.tcl RUN_LOG_NAME_STEM=gates_$(corner) \
 		CFR_CORNER=$(corner) CFR_DB=$(CURDIR)/$(LAYOUT)/6_final.odb CFR_SPEF=$(CURDIR)/$(VIEWS)/cfr_$(corner).spef \
 		CFR_REPORT=$(CURDIR)/build/checks/gates/$(corner).rpt > /dev/null &&) true
 	head -n 7 build/checks/gates/slow.rpt build/checks/gates/fast.rpt
+	python3 scripts/insertion_branches.py $(LAYOUT)/6_final.v $(VIEW_WORK)/insertion_slow.rpt
 	python3 scripts/power_groups.py build/signoff/cfr
 .PHONY: report-gates
 
