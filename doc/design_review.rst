@@ -461,3 +461,158 @@ gated branches, and the power workload's activity on gated clock nets.
      - Five IFFT memories are behind their pair's unit gate. Their leaf
        moves up the tree only as far as that gate.
      - the sign-off's ``slack`` at FF (memory inputs)
+
+Review of the memory gating plan
+--------------------------------
+
+The power plan of release 2.1 (memory clock gates, output registers that
+load only after a read, and the synchronous resets folded into the gates'
+enables) was reviewed before the layout by a reader who had no part in it
+and received only the requirements and the plan. The reader was asked what
+breaks it: the gate's enable against the access's own setup, read data
+taken from a gated macro, hold at macro inputs behind two gates, shift and
+reset through the new gates, the four-state reset check with the new
+latches unknown, and the workload's activity on the new gated nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - P1
+     - The gate's enable must be the macro's own access. A copy, a late
+       register or a missed source loses an access, and a held output
+       register then returns a plausible stale word.
+     - serious
+     - In every wrapper one net (``enable``, ``read_enable``,
+       ``write_enable``) drives both the macro pin and the gate, so the gate
+       passes exactly the edges at which the macro acts. Behind a unit gate
+       the gate's enable is that net and the unit's enable.
+     - ``make unit-lockstep`` (release 2.0's units beside the new ones, every
+       output every cycle, resets in mid-traffic) and its altered copies in
+       ``make unit-lockstep-cases``, the testbench on RTL and netlists
+   * - P2
+     - Behind one or two gates a macro clock arrives late against the
+       registers that feed it, which costs hold at its inputs and insertion.
+     - serious
+     - Seen on the first build: behind the pair gate, the IFFT memories'
+       leaves could not move above it, their inputs missed hold by up to
+       53 ps and the tree took 2,810 hold buffers. The IFFT memories' gates
+       now take the free clock with the access and the pair's enable, so
+       every macro clock passes one gate, and each gate's clock pin gets a
+       leaf that moves up the tree.
+     - ``make check-layout`` (every sink including the macro clock pins),
+       the memory leaf lines of the clock tree log in runs/memory-gating.rst,
+       the sign-off's ``slack`` at FF
+   * - P3
+     - Hold must hold at SS and FF in both modes, at the gates' enables and
+       at the macro pins, in shift too.
+     - moderate
+     - The sign-off times setup and hold, gating checks included, in both
+       modes at every corner.
+     - the sign-off's ``slack``
+   * - P4
+     - The macro pins' slack rests on typical-only views.
+     - moderate
+     - The constraints derate the memories' delays by 0.90 and 1.10, twice
+       the cells' derate, as since release 1.0. Every figure that rests on
+       these views is marked as an estimate.
+     - the constraints (``set_timing_derate`` on the memories), README
+   * - P5
+     - Registers behind a stopped pair clock see no reset edge, so the new
+       gate latches and ``read_done`` can stay unknown after reset.
+     - moderate
+     - The pair gates' enable is ``active | ~rst_n``, so every pair clock
+       runs in reset and the access registers reset. The folded resets open
+       their gates in reset.
+     - ``make check-reset-x`` on the RTL and on the final netlist with every
+       latch unknown
+   * - P6
+     - The lockstep comparison must fail an unknown bit of the new unit
+       where release 2.0's bit is known.
+     - minor
+     - It does. The benches count the cycles in which release 2.0's output
+       is unknown (none in the grid bench).
+     - ``make unit-lockstep``
+   * - P7
+     - The register files' two clocks now have two gates and two insertions,
+       and a read and a write of one word in one cycle give unknown data.
+     - minor
+     - The views of the register files carry no check between the two
+       clocks. The delay lines read and write words half a line apart.
+     - the IFFT unit bench against the reference model (any unknown fails),
+       the sign-off's ``slack``
+   * - P8
+     - The saving comes from views that charge the clock pin's energy on idle
+       edges, which a compiled memory does not do.
+     - moderate
+     - Agreed. The memory figures are estimates on these views, as the
+       specification, the README and the integration notes say. The IR
+       check uses the power figures that the sign-off computes.
+     - power by memory in runs/memory-gating.rst
+   * - P9
+     - An RTL activity file does not name the gated nets, so the analysis may
+       charge them at the full clock rate.
+     - moderate
+     - The sign-off's power check simulates the final netlist. Its activity
+       file gives each macro clock pin and gate output its simulated rate.
+     - the rates of the memory clock pins in runs/memory-gating.rst
+   * - P10
+     - An arrival on ``test_mode`` in the functional constraints reaches the
+       hand-off views and the crossing check.
+     - moderate
+     - Taken. The arrival is in the synthesis copy only
+       (``flow/synth_sdc.py``). A second clock on the port, tried in
+       synthesis, made the port a crossing and gated none of the reset
+       words.
+     - ``make check-layout`` (views), the sign-off's ``crossings`` and
+       ``sdc``
+   * - P11
+     - A separate synthesis copy of the constraints can drift. A narrower
+       reset exception could serve every tool.
+     - minor
+     - Tried on a small design with the same reset synchronizer: a bound to
+       the synchronizers' clear pins, through the bypass input, or to every
+       asynchronous pin still left the gates out. The copy is written from
+       the functional file at every synthesis and fails unless it finds the
+       lines it changes.
+     - ``flow/synth_sdc.py`` (seen failing on a file without the line and
+       on one with it twice)
+   * - P12
+     - In capture (``test_mode`` 1, ``scan_en`` 0) the reset ports reach the
+       folded enables untimed.
+     - minor
+     - The tester holds the reset ports inactive during capture, as it must
+       for every synchronous reset in test mode since release 1.0.
+     - doc/integration.rst (Test)
+   * - P13
+     - Gating can put a port's registers behind different gates and move the
+       boundary arcs.
+     - moderate
+     - The sign-off checks the port budgets and the ports' clock arrival,
+       and the views are compared with the layout arc by arc.
+     - the sign-off's ``slack``, ``clocks`` and ``sdc``, ``make check-layout``
+       (views)
+   * - P14
+     - Shift clocks every memory, which writes random words.
+     - minor
+     - Known and harmless. The scan check judges the chains only.
+     - ``make check-scan`` on the final netlist
+   * - P15
+     - ``flow/report_gates.tcl`` repeats a check of the sign-off.
+     - minor
+     - It checks nothing. It reports the worst enable slack for the run
+       record, and the sign-off's ``slack`` is the check.
+     - the sign-off's ``slack``
+   * - P16
+     - The plan leaves open whether 2.1 is an ECO, the access in the first
+       cycle after each reset, and whether the new cells fit.
+     - moderate
+     - Release 2.1 is built anew from the RTL, as release 2.0. The lockstep
+       benches reset in mid-traffic at random phases, and the testbench's
+       reset cases run unchanged. The floorplan check limits utilization.
+     - ``make unit-lockstep``, the testbench, ``make check``

@@ -402,7 +402,7 @@ late derates on cells and nets.
 Clock gating
 ~~~~~~~~~~~~
 
-The clock is gated at two levels, both with the library's integrated gate
+The clock is gated at three levels, all with the library's integrated gate
 (``ICGx2_ASAP7_75t_L``, a latch on the enable, test enable ``SE``).
 
 .. list-table::
@@ -410,23 +410,60 @@ The clock is gated at two levels, both with the library's integrated gate
 
    * - Level
      - Gates
-     - Registers behind them
+     - Registers or pins behind them
    * - Unit, written in the RTL as ``cfr_clock_gate``
      - 11
      - the IFFT stages, the tone generators, the peak finder, the ingress
        and the egress, stopped while idle
+   * - Memory, written in each SRAM wrapper as ``cfr_clock_gate``
+     - 11, one for each single-port macro and one for each port of a
+       register file
+     - the macro's clock pin, running only in the cycles of an access
    * - Register, inferred by synthesis from register enables
      - one for each enable group of 2 bits or more, at most 32 bits a gate
      - every register that holds its value through an enable
 
+Memory gates
+^^^^^^^^^^^^
+
+The memory views charge the clock pin's internal energy at every clock
+edge, whether or not ``ce_in`` is asserted, and the memories are idle most
+of the time (a grid memory is accessed in 3% of the cycles, the IFFT's
+register files every other cycle). Each wrapper therefore gates its macro's
+clock with the access enable of that cycle. The enable is the same
+registered signal that drives ``ce_in`` (``ren_in`` and ``wen_in`` for the
+two ports of a register file), so the gate opens for exactly the edges at
+which the macro acts, and the macro sees the same accesses as with a free
+clock. The IFFT's memories belong to stage pairs whose clock is gated, and
+their gates take the free clock with both the access enable and the pair's
+enable. The macro clock then passes one gate, as every other memory's does,
+and the gate's clock pin can be taken up the tree to meet the 50 ps hold
+that the memories ask at their inputs. The edges are those of two gates in
+series, since both latches are open in the same phase.
+
+The wrapper's output register loads only in the cycle after a read
+(``read_done``, the registered read enable) and then holds the word until
+the next read. Every reader samples it in that cycle or later and before the
+next read of the same macro, so the values seen by the logic are unchanged.
+With a free clock the register also took the macro's output after a write,
+which the memory leaves undefined.
+
+The saving is an estimate on the memories' own views, whose clock-pin energy
+is the same for an idle and an active edge. A compiled memory usually
+charges most of that energy only with ``ce_in`` asserted, so on silicon
+the gate saves mainly the clock buffer inside the macro and the clock
+branch to it.
+
+Register gates
+^^^^^^^^^^^^^^
+
 Synthesis turns each enable shared by 2 or more register bits into a gate
-in place of the recirculating multiplexers. The groups in the netlist are
-of two kinds. The class store is written one 2-bit entry at a time, so it
-holds 546 groups of 2 bits (1,092 bits, the most enable bits of any unit),
-while the configuration words, pipeline registers and buffers of the other
-units form groups of 8 bits or more (3,460 bits). No group has 3 to 7 bits.
-A minimum of 2 therefore takes in the class store, whose entries are
-written once a symbol and hold otherwise. Groups larger than 32 bits are
+in place of the recirculating multiplexers. The class store is written one
+2-bit entry at a time, so it holds 546 groups of 2 bits (1,092 bits, the
+most enable bits of any unit), while the configuration words, counters,
+pipeline registers, buffers and the memories' output registers form larger
+groups. A minimum of 2 therefore takes in the class store, whose entries
+are written once a symbol and hold otherwise. Groups larger than 32 bits are
 split among several gates with one enable, so that a gate drives about one
 leaf cluster of the clock tree.
 
@@ -439,9 +476,19 @@ gate with the same enable and test enable, and places each gate at the
 centroid of its registers. The clock tree is built of SLVT buffers, which
 keeps the insertion within 350 ps with the gate's delay added.
 
-Registers whose synchronous reset overrides the enable (627 bits of
-configuration words and counters, ``$_SDFFE_`` in the netlist) keep their
-multiplexer, because synthesis gates no enable below such a reset.
+Registers whose synchronous reset overrides the enable (configuration
+words, counters and flags) are gated with the reset folded into the gate's
+enable. Synthesis gates such an enable only where the reset is a timed
+signal of the registers' clock. The reset comes through the test bypass of
+``cfr_reset_sync``, so ``test_mode`` is given an arrival on ``clk_core``,
+and synthesis reads the functional constraints without the reset ports'
+``set_max_delay`` (``flow/synth_sdc.py``), which bounds only the release at
+the synchronizers and which synthesis would otherwise read as an exception
+on every such enable. The registers of ``clk_ring`` keep their multiplexer,
+because their reset bypass would need an arrival on a second clock, which
+makes ``test_mode`` a crossing. So do single bits with an enable of their
+own, for which a gate costs more than the multiplexer. The words left are
+listed with their reasons in ``tests/cases/clock_gates/ungated.txt``.
 
 Every gate's test enable is on ``scan_en``, so that shift clocks every
 flip-flop. Synthesis ties the inferred gates' test enable low, and
