@@ -14,7 +14,7 @@ COLUMN_CASES = tests/cases/column
 CHECK_INSERTION ?=
 
 .PHONY: checks check-scan check-reset-x check-slvt check-column check-column-cases unit-order unit-column unit-regfile unit-activation \
-	unit-lockstep unit-lockstep-cases
+	unit-lockstep unit-lockstep-cases unit-sram unit-sram-cases
 
 checks: check-scan check-reset-x check-slvt check-column
 
@@ -32,6 +32,53 @@ unit-column:
 # both register file wrappers with pins valid only around the rising edge
 unit-regfile:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_regfile.sh
+
+# the five memory wrappers behind a unit gate and on the free clock: macro clock edges and the
+# held output word, every cycle
+unit-sram:
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_sram.sh
+
+# the bench on altered copies of the RTL, each of which must fail with errors on the altered
+# wrapper only: the output register loading every cycle (two wrappers), the write clock of the
+# register file and the single-port macro clock running in every cycle of the unit
+SRAM_ALTERED = build/unit/sram/altered
+SRAM_FAILED = [0-9]+ checks, [1-9][0-9]* errors$$
+SRAM_CLEAN = [0-9]+ checks, 0 errors$$
+
+unit-sram-cases:
+	rm -rf $(SRAM_ALTERED)
+	mkdir -p $(SRAM_ALTERED)
+	cp -r rtl $(SRAM_ALTERED)/read-done-256x256
+	cp -r rtl $(SRAM_ALTERED)/read-done-256x128
+	cp -r rtl $(SRAM_ALTERED)/write-gate-rf128x64
+	cp -r rtl $(SRAM_ALTERED)/gate-enable-256x256
+	sed -i "s/if (read_done)/if (1'b1)/" $(SRAM_ALTERED)/read-done-256x256/cfr_sram_256x256.sv
+	sed -i "s/if (read_done)/if (1'b1)/" $(SRAM_ALTERED)/read-done-256x128/cfr_sram_256x128.sv
+	sed -i "s/(write_enable & unit_enable)/(1'b1 \& unit_enable)/" $(SRAM_ALTERED)/write-gate-rf128x64/cfr_sram_rf128x64.sv
+	sed -i "s/(enable & unit_enable)/(1'b1 \& unit_enable)/" $(SRAM_ALTERED)/gate-enable-256x256/cfr_sram_256x256.sv
+	test $$(diff -r rtl $(SRAM_ALTERED)/read-done-256x256 | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(grep -c "^    if (1'b1) begin$$" $(SRAM_ALTERED)/read-done-256x256/cfr_sram_256x256.sv) -eq 1
+	test $$(diff -r rtl $(SRAM_ALTERED)/read-done-256x128 | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(grep -c "^    if (1'b1) begin$$" $(SRAM_ALTERED)/read-done-256x128/cfr_sram_256x128.sv) -eq 1
+	test $$(diff -r rtl $(SRAM_ALTERED)/write-gate-rf128x64 | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(grep -c "^    \.enable      (1'b1 & unit_enable),$$" $(SRAM_ALTERED)/write-gate-rf128x64/cfr_sram_rf128x64.sv) -eq 1
+	test $$(diff -r rtl $(SRAM_ALTERED)/gate-enable-256x256 | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(grep -c "^    \.enable      (1'b1 & unit_enable),$$" $(SRAM_ALTERED)/gate-enable-256x256/cfr_sram_256x256.sv) -eq 1
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_sram.sh --rtl $(SRAM_ALTERED)/read-done-256x256 \
+		--work $(SRAM_ALTERED)/read-done-256x256/runs 1 > $(SRAM_ALTERED)/read-done-256x256.log
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_sram.sh --rtl $(SRAM_ALTERED)/read-done-256x128 \
+		--work $(SRAM_ALTERED)/read-done-256x128/runs 1 > $(SRAM_ALTERED)/read-done-256x128.log
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_sram.sh --rtl $(SRAM_ALTERED)/write-gate-rf128x64 \
+		--work $(SRAM_ALTERED)/write-gate-rf128x64/runs 1 > $(SRAM_ALTERED)/write-gate-rf128x64.log
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_sram.sh --rtl $(SRAM_ALTERED)/gate-enable-256x256 \
+		--work $(SRAM_ALTERED)/gate-enable-256x256/runs 1 > $(SRAM_ALTERED)/gate-enable-256x256.log
+	test $$(cat $(SRAM_ALTERED)/read-done-256x256/runs/*_seed1.log | grep -cE '^sram 256x256 (gated|free): $(SRAM_FAILED)') -eq 4
+	test $$(cat $(SRAM_ALTERED)/read-done-256x128/runs/*_seed1.log | grep -cE '^sram 256x128 (gated|free): $(SRAM_FAILED)') -eq 4
+	test $$(cat $(SRAM_ALTERED)/write-gate-rf128x64/runs/*_seed1.log | grep -cE '^sram rf128x64 (gated|free): $(SRAM_FAILED)') -eq 4
+	test $$(cat $(SRAM_ALTERED)/gate-enable-256x256/runs/*_seed1.log | grep -cE '^sram 256x256 (gated|free): $(SRAM_FAILED)') -eq 4
+	test $$(cat $(foreach case,read-done-256x256 read-done-256x128 write-gate-rf128x64 gate-enable-256x256,$(SRAM_ALTERED)/$(case)/runs/*_seed1.log) \
+		| grep -cE '^sram [a-z0-9]+ (gated|free): $(SRAM_CLEAN)') -eq 64
+	@echo "sram cases: pass"
 
 # the timed activation: each case to the cycle, with the cycles either side
 unit-activation:

@@ -39,6 +39,7 @@ step function signoff_verdict signoff/cfr.toml build/ci/function --only lock,des
 step order make unit-order
 step column make unit-column
 step regfile make unit-regfile
+step sram make unit-sram unit-sram-cases
 step activation make unit-activation
 step lockstep make unit-lockstep unit-lockstep-cases
 step place make place
