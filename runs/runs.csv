@@ -44,3 +44,6 @@ power-leaf-clusters-40,03b9b3a,eco,27.3,0.0,10.5,0,,,
 release-2.0,19a3bf3,signoff,33.5,0.0,9.7,0,86370,26332,56688
 ir-column-2.0,19a3bf3,ir-column,,,,,,,
 ci-release-2.0,19a3bf3,ci,,,,,,,
+memory-gates-nested,c3b4e57,cts,-34.7,,-120.1,,,,
+memory-gates-trunk-stubs,4376e12,eco,18.3,0.0,10.6,0,,26395,
+release-2.1-development,1274f95,signoff,91.6,0.0,9.6,0,87701,26388,56605
