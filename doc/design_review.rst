@@ -542,8 +542,9 @@ latches unknown, and the workload's activity on the new gated nets.
      - The register files' two clocks now have two gates and two insertions,
        and a read and a write of one word in one cycle give unknown data.
      - minor
-     - The views of the register files carry no check between the two
-       clocks. The delay lines read and write words half a line apart.
+     - The register files' Liberty has no check between ``rclk`` and
+       ``wclk``. A delay line reads a row at a fixed distance behind the one it
+       writes, never the same row.
      - the IFFT unit bench against the reference model (any unknown fails),
        the sign-off's ``slack``
    * - P8
