@@ -237,33 +237,36 @@ latest late arrival at SS to 350 ps.
      - Memory pins, smallest to largest
      - Latest late arrival
    * - SS
-     - 14,102
-     - 208.2 ps
-     - 255.1 ps
-     - 284.8 ps
-     - 208.2 to 237.0 ps
-     - 304.2 ps, at most 350 ps
+     - 14,111
+     - 152.8 ps
+     - 259.2 ps
+     - 281.7 ps
+     - 152.8 to 230.2 ps
+     - 304.8 ps, at most 350 ps
    * - TT
-     - 14,102
-     - 154.3 ps
-     - 193.7 ps
-     - 223.4 ps
-     - 154.3 to 181.3 ps
-     - 238.3 ps
+     - 14,111
+     - 109.0 ps
+     - 201.0 ps
+     - 220.2 ps
+     - 109.0 to 172.3 ps
+     - 237.7 ps
    * - FF
-     - 14,102
-     - 124.3 ps
-     - 160.1 ps
-     - 190.1 ps
-     - 124.3 to 151.5 ps
-     - 202.6 ps
+     - 14,111
+     - 84.8 ps
+     - 169.6 ps
+     - 187.0 ps
+     - 84.8 to 140.8 ps
+     - 201.4 ps
 
-The sinks behind a clock gate, unit gate or gate from an enable, lie within
-these figures. The latest late arrival at SS is a register behind a gate
-from an enable. runs/clock-gating.rst gives the arrivals by kind of branch.
+The sinks behind a clock gate, unit gate, memory gate or gate from an
+enable, lie within these figures. The latest late arrival at SS is a
+register behind a gate from an enable. runs/memory-gating.rst gives the
+arrivals by kind of branch.
 
 The memories are clocked ahead of the registers that feed them, to save hold
-buffers at their inputs, so their pins hold the smallest arrivals. The views
+buffers at their inputs, so their pins hold the smallest arrivals. Each
+memory clock pin sits behind a gate of its own that passes only the edges of
+its accesses. The views
 give the same insertion without derates as the clock tree path arcs of
 ``clk_core`` and ``clk_ring``, as a function of the clock pin's transition.
 
@@ -379,24 +382,64 @@ synchronizers, so that the reset pins control the flip-flops directly.
      - ``clk_ring``
      - 238
      - as shifted in
-   * - 1 and 4
+   * - 1 to 7
      - ``clk_core``
-     - 2,012 each
+     - 2,014 each
      - as shifted in
-   * - 2, 3, 5, 6 and 7
-     - ``clk_core``
-     - 2,013 each
-     - inverted
 
 Every stage inverts, because the ASAP7 scan flip-flop has only an inverting
 output, so a chain of odd length returns the complement of what was shifted
-in. The lengths are those of release 2.0. Every clock gate's test enable is
-on ``scan_en``, so shift clocks every flip-flop behind a gate.
+in. The lengths are those of release 2.1, all even. Every clock gate's test
+enable is on ``scan_en``, so shift clocks every flip-flop behind a gate and
+every memory. Shift therefore writes the memories at the addresses that the
+chains hold, which no test reads. In capture (``test_mode`` 1, ``scan_en``
+0) the reset pins reach the synchronous resets and the gates' enables
+without timing, so the tester holds them inactive through capture.
 ``flow/scan_stitch.tcl`` stitches the chains by location after global
 placement and writes their order to ``build/flow/scan_chains.txt``, and
 ``flow/scan_reorder.tcl`` orders each chain again once the clock tree is
 built and writes ``build/flow/scan_chains_cts.txt``. The final netlist
 ``cfr.v`` holds the order that the layout has.
+
+Release 2.1
+-----------
+
+Release 2.1 has the function, register map, pins, pin order, outline, notch
+and memory placement of release 2.0. It gates each memory's clock by its
+own access and gates the registers whose synchronous reset overrides their
+enable, which lowers the workload's power at TT from 65.6 mW to 44.0 mW
+(runs/memory-gating.rst). It is built anew, so every view changes, while
+nothing changes at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ports, pins, pin order, outline, notch, supply pins
+     - those of release 1.0
+     - those of release 1.0, compared by ``make check-pins``
+   * - views
+     - ``build/views/`` of its commit
+     - ``build/views/``, all files new
+   * - clock gates
+     - 11 unit gates and 743 gates from register enables
+     - 11 unit gates, 11 memory gates and 836 gates from register enables
+   * - scan chains
+     - 8 chains, 14,327 flip-flops
+     - 8 chains, 14,336 flip-flops, chains 1 to 7 of 2,014
+   * - power, workload at TT
+     - 65.6 mW
+     - 44.0 mW, of which the memories 19.0 mW
+
+The memory figures are estimates on the memories' own views, which charge
+the clock pin's energy at every edge whether or not the memory is enabled.
+A compiled memory usually charges most of it only with ``ce_in`` asserted,
+so on silicon the memory gates save mainly the clock buffer inside each
+macro and the clock branch to it, and the block's power is lower than
+release 2.0's by less than these figures show. The boundary, insertion and
+IR figures of this document are those of release 2.1.
 
 Release 2.0
 -----------
@@ -483,14 +526,15 @@ Known weaknesses
   (setup and hold at their pins, power, IR drop) is an estimate.
 - The strobe between abutted instances has 73 ps of budget for the
   variation of two unshared trees, against 28 ps of it that the column check
-  assumes (5% of each instance's insertion of up to 278 ps at SS in the
+  assumes (5% of each instance's insertion of up to 276 ps at SS in the
   views). A top whose trees vary more than 5% of the insertion must time
   the column flat.
-- The insertion cap of 350 ps at SS leaves 45.8 ps of margin.
+- The insertion cap of 350 ps at SS leaves 45.2 ps of margin.
 - The spare flip-flops lie in no scan chain, so a fix that uses one adds a
   flip-flop that scan does not reach.
-- The power of 65.6 mW misses the block's own goal of 65.0 mW
-  (runs/clock-gating.rst), and the memories' share of it is an estimate.
+- The power of 44.0 mW rests on the memories' views, whose clock energy
+  the memory gates remove, so the memories' share of it and the saving
+  against release 2.0 are estimates.
 - The abstract obstructs M1 to M7 over the whole L, so the top cannot route
   over the block below M8.
 - The views' tables are checked at zero transition on the data pins, the

@@ -14,59 +14,87 @@ The four grid memories stand along the north edge in two facing pairs, with
 the ring and strobe channel between them. The IFFT's two large delay-line
 memories sit under the notch, which belongs to the top, and the three small
 ones on the south edge. Cells are coloured by unit. The routed layout is in
-`doc/layout.png`. Both pictures come from the release 2.0 layout.
+`doc/layout.png`, with the macros, the cells and the signal wires and
+without the supply grid. Both pictures come from the release 2.1 layout.
 
 ## Status
 
-**Release 2.0 is commit 19a3bf3.** It is the function of release 1.2, the
-timed activation included, built anew from the sources with clock gating by
-register enable and spare cells, in the floorplan, pins, pin order, outline
-and notch of release 1.0. `make signoff` from a clean checkout of it, with
-`build/` empty and the locked limits beside it, ran in 57 minutes and exited
-0. It built the block from synthesis to GDS and views and ran the sign-off
-and the project's own checks, every one of which passed
-(runs/release-2.0.rst).
+**Release 2.1 is commit 2901091.** It is the function of release 2.0
+with the memories' clocks gated by their own accesses, the memories' output
+registers loaded only after a read, and the registers whose synchronous
+reset overrides their enable behind clock gates, in the floorplan, pins, pin
+order, outline and notch of release 1.0. `make signoff` from a clean
+checkout of it, with `build/` empty and the locked limits beside it, ran in
+58 minutes and exited 0. It built the block from synthesis to GDS and
+views and ran the sign-off and the project's own checks, every one of which
+passed (runs/release-2.1.rst).
 
 | Configuration | Layout | Verdict |
 |---|---|---|
-| `signoff/cfr.toml` | release 2.0 | `SIGNOFF OPEN`, 27 passed, `goals` open (power) |
+| `signoff/cfr.toml` | release 2.1 | `SIGNOFF PASS`, 28 passed |
 
-The one open item is the project's power goal in `signoff/cfr.toml`: 65.6
-mW on the workload at TT against 65.0 mW (69.5 mW in release 1.2). Clock
-gating took the flip-flops from 18.8 to 14.9 mW. What stays is mostly the
-memories (38.1 mW, whose views charge an energy at every clock edge) and the
-IFFT's 6,655 flip-flops without an enable, clocked while it runs. Two more
-attempts at causes in the power report did not lower it
-(runs/clock-gating.rst, Power). The row in `signoff/pending` says so. Only
-`SIGNOFF PASS` is signed off, so release 2.0 is handed over with this item
-open.
+The workload's power at TT is 44.0 mW against the project's goal of
+48.0 mW (65.6 mW in release 2.0). The memories went from 38.1 to 19.0 mW
+and the flip-flops from 14.9 to 12.8 mW (runs/memory-gating.rst, Power).
+The memory figures are estimates on the memories' own views, which charge
+the clock pin's energy at every edge whether or not the memory is enabled,
+so on silicon the saving is mainly each macro's clock buffer and its clock
+branch.
 
-Synthesis puts a library clock gate (`ICGx2_ASAP7_75t_L`) on every enable
-shared by 2 to 32 register bits: 692 gates for 4,554 bits, split by place
-into 743 after the first global placement, beside the 11 unit gates of the
-RTL. Every gate's test enable is on `scan_en`. 49 clusters of 11 spare
-cells (539 cells, 1% of the standard cells) stand on a regular grid, listed
-in doc/spare_cells.rst.
+Each memory wrapper gates its macro's clock with `cfr_clock_gate`, enabled
+by that cycle's access, and each register file's read and write clocks
+apart: 11 memory gates beside the 11 unit gates. The IFFT memories' gates
+take the free clock with both the access and the stage pair's enable, so
+every macro clock passes one gate. Synthesis puts a library clock gate
+(`ICGx2_ASAP7_75t_L`) on every enable shared by 2 to 32 register bits: 767
+gates for 6,446 bits, split by place into 836. Every gate's test enable is
+on `scan_en`. 49 clusters of 11 spare cells (539 cells) stand on a regular
+grid, listed in doc/spare_cells.rst.
+
+The changed units are proved equal to release 2.0's as follows.
+
+| Unit | Proved by |
+|---|---|
+| `cfr_sram_*` (memory wrappers) | the lockstep benches through the units that hold them, and `make unit-sram` against the wrappers' own behaviour (every macro clock edge, the held output word) |
+| `cfr_grid_buffer` | `make unit-lockstep`, grid bench: release 2.0's unit from commit 19a3bf3 beside the new one, every output every cycle, resets in mid-traffic |
+| `cfr_ifft_ram_delay`, `cfr_ifft_delay` | `make unit-lockstep`, delay bench at 127, 255, 511, 1,023 and 2,047 words |
+| `cfr_ifft_stage`, `cfr_ifft_pair`, `cfr_ifft` | `make unit-lockstep`, IFFT bench |
+| `cfr` (one new connection) | the top-level testbench on the RTL and the netlists |
+| the folded resets (no RTL change) | equivalence of each netlist with the RTL |
+
+Every changed unit is or holds a memory wrapper, whose output register now
+holds and whose memory clock sees fewer edges, so equivalence cannot pair
+its registers with release 2.0's. It proves each new netlist against the new
+RTL instead. `make unit-lockstep-cases` shows each bench failing on altered
+copies of the RTL.
 
 Open, with the reason for each:
 
-- The power goal (above).
-- 627 enable bits in 85 register words keep their multiplexer: 626 bits of
-  registers whose synchronous reset overrides the enable, which synthesis
-  does not gate, and `u_ring_node.ready`, one bit with an enable of its own.
-  So the target that every enable group of 2 bits or more is behind a gate
-  is not met for them. `make check-clock-gates` lists them from
-  `tests/cases/clock_gates/ungated.txt` and fails on any other ungated word
-  (runs/clock-gating.rst, Synthesis).
-- Two mutants of the sign-off's draw survive, a clock gate's test enable
-  stuck at 1 and an inverted write clock of the 128x64 register file. Both
-  leave every port unchanged, so no top-level test can catch them. The IFFT
-  and register file unit benches catch them (runs/mutants-survivors.rst).
-  The bars are met at 28 of 30 and 20 of 20.
+- 191 enable bits in 43 register words keep their multiplexer, each listed
+  with its reason in `tests/cases/clock_gates/ungated.txt`: 147 bits of
+  `clk_ring` (their reset passes the ring reset's bypass, whose `test_mode`
+  synthesis can time on one clock only, and `clk_core` gains more), 41
+  core bits that synthesis keeps at any group size, and 3 bits in sets
+  smaller than it gates. `make check-clock-gates` fails on any other
+  ungated word (runs/memory-gating.rst, Ungated words).
+- The IFFT's delay lines in flip-flops (2,880 flip-flops, 4.4 mW) stay
+  shift registers. A circular buffer's pointer restarts at a reset, so it
+  could not match release 2.0 cycle by cycle after a reset in mid-traffic
+  (runs/memory-gating.rst, Delay lines in flip-flops).
+- Three mutants of the sign-off's draw survive, all in the memory
+  wrappers: the output register's `read_done` stuck at 1 in a grid memory's
+  wrapper and, in the control draw, in the 256x128 line's, and the 128x64
+  register file's write gate enabled in every cycle. A fourth, a grid
+  memory's gate enabled in every cycle, is set aside by the sign-off. Each
+  leaves every port unchanged and costs only power, since the output
+  register is read only after a read and an edge without an access changes
+  no memory. The memory wrapper bench catches all four (`make unit-sram`,
+  runs/memory-gating.rst, Mutants). The bars are met at 28 of 30 and 19 of
+  20.
 - The sign-off's mutant chain misreads a variable part-select into a wide
   word, so `cfr_cancel` writes its grid word by constant slot indices
   (runs/mutants-part-select.rst).
-- The DRC deck reports 86,370 markers in 12 rules that stock blocks break
+- The DRC deck reports 87,701 markers in 12 rules that stock blocks break
   too, which the sign-off does not judge (runs/drc-markers.rst gives their
   causes on release 1.0). The grid's V6 markers would need narrower M7
   straps, which change the supply pins and crowd M6, so they stay.
@@ -91,7 +119,8 @@ Open, with the reason for each:
 
 | Release | Commit | What it is | Verdict of its clean run | How to build |
 |---|---|---|---|---|
-| 2.0 | 19a3bf3 | release 1.2's function built anew, clock gating by enable, spare cells | `SIGNOFF OPEN`, power goal | `make signoff` |
+| 2.1 | 2901091 | memory clock gates, output registers loaded after reads, folded resets gated | `SIGNOFF PASS`, 28 passed | `make signoff` |
+| 2.0 | 19a3bf3 | release 1.2's function built anew, clock gating by enable, spare cells | `SIGNOFF OPEN`, power goal | `git checkout 19a3bf3 && make signoff` (runs/release-2.0.rst) |
 | 1.2 | 5ed98b9 | the timed activation spliced into the release 1.0 layout again | `SIGNOFF OPEN`, `equiv` of the change | `git checkout 5ed98b9 && make signoff` (runs/release-1.2.rst) |
 | 1.1 | 1e290c2 | the timed activation as an ECO on the release 1.0 layout | `SIGNOFF OPEN`, `equiv` of the change | `git checkout 1e290c2 && make signoff` (runs/release-1.1.rst) |
 | 1.0 | 11e4479 | the first release | `SIGNOFF PASS` | `git checkout 11e4479 && make signoff` (runs/release-1.0.rst) |
@@ -100,34 +129,38 @@ An earlier release builds from its own commit with `build/` empty. The lock
 now holds release 1.2's function as sources, so the sign-off's `lock` check
 of a checkout of 1.0 to 1.2 passes only with the locked limits of its own
 time beside it, and the records give the verdicts of their own runs. Release 1.2's open `equiv`
-item stays in runs/equiv-choices.rst as it was. Release 2.0 proves the same
-function against its own synthesis.
+item stays in runs/equiv-choices.rst as it was. Releases 2.0 and 2.1 prove
+their function against their own synthesis. The lock of release 2.1 holds
+the limits and the top-level testbench, no longer the RTL.
 
 ## Targets and results
 
-Release 2.0's figures are from its clean run (runs/release-2.0.rst) and
-release 1.2's from its own (runs/release-1.2.rst).
+Release 2.1's figures are from its clean run (runs/release-2.1.rst) and
+release 2.0's from its own (runs/release-2.0.rst).
 
-| Target | Limit | Release 1.2 | Release 2.0 | Source |
+| Target | Limit | Release 2.0 | Release 2.1 | Source |
 |---|---|---|---|---|
-| Setup slack, SS, both modes | >= 0 | 35.9 ps | 33.5 ps | sign-off `slack` |
-| Hold slack, SS and FF | >= 0 | 9.1 ps | 9.7 ps | sign-off `slack` |
-| Clock insertion, SS, every sink, gated ones included | <= 350 ps | 327.1 ps | 304.2 ps | `scripts/check_insertion.py` |
-| Static IR drop per rail, all 16 heights | <= 2% | 1.55% | 1.54% (VDD, instance 0) | `make ir-column`, runs/release-2.0.rst |
-| Static IR drop, committed feed points | <= 2% | 1.56% (VSS) | 1.55% (VSS) | sign-off `ir` |
+| Setup slack, SS, both modes | >= 0 | 33.5 ps | 91.6 ps | sign-off `slack` |
+| Hold slack, SS and FF | >= 0 | 9.7 ps | 9.6 ps | sign-off `slack` |
+| Clock insertion, SS, every sink, gated ones and memory pins included | <= 350 ps | 304.2 ps | 304.8 ps | `scripts/check_insertion.py` |
+| Gate enables, setup at SS and hold at FF | >= 0 | 168.5 ps, 60.1 ps | 92.7 ps, 51.6 ps | `flow/report_gates.tcl` |
+| Memory inputs, hold at FF | >= 0 | not reported | 18.1 ps | `flow/report_gates.tcl` |
+| Static IR drop per rail, all 16 heights | <= 2% | 1.54% (VDD, instance 0) | 0.94% (VSS)COL | `make ir-column`, runs/release-2.1.rst |
+| Static IR drop, committed feed points | <= 2% | 1.55% (VSS) | 0.94% (VSS) | sign-off `ir` |
 | Symbol throughput | <= 37,900 cycles | 36,862 cycles | 36,862 cycles | bench `+test=workload` |
 | Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | 36,861 cycles | bench, all runs |
-| SLVT share of cells | <= 25% | 5.38% | 7.42% | `scripts/check_slvt.py` |
-| Liberty views against routed timing, every arc | <= 10 ps | 0.7 ps | 1.2 ps | `scripts/check_views.py` |
-| Strobe and ring between abutted instances | >= 0 | setup 486.7 ps, hold 62.2 ps | setup 541.8 ps, hold 57.1 ps | `scripts/check_column.py` |
-| Scan shift through every chain | passes | 8 chains, 14,327 flops | 8 chains, 14,327 flops | `scripts/check_scan.py` |
-| Four-state reset, RTL and final netlist | no unknown | 0 of 10,238 samples | 0 of 10,238 samples each | `scripts/check_reset_x.py` |
-| Gates' test enable on `scan_en` | every gate | 11 of 11 | 754 of 754 | `scripts/check_clock_gates.py` |
-| Enable bits behind a gate from an enable | every group of 2 or more | 0 of 5,181 | 4,554 of 5,181 (627 listed) | `scripts/check_clock_gates.py` |
-| Pins, pin order, outline, notch as release 1.0 | equal | equal | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, `scripts/check_notch.py` |
-| Spare cells | about 1% | none | 539 cells in 49 clusters | `scripts/spare_list.py` |
-| Power, workload at TT | <= 65.0 mW (goal) | 69.5 mW | 65.6 mW | sign-off `power`, `goals` |
-| Cells | about 50,000 | 56,463 synthesized, 61,446 routed | 50,560 synthesized, 56,688 routed | sign-off `size`, `scripts/check_slvt.py` |
+| SLVT share of cells | <= 25% | 7.42% | 10.39% | `scripts/check_slvt.py` |
+| Liberty views against routed timing, every arc | <= 10 ps | 1.2 ps | 0.9 ps | `scripts/check_views.py` |
+| Strobe and ring between abutted instances | >= 0 | setup 541.8 ps, hold 57.1 ps | setup 530.7 ps, hold 51.9 ps | `scripts/check_column.py` |
+| Scan shift through every chain | passes | 8 chains, 14,327 flops | 8 chains, 14,336 flops | `scripts/check_scan.py` |
+| Four-state reset, RTL and final netlist | no unknown | 0 of 10,238 samples each | 0 of 10,238 samples each | `scripts/check_reset_x.py` |
+| Gates' test enable on `scan_en` | every gate | 754 of 754 | 858 of 858 | `scripts/check_clock_gates.py` |
+| Enable bits behind a gate from an enable | every group of 2 or more | 4,554 of 5,181 (627 listed) | 6,446 of 6,637 (191 listed) | `scripts/check_clock_gates.py` |
+| Memory clock pins behind their own gate | every pin | 0 of 11 | 11 of 11 | `scripts/insertion_branches.py` |
+| Pins, pin order, outline, notch as release 1.0 | equal | 118 pins, 117 pin-order lines equal | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, `scripts/check_notch.py` |
+| Spare cells | about 1% | 539 cells in 49 clusters | 539 cells in 49 clusters | `scripts/spare_list.py` |
+| Power, workload at TT | <= 48.0 mW (goal) | 65.6 mW | 44.0 mW | sign-off `power`, `goals` |
+| Cells | about 50,000 | 50,560 synthesized, 56,688 routed | 50,453 synthesized, 56,605 routed | sign-off `size`, `scripts/check_slvt.py` |
 | Outline | 51,200.3 um2 | 51,200 um2 | 51,200 um2 | sign-off `goals` |
 
 ## Layout of the repository
@@ -153,16 +186,17 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file and activation unit benches, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file and activation unit benches, the lockstep benches against release 2.0 and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
 | `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
 | `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
+| `make unit-lockstep unit-lockstep-cases` | release 2.0's grid buffer, delay lines and IFFT beside the current ones, and the benches on altered copies |
 | `make check-pins check-pins-cases` | LEF pins and pin order against release 1.0's record, and on two altered copies |
 | `make check-spares`, `make spare-list` | the spare cells against doc/spare_cells.rst, and that listing written again |
 | `make equiv-synth equiv-place equiv-final` | equivalence of each netlist with the RTL |
-| `make report-gates` | the gates' enable timing and the power by group of cells |
+| `make report-gates` | the gates' and memories' enable timing, insertion by branch, the power by group of cells |
 | `make ir-column` | the static IR drop at the 16 heights of the column, outside CI (about two hours) |
 | `make floorplan-picture picture` | `doc/floorplan.png` and `doc/layout.png` from the final DEF |
 | `make cases` | the test cases from the reference model |
