@@ -480,11 +480,12 @@ Registers whose synchronous reset overrides the enable (configuration
 words, counters and flags) are gated with the reset folded into the gate's
 enable. Synthesis gates such an enable only where the reset is a timed
 signal of the registers' clock. The reset comes through the test bypass of
-``cfr_reset_sync``, so ``test_mode`` is given an arrival on ``clk_core``,
-and synthesis reads the functional constraints without the reset ports'
-``set_max_delay`` (``flow/synth_sdc.py``), which bounds only the release at
-the synchronizers and which synthesis would otherwise read as an exception
-on every such enable. The registers of ``clk_ring`` keep their multiplexer,
+``cfr_reset_sync``, so synthesis reads a copy of the functional constraints
+(``flow/synth_sdc.py``) in which ``test_mode`` has an arrival on
+``clk_core`` and the reset ports' ``set_max_delay`` is left out. That bound
+applies only to the release at the synchronizers, but synthesis would read
+it as an exception on every such enable. Layout, views and sign-off use the
+constraints as written. The registers of ``clk_ring`` keep their multiplexer,
 because their reset bypass would need an arrival on a second clock, which
 makes ``test_mode`` a crossing. So do single bits with an enable of their
 own, for which a gate costs more than the multiplexer. The words left are
