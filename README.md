@@ -126,12 +126,13 @@ Open, with the reason for each:
 | 1.0 | 11e4479 | the first release | `SIGNOFF PASS` | `git checkout 11e4479 && make signoff` (runs/release-1.0.rst) |
 
 An earlier release builds from its own commit with `build/` empty. The lock
-now holds release 1.2's function as sources, so the sign-off's `lock` check
-of a checkout of 1.0 to 1.2 passes only with the locked limits of its own
-time beside it, and the records give the verdicts of their own runs. Release 1.2's open `equiv`
-item stays in runs/equiv-choices.rst as it was. Releases 2.0 and 2.1 prove
-their function against their own synthesis. The lock of release 2.1 holds
-the limits and the top-level testbench, no longer the RTL.
+now holds the limits, the top-level testbench and the model's cases, no
+longer the RTL. A checkout of release 2.0 passes the sign-off's `lock` check
+against it (`LOCK PASS`, 55 files), while a checkout of 1.0 to 1.2 passes it
+only with the locked limits of its own time beside it, and the records give
+the verdicts of their own runs. Release 1.2's open `equiv` item stays in
+runs/equiv-choices.rst as it was. Releases 2.0 and 2.1 prove their function
+against their own synthesis.
 
 ## Targets and results
 
@@ -186,12 +187,13 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file and activation unit benches, the lockstep benches against release 2.0 and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper and activation unit benches, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.0, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
 | `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
 | `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
+| `make unit-sram unit-sram-cases` | the memory wrappers' clock edges and held output word, and the bench on the four altered copies of the surviving mutants |
 | `make unit-lockstep unit-lockstep-cases` | release 2.0's grid buffer, delay lines and IFFT beside the current ones, and the benches on altered copies |
 | `make check-pins check-pins-cases` | LEF pins and pin order against release 1.0's record, and on two altered copies |
 | `make check-spares`, `make spare-list` | the spare cells against doc/spare_cells.rst, and that listing written again |
