@@ -48,3 +48,5 @@ memory-gates-nested,c3b4e57,cts,-34.7,,-120.1,,,,
 memory-gates-trunk-stubs,4376e12,eco,18.3,0.0,10.6,0,,26395,
 release-2.1-development,1274f95,signoff,91.6,0.0,9.6,0,87701,26388,56605
 release-2.1,2901091,signoff,91.6,0.0,9.6,0,87701,26377,56605
+ci-release-2.1,3de97c7,ci,,,,,,,
+ir-column-2.1,2901091,ir-column,,,,,,,
