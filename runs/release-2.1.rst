@@ -134,7 +134,9 @@ the lock, design, bench, coverage and mutants, the order, column, register
 file, memory wrapper and activation benches, the lockstep benches and their
 altered copies, the flow through placement, the placed-design check, the
 clock gate check and its altered inputs, the placed netlist's equivalence
-with the RTL, ``signoff run --early``, the floorplan check and scan shift.
+with the RTL, ``signoff run --early``, the floorplan check and scan shift. Again on
+``a7e095e`` (records after the release commit), on an idle machine: 16
+passed in 11.9 minutes.
 
 Not run
 -------

@@ -50,3 +50,4 @@ release-2.1-development,1274f95,signoff,91.6,0.0,9.6,0,87701,26388,56605
 release-2.1,2901091,signoff,91.6,0.0,9.6,0,87701,26377,56605
 ci-release-2.1,3de97c7,ci,,,,,,,
 ir-column-2.1,2901091,ir-column,,,,,,,
+ci-records-2.1,a7e095e,ci,,,,,,,
