@@ -222,7 +222,8 @@ with entry 0 in the low bits. Latencies are fixed and named by a
        frame), ``in_re``, ``in_im`` [11:0], ``scan_en``
      - ``out_valid`` for exactly 4,096 cycles ``LATENCY`` cycles after
        ``start``, ``out_re``, ``out_im`` [11:0], ``out_time`` [11:0]
-       (``bitrev12`` of the output position)
+       (``bitrev12`` of the output position), all three undefined while
+       ``out_valid`` is low
    * - ``cfr_peak_finder``
      - ``clear``, ``threshold`` [23:0], ``in_valid``, ``in_re``, ``in_im``,
        ``in_time``
@@ -337,8 +338,9 @@ Memories
      - as stage 4
 
 A delay-line slot holds one 24-bit sample (I in the low 12 bits) in a 32-bit
-field whose upper bits are written as zero. Lines of 64 words and shorter,
-and the resource-block classes, are flip-flops. Every macro input comes from
+field whose upper bits are written as zero. Lines of 63 words and shorter
+are flip-flops, as circular buffers from 3 words up (see Delay-line words),
+and so are the resource-block classes. Every macro input comes from
 a register and every macro output is registered before any logic, because
 the macros have typical views only and a real SS access would be slower.
 Sign-off derates the macros by 10%, and every figure that rests on their
@@ -402,7 +404,7 @@ late derates on cells and nets.
 Clock gating
 ~~~~~~~~~~~~
 
-The clock is gated at three levels, all with the library's integrated gate
+The clock is gated at four levels, all with the library's integrated gate
 (``ICGx2_ASAP7_75t_L``, a latch on the enable, test enable ``SE``).
 
 .. list-table::
@@ -419,6 +421,10 @@ The clock is gated at three levels, all with the library's integrated gate
      - 11, one for each single-port macro and one for each port of a
        register file
      - the macro's clock pin, running only in the cycles of an access
+   * - Delay-line word, written in ``cfr_ifft_delay`` as ``cfr_clock_gate``
+     - 119, one for each word of the IFFT's lines of 3 to 63 words
+     - the word's 24 flip-flops, clocked only in the cycle in which the word
+       is written
    * - Register, inferred by synthesis from register enables
      - one for each enable group of 2 bits or more, at most 32 bits a gate
      - every register that holds its value through an enable
@@ -453,6 +459,27 @@ is the same for an idle and an active edge. A compiled memory usually
 charges most of that energy only with ``ce_in`` asserted, so on silicon
 the gate saves mainly the clock buffer inside the macro and the clock
 branch to it.
+
+Delay-line words
+^^^^^^^^^^^^^^^^
+
+The IFFT's feedback lines of 3 to 63 words are circular buffers. A line of
+``L`` words has a pointer, reset to 0 with the unit, that counts from 0 to
+``L-1`` in each cycle in which its stage pair runs, and ``L`` word registers
+without reset. Word ``i`` takes the line's input in the cycle in which the
+pointer is ``i``. Its clock passes a gate of its own on the pair's free
+clock, enabled by the pair's enable and the decoded pointer, so that no gate
+is nested. The line's output is the word under the pointer, selected by an
+AND-OR multiplexer on the same decode. A word is therefore read in the cycle
+before it is written again, and the delay is exactly ``L`` running cycles,
+as with the shift register that the line replaces. In each running cycle one
+word of a line is clocked instead of all ``L``. The line of one word stays a
+register.
+
+After a reset the pointer starts again at 0, so the stale words of the frame
+before the reset leave in another order than a shift register would give
+them. They reach the IFFT's output only while ``out_valid`` is low, and the
+IFFT's data outputs are defined only while it is high.
 
 Register gates
 ^^^^^^^^^^^^^^

@@ -13,7 +13,7 @@ module cfr_ifft_delay #(
   generate
     if (LENGTH == 0) begin : g_wire
       assign data_out = data_in;
-    end else if (LENGTH < 64) begin : g_registers
+    end else if (LENGTH < 3) begin : g_registers
       logic [23:0] line [LENGTH];
 
       always_ff @(posedge clk) begin
@@ -24,6 +24,59 @@ module cfr_ifft_delay #(
       end
 
       assign data_out = line[LENGTH-1];
+    end else if (LENGTH < 64) begin : g_words
+      localparam int POINTER_BITS = $clog2(LENGTH);
+      localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(LENGTH - 1);
+
+      logic [POINTER_BITS-1:0] pointer;
+      logic [LENGTH-1:0]       select;
+      logic [23:0]             terms [LENGTH];
+
+      // the word under the pointer is read in the cycle before it is written again
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          pointer <= '0;
+        end else if (pointer == LAST) begin
+          pointer <= '0;
+        end else begin
+          pointer <= pointer + 1'b1;
+        end
+      end
+
+      always_comb begin
+        for (int word = 0; word < LENGTH; word++) begin
+          select[word] = pointer == POINTER_BITS'(word);
+        end
+      end
+
+      // one gate a word, on the free clock so that no gate is nested
+      for (genvar word = 0; word < LENGTH; word++) begin : g_word
+        logic        write;
+        logic        word_clk;
+        logic [23:0] value;
+
+        assign write = unit_enable & select[word];
+
+        cfr_clock_gate u_gate (
+          .clk         (free_clk),
+          .enable      (write),
+          .test_enable (scan_en),
+          .gclk        (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          value <= data_in;
+        end
+
+        assign terms[word] = value & {24{select[word]}};
+      end
+
+      always_comb begin
+        data_out = '0;
+        for (int word = 0; word < LENGTH; word++) begin
+          data_out = data_out | terms[word];
+        end
+      end
     end else if (LENGTH <= 128) begin : g_regfile64
       cfr_ifft_ram_delay #(
         .SLOT_BITS (1),
