@@ -84,16 +84,23 @@ unit-sram-cases:
 unit-activation:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
 
-# release 2.0's memory wrappers and the units above them, run beside the working ones cycle by cycle
+# release 2.1's delay lines, memory wrappers and the units above them, run beside the working
+# ones cycle by cycle
+LOCKSTEP_RELEASE = 2901091
+LOCKSTEP_RUN = FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --release $(LOCKSTEP_RELEASE)
 LOCKSTEP_ALTERED = build/unit/lockstep/altered
 LOCKSTEP_CLOSING = [0-9]+ cycles compared, [1-9][0-9]* mismatches$$
+LOCKSTEP_CLEAN = [1-9][0-9]* cycles compared, 0 mismatches$$
+LOCKSTEP_WORD_LINES = (3|7|15|31|63)
+LOCKSTEP_MEMORY_LINES = (127|255|511|1023|2047)
 
 unit-lockstep:
-	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh
+	$(LOCKSTEP_RUN)
 
 # the benches on altered copies of the RTL, each of which must fail with mismatches: the output
 # register loading after a write, the macro clocks enabled when idle, bit 0 of each word inverted,
-# and the IFFT memories clocked while their stage pair is stopped
+# the memories clocked while their line is stopped, and in the delay lines of words the read one
+# word ahead of the pointer, the pointer left without reset and word 1 written at pointer 2
 unit-lockstep-cases:
 	rm -rf $(LOCKSTEP_ALTERED)
 	mkdir -p $(LOCKSTEP_ALTERED)
@@ -101,6 +108,9 @@ unit-lockstep-cases:
 	cp -r rtl $(LOCKSTEP_ALTERED)/gate-inverted
 	cp -r rtl $(LOCKSTEP_ALTERED)/flipped-bit
 	cp -r rtl $(LOCKSTEP_ALTERED)/unit-ignored
+	cp -r rtl $(LOCKSTEP_ALTERED)/read-ahead
+	cp -r rtl $(LOCKSTEP_ALTERED)/pointer-unreset
+	cp -r rtl $(LOCKSTEP_ALTERED)/gate-misplaced
 	sed -i 's/read_done <= enable & ~write;/read_done <= enable \& write;/' $(LOCKSTEP_ALTERED)/read-on-write/cfr_sram_*.sv
 	test $$(cat $(LOCKSTEP_ALTERED)/read-on-write/cfr_sram_*.sv | grep -c 'read_done <= enable & write;') -eq 3
 	sed -i -E 's/^( *\.enable +\()(enable|read_enable|write_enable) & unit_enable\)/\1~\2 \& unit_enable)/' \
@@ -110,20 +120,44 @@ unit-lockstep-cases:
 	test $$(cat $(LOCKSTEP_ALTERED)/flipped-bit/cfr_sram_*.sv | grep -c 'read_data <= macro_data ^ 1;') -eq 5
 	sed -i 's/ & unit_enable)/)/' $(LOCKSTEP_ALTERED)/unit-ignored/cfr_sram_*.sv
 	test $$(cat $(LOCKSTEP_ALTERED)/unit-ignored/cfr_sram_*.sv | grep -c 'unit_enable)') -eq 0
-	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/read-on-write \
+	perl -0777 -pi -e 's/\Q{24{select[word]}}\E/{24{select[(word + LENGTH - 1) % LENGTH]}}/ or die "read select not found\n"' \
+		$(LOCKSTEP_ALTERED)/read-ahead/cfr_ifft_delay.sv
+	perl -0777 -pi -e 's/if \(!rst_n\) begin\n +pointer <= .0;\n +end else if \(pointer == LAST\)/if (pointer == LAST)/ or die "pointer reset not found\n"' \
+		$(LOCKSTEP_ALTERED)/pointer-unreset/cfr_ifft_delay.sv
+	perl -0777 -pi -e 's/assign write = unit_enable & select\[word\];/assign write = unit_enable & select[word == 1 ? 2 : word];/ or die "word enable not found\n"' \
+		$(LOCKSTEP_ALTERED)/gate-misplaced/cfr_ifft_delay.sv
+	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/read-ahead | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/pointer-unreset | grep -cE '^(diff|Only|[<>])') -eq 5
+	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/gate-misplaced | grep -cE '^(diff|Only|[<>])') -eq 3
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/read-on-write \
 		--work $(LOCKSTEP_ALTERED)/read-on-write/runs 1 > $(LOCKSTEP_ALTERED)/read-on-write.log
-	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/gate-inverted \
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/gate-inverted \
 		--work $(LOCKSTEP_ALTERED)/gate-inverted/runs 1 > $(LOCKSTEP_ALTERED)/gate-inverted.log
-	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/flipped-bit \
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/flipped-bit \
 		--work $(LOCKSTEP_ALTERED)/flipped-bit/runs 1 > $(LOCKSTEP_ALTERED)/flipped-bit.log
-	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_lockstep.sh --rtl $(LOCKSTEP_ALTERED)/unit-ignored \
-		--work $(LOCKSTEP_ALTERED)/unit-ignored/runs --bench ifft 1 > $(LOCKSTEP_ALTERED)/unit-ignored.log
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/unit-ignored \
+		--work $(LOCKSTEP_ALTERED)/unit-ignored/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/unit-ignored.log
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/read-ahead \
+		--work $(LOCKSTEP_ALTERED)/read-ahead/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/read-ahead.log
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/pointer-unreset \
+		--work $(LOCKSTEP_ALTERED)/pointer-unreset/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/pointer-unreset.log
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/gate-misplaced \
+		--work $(LOCKSTEP_ALTERED)/gate-misplaced/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/gate-misplaced.log
 	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit,$(LOCKSTEP_ALTERED)/$(case)/runs/*_seed1.log) \
 		| grep -cE '^lockstep (grid|delay|ifft): $(LOCKSTEP_CLOSING)') -eq 9
-	test $$(grep -cE '^lockstep ifft: $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/unit-ignored/runs/ifft_seed1.log) -eq 1
+	test $$(cat $(foreach case,unit-ignored read-ahead pointer-unreset gate-misplaced,$(LOCKSTEP_ALTERED)/$(case)/runs/*_seed1.log) \
+		| grep -cE '^lockstep (delay|ifft): $(LOCKSTEP_CLOSING)') -eq 8
 	test $$(grep -cE '^lockstep delay (511|1023|2047): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/read-on-write/runs/delay_seed1.log) -eq 3
-	test $$(grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/gate-inverted/runs/delay_seed1.log) -eq 5
-	test $$(grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/flipped-bit/runs/delay_seed1.log) -eq 5
+	test $$(grep -cE '^lockstep delay $(LOCKSTEP_MEMORY_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/gate-inverted/runs/delay_seed1.log) -eq 5
+	test $$(grep -cE '^lockstep delay $(LOCKSTEP_MEMORY_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/flipped-bit/runs/delay_seed1.log) -eq 5
+	test $$(grep -cE '^lockstep delay (511|1023): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/unit-ignored/runs/delay_seed1.log) -eq 2
+	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/read-ahead/runs/delay_seed1.log) -eq 5
+	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/pointer-unreset/runs/delay_seed1.log) -eq 5
+	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/gate-misplaced/runs/delay_seed1.log) -eq 5
+	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit unit-ignored read-ahead pointer-unreset gate-misplaced,$(LOCKSTEP_ALTERED)/$(case)/runs/delay_seed1.log) \
+		| grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLOSING)') -eq 30
+	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit unit-ignored read-ahead pointer-unreset gate-misplaced,$(LOCKSTEP_ALTERED)/$(case)/runs/delay_seed1.log) \
+		| grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLEAN)') -eq 47
 	@echo "lockstep cases: pass"
 
 check-reset-x:

@@ -29,9 +29,10 @@ module lockstep_grid_tb;
   int resets;
   bit running;
 
-  cfr_grid_buffer_r20 u_old (
+  cfr_grid_buffer_r21 u_old (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .fill_write            (fill_write),
     .fill_grid             (fill_grid),
     .fill_address          (fill_address),

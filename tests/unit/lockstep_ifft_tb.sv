@@ -17,19 +17,19 @@ module lockstep_ifft_tb;
   logic signed [11:0] new_re;
   logic signed [11:0] new_im;
   logic [11:0]        new_time;
-  logic [36:0]        old_outputs;
-  logic [36:0]        new_outputs;
+  logic [35:0]        old_outputs;
+  logic [35:0]        new_outputs;
 
   int cycle;
   int compared;
   int known;
-  int held;
   int valid_outputs;
+  int stale_outputs;
   int mismatches;
   int latency;
   bit running;
 
-  cfr_ifft_r20 u_old (
+  cfr_ifft_r21 u_old (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (1'b0),
@@ -57,34 +57,30 @@ module lockstep_ifft_tb;
     .out_time  (new_time)
   );
 
-  assign old_outputs = {old_valid, old_time, old_im, old_re};
-  assign new_outputs = {new_valid, new_time, new_im, new_re};
+  assign old_outputs = {old_time, old_im, old_re};
+  assign new_outputs = {new_time, new_im, new_re};
 
   initial begin
     clk = 1'b0;
     forever #5 clk = ~clk;
   end
 
-  function automatic logic [36:0] known_bits(input logic [36:0] value);
-    logic [36:0] mask;
-    for (int index = 0; index < 37; index++) begin
-      mask[index] = !$isunknown(value[index]);
-    end
-    return mask;
-  endfunction
-
+  // out_valid is compared wherever the old one is known, the outputs only while
+  // the old out_valid is high. After a reset the stale words leave a delay line in
+  // another order, and they reach the outputs only while out_valid is low.
   always @(posedge clk) begin
     if (running) begin
       compared++;
-      if (!$isunknown(old_outputs)) begin
+      if (!$isunknown(old_valid)) begin
         known++;
-      end else if (!$isunknown(new_outputs)) begin
-        held++;
       end
       if (old_valid === 1'b1) begin
         valid_outputs++;
+      end else if (old_valid === 1'b0 && new_outputs !== old_outputs) begin
+        stale_outputs++;
       end
-      if (((old_outputs ^ new_outputs) & known_bits(old_outputs)) !== '0) begin
+      if ((!$isunknown(old_valid) && new_valid !== old_valid)
+          || (old_valid === 1'b1 && ($isunknown(new_outputs) || new_outputs !== old_outputs))) begin
         mismatches++;
         if (mismatches <= SHOWN) begin
           $display("cycle %0d: old valid %b time %h im %h re %h, new valid %b time %h im %h re %h",
@@ -139,8 +135,8 @@ module lockstep_ifft_tb;
     cycle = 0;
     compared = 0;
     known = 0;
-    held = 0;
     valid_outputs = 0;
+    stale_outputs = 0;
     mismatches = 0;
     running = 1'b0;
     latency = u_new.LATENCY;
@@ -174,10 +170,11 @@ module lockstep_ifft_tb;
     run_frame(POINTS, 1'b1);
     repeat (20) idle();
 
-    $display("lockstep ifft: %0d cycles with out_valid, old outputs known in %0d cycles, %0d more with only the new known",
-             valid_outputs, known, held);
+    $display("lockstep ifft: %0d cycles with out_valid, old out_valid known in %0d cycles",
+             valid_outputs, known);
+    $display("lockstep ifft: outputs differ in %0d cycles without out_valid", stale_outputs);
     if (valid_outputs < 2 * POINTS || known < compared / 2) begin
-      $display("lockstep ifft: FAIL too few valid or known old outputs");
+      $display("lockstep ifft: FAIL too few valid outputs or cycles with a known old out_valid");
     end
     $display("lockstep ifft: %0d cycles compared, %0d mismatches", compared, mismatches);
     if (mismatches != 0 || valid_outputs < 2 * POINTS || known < compared / 2) begin

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/run_lockstep.sh [--rtl DIR] [--work DIR] [--bench grid|delay|ifft]... [SEED...]
-# FOUR_STATE_SIM is the four-state simulator command, taking "-f FILE --top TOP --seed N".
-# There is no two-state run, because the comparison relies on the unknowns of release 2.0's
-# memory models.
+# Usage: tests/unit/run_lockstep.sh --release COMMIT [--rtl DIR] [--work DIR]
+#   [--bench grid|delay|ifft]... [SEED...]
+# COMMIT is release 2.1's. FOUR_STATE_SIM is the four-state simulator command, taking
+# "-f FILE --top TOP --seed N". There is no two-state run, because the comparison relies on the
+# unknowns of the memory models.
 set -euo pipefail
 
-release=19a3bf3
-suffix=_r20
+release=
+suffix=_r21
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/unit/lockstep
@@ -22,6 +23,7 @@ fail() {
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --release) [ $# -ge 2 ] || fail "--release needs a commit"; release=$2; shift 2 ;;
     --rtl) rtl=$(cd "$2" && pwd); shift 2 ;;
     --work) work=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
     --bench) benches+=("$2"); shift 2 ;;
@@ -29,6 +31,7 @@ while [ $# -gt 0 ]; do
     *) seeds+=("$1"); shift ;;
   esac
 done
+[ -n "$release" ] || fail "no --release COMMIT given"
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(grid delay ifft)
 fi
@@ -56,12 +59,13 @@ for model in "${models[@]}"; do
   [ -f "$root/$model" ] || fail "$root/$model missing"
 done
 
-# release 2.0's units
+# release 2.1's units
 command -v git > /dev/null || fail "git not found, release $release cannot be read"
 git -C "$root" rev-parse --verify --quiet "$release^{commit}" > /dev/null \
-  || fail "commit $release (release 2.0) is not in the repository"
+  || fail "commit $release is not in the repository"
 
-old=$build/old
+mkdir -p "$work"
+old=$work/old
 rm -rf "$old"
 mkdir -p "$old"
 for unit in "${ifft_units[@]}" cfr_grid_buffer; do
@@ -87,7 +91,6 @@ for name in $names; do
 done
 
 # file lists
-mkdir -p "$work"
 write_list() {
   local bench=$1
   shift
@@ -108,12 +111,17 @@ write_list grid "${grid_units[@]}"
 write_list delay "${delay_units[@]}"
 write_list ifft "${ifft_units[@]}"
 
-# a run passes only on its closing line with no mismatches, no failed guard and a clean exit
+# a run passes only on its closing line with no mismatches, no failed guard and a clean exit,
+# and the delay bench also on a clean closing line for each of its eleven lines
 check_log() {
   local bench=$1
   local log=$2
+  local lines=11
+  if [ "$bench" = delay ]; then
+    lines=$(grep -cE "^lockstep delay [0-9]+: [1-9][0-9]* cycles compared, 0 mismatches\$" "$log" || true)
+  fi
   if ! grep -Eq "^lockstep $bench: [0-9]+ cycles compared, 0 mismatches\$" "$log" \
-      || grep -q "^lockstep $bench.*: FAIL" "$log"; then
+      || grep -q "^lockstep $bench.*: FAIL" "$log" || [ "$lines" -ne 11 ]; then
     echo "lockstep_${bench}_tb: FAIL $(basename "$log")"
     return 1
   fi
