@@ -7,8 +7,8 @@ synth = "build/flow/synth/cfr.v"
 def = "build/flow/results/asap7/cfr/eco/6_final.def"
 gds = "build/views/cfr.gds"
 
-# clock gating at the registers and the memories: the workload's power, against 65.6 mW
-# for release 2.0
+# clock gating at the registers, the memories and the IFFT's short delay lines: the workload's
+# power, against 44.0 mW for release 2.1
 [[goal]]
 figure = "power_mw"
-max = 48.0
+max = 41.0
