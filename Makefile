@@ -275,6 +275,12 @@ picture: $(ECO_RESULTS)/6_final.def
 cases:
 	python3 model/gen_cases.py
 
+# unit power and read path of each short IFFT delay line, release 2.1's shift register against
+# the circular buffer (runs/delay-lines.rst)
+line-power:
+	bash tools/line_power.sh rtl build/line-power
+.PHONY: line-power
+
 # the project's own checks: scan shift, four-state reset, SLVT share, column
 include scripts/checks.mk
 
