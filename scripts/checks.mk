@@ -100,7 +100,8 @@ unit-lockstep:
 # the benches on altered copies of the RTL, each of which must fail with mismatches: the output
 # register loading after a write, the macro clocks enabled when idle, bit 0 of each word inverted,
 # the memories clocked while their line is stopped, and in the delay lines of words the read one
-# word ahead of the pointer, the pointer left without reset and word 1 written at pointer 2
+# word ahead of the pointer, the pointer left without reset, word 1 written at pointer 2, the
+# words written while the line is stopped and the pointer wrapping at a power of two
 unit-lockstep-cases:
 	rm -rf $(LOCKSTEP_ALTERED)
 	mkdir -p $(LOCKSTEP_ALTERED)
@@ -111,6 +112,8 @@ unit-lockstep-cases:
 	cp -r rtl $(LOCKSTEP_ALTERED)/read-ahead
 	cp -r rtl $(LOCKSTEP_ALTERED)/pointer-unreset
 	cp -r rtl $(LOCKSTEP_ALTERED)/gate-misplaced
+	cp -r rtl $(LOCKSTEP_ALTERED)/word-unit-ignored
+	cp -r rtl $(LOCKSTEP_ALTERED)/pointer-binary
 	sed -i 's/read_done <= enable & ~write;/read_done <= enable \& write;/' $(LOCKSTEP_ALTERED)/read-on-write/cfr_sram_*.sv
 	test $$(cat $(LOCKSTEP_ALTERED)/read-on-write/cfr_sram_*.sv | grep -c 'read_done <= enable & write;') -eq 3
 	sed -i -E 's/^( *\.enable +\()(enable|read_enable|write_enable) & unit_enable\)/\1~\2 \& unit_enable)/' \
@@ -126,9 +129,15 @@ unit-lockstep-cases:
 		$(LOCKSTEP_ALTERED)/pointer-unreset/cfr_ifft_delay.sv
 	perl -0777 -pi -e 's/assign write = unit_enable & select\[word\];/assign write = unit_enable & select[word == 1 ? 2 : word];/ or die "word enable not found\n"' \
 		$(LOCKSTEP_ALTERED)/gate-misplaced/cfr_ifft_delay.sv
+	perl -0777 -pi -e 's/assign write = unit_enable & select\[word\];/assign write = select[word];/ or die "word enable not found\n"' \
+		$(LOCKSTEP_ALTERED)/word-unit-ignored/cfr_ifft_delay.sv
+	perl -0777 -pi -e 's/end else if \(pointer == LAST\) begin/end else if (\&pointer) begin/ or die "pointer wrap not found\n"' \
+		$(LOCKSTEP_ALTERED)/pointer-binary/cfr_ifft_delay.sv
 	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/read-ahead | grep -cE '^(diff|Only|[<>])') -eq 3
 	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/pointer-unreset | grep -cE '^(diff|Only|[<>])') -eq 5
 	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/gate-misplaced | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/word-unit-ignored | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(diff -r rtl $(LOCKSTEP_ALTERED)/pointer-binary | grep -cE '^(diff|Only|[<>])') -eq 3
 	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/read-on-write \
 		--work $(LOCKSTEP_ALTERED)/read-on-write/runs 1 > $(LOCKSTEP_ALTERED)/read-on-write.log
 	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/gate-inverted \
@@ -143,10 +152,14 @@ unit-lockstep-cases:
 		--work $(LOCKSTEP_ALTERED)/pointer-unreset/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/pointer-unreset.log
 	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/gate-misplaced \
 		--work $(LOCKSTEP_ALTERED)/gate-misplaced/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/gate-misplaced.log
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/word-unit-ignored \
+		--work $(LOCKSTEP_ALTERED)/word-unit-ignored/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/word-unit-ignored.log
+	! $(LOCKSTEP_RUN) --rtl $(LOCKSTEP_ALTERED)/pointer-binary \
+		--work $(LOCKSTEP_ALTERED)/pointer-binary/runs --bench delay --bench ifft 1 > $(LOCKSTEP_ALTERED)/pointer-binary.log
 	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit,$(LOCKSTEP_ALTERED)/$(case)/runs/*_seed1.log) \
 		| grep -cE '^lockstep (grid|delay|ifft): $(LOCKSTEP_CLOSING)') -eq 9
-	test $$(cat $(foreach case,unit-ignored read-ahead pointer-unreset gate-misplaced,$(LOCKSTEP_ALTERED)/$(case)/runs/*_seed1.log) \
-		| grep -cE '^lockstep (delay|ifft): $(LOCKSTEP_CLOSING)') -eq 8
+	test $$(cat $(foreach case,unit-ignored read-ahead pointer-unreset gate-misplaced word-unit-ignored pointer-binary,$(LOCKSTEP_ALTERED)/$(case)/runs/*_seed1.log) \
+		| grep -cE '^lockstep (delay|ifft): $(LOCKSTEP_CLOSING)') -eq 12
 	test $$(grep -cE '^lockstep delay (511|1023|2047): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/read-on-write/runs/delay_seed1.log) -eq 3
 	test $$(grep -cE '^lockstep delay $(LOCKSTEP_MEMORY_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/gate-inverted/runs/delay_seed1.log) -eq 5
 	test $$(grep -cE '^lockstep delay $(LOCKSTEP_MEMORY_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/flipped-bit/runs/delay_seed1.log) -eq 5
@@ -154,10 +167,12 @@ unit-lockstep-cases:
 	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/read-ahead/runs/delay_seed1.log) -eq 5
 	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/pointer-unreset/runs/delay_seed1.log) -eq 5
 	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/gate-misplaced/runs/delay_seed1.log) -eq 5
-	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit unit-ignored read-ahead pointer-unreset gate-misplaced,$(LOCKSTEP_ALTERED)/$(case)/runs/delay_seed1.log) \
-		| grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLOSING)') -eq 30
-	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit unit-ignored read-ahead pointer-unreset gate-misplaced,$(LOCKSTEP_ALTERED)/$(case)/runs/delay_seed1.log) \
-		| grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLEAN)') -eq 47
+	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/word-unit-ignored/runs/delay_seed1.log) -eq 5
+	test $$(grep -cE '^lockstep delay $(LOCKSTEP_WORD_LINES): $(LOCKSTEP_CLOSING)' $(LOCKSTEP_ALTERED)/pointer-binary/runs/delay_seed1.log) -eq 5
+	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit unit-ignored read-ahead pointer-unreset gate-misplaced word-unit-ignored pointer-binary,$(LOCKSTEP_ALTERED)/$(case)/runs/delay_seed1.log) \
+		| grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLOSING)') -eq 40
+	test $$(cat $(foreach case,read-on-write gate-inverted flipped-bit unit-ignored read-ahead pointer-unreset gate-misplaced word-unit-ignored pointer-binary,$(LOCKSTEP_ALTERED)/$(case)/runs/delay_seed1.log) \
+		| grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLEAN)') -eq 59
 	@echo "lockstep cases: pass"
 
 check-reset-x:
