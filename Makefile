@@ -165,6 +165,19 @@ report-gates: $(VIEWS)/cfr.lef
 	python3 scripts/power_groups.py build/signoff/cfr
 .PHONY: report-gates
 
+# hold buffers of each repair by mode and path class, with the clocks of the scan steps that took them
+HOLD_WORK = $(BUILD)/hold
+HOLD_STAGES = place=$(RESULTS)/3_place cts=$(RESULTS)/4_cts route=$(RESULTS)/5_1_grt routed=$(ECO_RESULTS)/6_final
+hold-count:
+	@mkdir -p $(HOLD_WORK)
+	$(foreach stage,$(HOLD_STAGES),$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/hold_buffers.tcl \
+		RUN_LOG_NAME_STEM=hold_$(firstword $(subst =, ,$(stage))) CFR_DB=$(CURDIR)/$(lastword $(subst =, ,$(stage))).odb \
+		CFR_HOLD_REPORT=$(CURDIR)/$(HOLD_WORK)/$(firstword $(subst =, ,$(stage))).tsv \
+		CFR_HOLD_PAIRS=$(CURDIR)/$(HOLD_WORK)/$(firstword $(subst =, ,$(stage)))_pairs.tsv > /dev/null &&) true
+	python3 scripts/hold_count.py $(foreach stage,$(HOLD_STAGES),$(firstword $(subst =, ,$(stage)))=$(HOLD_WORK)/$(firstword $(subst =, ,$(stage))).tsv) \
+		--routed-func $(ECO_RESULTS)/6_1_fill_hold_func.txt
+.PHONY: hold-count
+
 # the clock gates on a netlist: enable registers behind an inferred gate, its bit count within
 # the synthesis limits, and every gate's test enable on scan_en
 GATE_RECORD = $(BUILD)/synth/registers.tsv

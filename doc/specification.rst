@@ -548,14 +548,22 @@ chains: chain 0 holds the ``clk_ring`` flip-flops and chains 1 to 7 the
 scan flip-flops after the floorplan and stitches the chains by location
 after global placement. Once the clock tree is built, each chain keeps its
 flip-flops, its first and its last, and is ordered again so that it visits
-the flip-flops of one clock net together, the latest clock first. A shift
-step then seldom launches from a flip-flop clocked before the one that
-captures it, which would need hold buffers.
+the flip-flops of one clock net together. The clock nets follow the order
+of the tree: the nets below one tree cell or gate come one after another,
+and among siblings the latest clock goes first. A shift step between two
+clock nets is derated on both clock paths below the cell where they part,
+and that pessimism costs a hold buffer even where the two nets have no
+skew, so the tree order keeps the split low wherever a chain must cross
+branches.
 
 Each memory asks for 50 ps of hold. Its clock pin has a leaf buffer of its
-own, which the flow moves up the tree one level at a time while the
-memory's inputs miss hold and its paths keep 60 ps of setup, so the
-memories are clocked ahead of the registers that feed them.
+own (``BUFx16f``), which the flow moves up the tree one level at a time
+while the memory's inputs have less than 30 ps of hold slack with placement
+estimates, its paths keep 60 ps of setup, and the registers that take its
+read data keep 30 ps of hold. The memories are thus clocked ahead of the
+registers that feed them. A memory's clock pin loads 25 fF, so the gate in
+front of a gated memory is an ``ICGx5`` placed beside the memory's clock
+pin.
 
 Floorplan
 ---------

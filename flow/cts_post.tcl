@@ -36,6 +36,21 @@ proc tree_leaves {net} {
 
 # each memory clock pin, or the clock pin of the memory's own gate, gets a leaf cell of its own,
 # fed beside the nearest leaf of its clock
+set leaf_master [[ord::get_db] findMaster $::env(CFR_MEMORY_LEAF_CELL)]
+if {$leaf_master eq "NULL"} { error "no cell $::env(CFR_MEMORY_LEAF_CELL)" }
+set gate_master [[ord::get_db] findMaster $::env(CFR_MEMORY_GATE_CELL)]
+if {$gate_master eq "NULL"} { error "no cell $::env(CFR_MEMORY_GATE_CELL)" }
+set clearance [expr {round(($::env(CFR_MACRO_HALO) + 1) * $dbu)}]
+
+# a point just outside the halo level with a memory pin, on the nearer side
+proc beside_pin {memory pin_x pin_y clearance} {
+  set box [$memory getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    return [list [expr {[$box xMin] - $clearance}] [expr {round($pin_y)}]]
+  }
+  list [expr {[$box xMax] + $clearance}] [expr {round($pin_y)}]
+}
+
 set index 0
 set ::cfr_memory_inputs {}
 foreach record $::cfr_memory_clocks {
@@ -61,23 +76,23 @@ foreach record $::cfr_memory_clocks {
     puts "memory clock $name/$pin on $net_name"
     continue
   }
+  # The leaf drives the long wire to the memory, so it is a strong one. A memory's clock pin
+  # loads 25 fF, which an ICGx2 drives in about 100 ps at SS, so a memory's own gate is swapped
+  # for a strong one and placed beside the memory's clock pin.
   set source [[$best findITerm A] getNet]
-  set cell [odb::dbInst_create $block [$best getMaster] "memory_clock_leaf_$index"]
+  set cell [odb::dbInst_create $block $leaf_master "memory_clock_leaf_$index"]
   set net [odb::dbNet_create $block "memory_clock_$index"]
   $net setSigType CLOCK
   [$cell findITerm A] connect $source
   [$cell findITerm Y] connect $net
   $iterm connect $net
   if {$name eq $memory_name} {
-    set box [$sink getBBox]
-    set clearance [expr {round(($::env(CFR_MACRO_HALO) + 1) * $dbu)}]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-      set x [expr {[$box xMin] - $clearance}]
-    } else {
-      set x [expr {[$box xMax] + $clearance}]
-    }
-    $cell setLocation $x [expr {round($pin_y)}]
+    $cell setLocation {*}[beside_pin $sink $pin_x $pin_y $clearance]
   } else {
+    set memory [$block findInst $memory_name]
+    lassign [[$memory findITerm $memory_pin] getAvgXY] - memory_x memory_y
+    $sink swapMaster $gate_master
+    $sink setLocation {*}[beside_pin $memory $memory_x $memory_y $clearance]
     $cell setLocation {*}[$best getLocation]
   }
   $cell setPlacementStatus PLACED
@@ -98,9 +113,13 @@ report_worst_slack -min -digits 1
 
 # A memory asks for 50 ps of hold, so clocked with the registers that feed it, each of its
 # inputs needs hold buffers. Its leaf moves up the tree one level at a time, while the memory's
-# inputs miss hold and its pins and its gate's enable keep the setup margin. The leaf goes beside
-# the cell that it now sits beside on the upper net, so that the net above gains a short stub
-# only and the leaf drives the long wire.
+# inputs have less hold slack than the target and its pins and its gate's enable keep the setup
+# margin. A move is taken back where the registers that take the memory's read data would fall
+# under the target, since they would then need the buffers instead. The target stands above
+# the repair's margin because the slack shrinks once the wires are routed, and every bit of a
+# wide bus left under the margin takes a buffer. The leaf goes beside the cell that it now sits
+# beside on the upper net, so that the net above gains a short stub only and the leaf drives
+# the long wire.
 proc memory_slacks {memory gate} {
   set hold 1e9
   set setup 1e9
@@ -115,20 +134,28 @@ proc memory_slacks {memory gate} {
   if {$gate ne ""} {
     set setup [expr {min($setup, [get_property [get_pins $gate/ENA] slack_max])}]
   }
-  return [list $hold $setup]
+  set read_hold 1e9
+  set outputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == output"]
+  if {[llength $outputs]} {
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      set read_hold [expr {min($read_hold, [get_property $pin slack_min])}]
+    }
+  }
+  return [list $hold $setup $read_hold]
 }
 
 set setup_floor $::env(CFR_MEMORY_SETUP_FLOOR)
+set hold_target $::env(CFR_MEMORY_HOLD_TARGET)
 foreach record $::cfr_memory_inputs {
   lassign $record name memory_name memory_pin gate
   set leaf [$block findInst $name]
   set input [$leaf findITerm A]
   set memory [$block findInst $memory_name]
   set clock_pin [get_pins $memory_name/$memory_pin]
-  lassign [memory_slacks $memory $gate] hold setup
+  lassign [memory_slacks $memory $gate] hold setup read_hold
   set start_arrival [get_property $clock_pin arrival_max_rise]
   set levels 0
-  while {$hold < 0} {
+  while {$hold < $hold_target} {
     set source [$input getNet]
     set driver [$source getFirstOutput]
     if {$driver eq "NULL" || ![tree_cell [$driver getInst]] || [inverting [$driver getInst]]} break
@@ -138,8 +165,8 @@ foreach record $::cfr_memory_inputs {
     $input connect $upper
     $leaf setLocation {*}[[$driver getInst] getLocation]
     estimate_parasitics -placement
-    lassign [memory_slacks $memory $gate] next_hold next_setup
-    if {$next_setup < $setup_floor} {
+    lassign [memory_slacks $memory $gate] next_hold next_setup next_read_hold
+    if {$next_setup < $setup_floor || ($next_read_hold < $hold_target && $next_read_hold < $read_hold)} {
       $input disconnect
       $input connect $source
       $leaf setLocation {*}$location
@@ -148,10 +175,11 @@ foreach record $::cfr_memory_inputs {
     }
     set hold $next_hold
     set setup $next_setup
+    set read_hold $next_read_hold
     incr levels
   }
-  puts [format "memory clock %s/%s: %d levels up, arrival %.1f to %.1f ps, hold slack %.1f, setup slack %.1f" \
-    $memory_name $memory_pin $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup]
+  puts [format "memory clock %s/%s: %d levels up, arrival %.1f to %.1f ps, hold slack %.1f, setup slack %.1f, read hold slack %.1f" \
+    $memory_name $memory_pin $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup $read_hold]
 }
 
 source $::env(CFR_ROOT)/flow/scan_reorder.tcl

@@ -26,6 +26,13 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# hold buffers standing after the functional pass, to count each mode's apart
+set names [open [file rootname $::env(CFR_ECO_DB)]_hold_func.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} { puts $names [$inst getName] }
+}
+close $names
+
 # scan shift: the resets reach the synchronizers straight from the pins, so their removal
 # is checked there only. The first mode named replaces the functional one with its constraints.
 set_mode shift

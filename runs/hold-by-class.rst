@@ -1,0 +1,263 @@
+Hold buffers by class
+=====================
+
+The release 2.1 build carries 1,865 hold buffers against 1,460 in release
+2.0. runs/memory-gating.rst puts most of them on scan inputs in shift mode.
+Counted by the endpoint each buffer serves, the memory inputs are the
+largest class, and the scan steps come third.
+
+Counting
+--------
+
+``make hold-count`` runs ``flow/hold_buffers.tcl`` on the saved database of
+each stage that repairs hold (``3_place``, ``4_cts``, ``5_1_grt`` and the
+ECO's ``6_final``) and tabulates the reports with ``scripts/hold_count.py``.
+A buffer is one the repair named ``hold<N>``, and it counts for the first
+stage whose database holds it. Its class follows the endpoints in its
+fanout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoint
+   * - scan
+     - ``SI`` of a scan flip-flop, or a ``scan_out`` port
+   * - memory
+     - an input pin of a memory
+   * - functional
+     - any other register pin or output port
+
+A buffer that reaches endpoints of two classes counts for the endpoint of
+least hold slack (66 of the 804 at the clock tree, mostly a register's
+output that feeds a memory and another register). The script exits 1 when it
+cannot read a report, when a report is not one, or when a buffer reaches no
+endpoint it can class. It did so on a report altered to leave ``hold4727``
+unclassed, on a missing names file, and on the first count of the release
+build, before the rule for shared buffers, on ``hold7130`` (a scan input
+and a functional ``D`` on one net).
+
+The repairs at placement, clock tree and global route run under the
+functional constraints. The scan flip-flop's hold check on ``SI`` does not
+depend on ``SE``, so these repairs already time and pad every shift step
+with ``scan_en`` at 0. The routed repair runs the functional constraints and
+then the shift ones, and ``flow/eco.tcl`` writes the buffers that stand
+after the first pass, so each mode is counted apart. For the release build
+that list was made by rerunning its ECO on its own ``6_final.odb``, which
+again inserted 123 and 27 hold buffers.
+
+Causes
+------
+
+Memory inputs (1,150 buffers). A memory asks for 50 ps of hold. On the grid
+memory 1 at FF, the register that drives ``wd_in[7]`` was clocked at
+149.5 ps and the memory at 144.2 ps, so with the 8 ps uncertainty and a
+clock-to-output of 33 ps each bit lacked about 25 ps. The memory's clock
+gate (``ICGx2``) took 76.2 ps at FF and 131.2 ps at SS to drive the 25 fF
+clock pin, fed by a ``BUFx6f`` leaf 120 to 200 um away. The gate of the
+IFFT's 256x128 memory stood 88.7 um from its pin (84.3 ps of wire at FF).
+The leaf moves stopped once hold met with placement estimates, at 2.1 to
+18.0 ps on the grid memories, and global routing took the rest. Every bit
+of a 256-bit write bus under the 5 ps margin then takes a buffer. Of the
+522 memory buffers at global routing, 518 are on the four grid memories'
+``wd_in`` and 4 on an ``addr_in``.
+
+Scan steps (329 buffers on 286 steps). Of the 278 buffered steps launched
+by a chain flip-flop, 274 cross from one clock gate's branch to another's.
+Their skew is small (late arrival against late arrival at FF, median
+0.8 ps, from -7.3 to 27.0 ps). The cost is the derate below the cell
+where the two clock paths part, which the reconvergence credit does not
+remove: for the buffered steps that clock delay was 157.3 ps at FF
+(median, both sides together), against 2 to 4 ps for steps under one gate.
+One such step at global routing:
+
+.. code-block:: text
+
+   1.2  180.5 ^ gen_tone[0].u_tone_gen.re_high[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   8.0  188.5   clock uncertainty
+ -11.8  176.7   clock reconvergence pessimism
+   6.4  183.0   library hold time
+        18.5   slack (MET)      (13.7 ps of it from hold6043)
+
+The reorder after the tree sorted each chain's clock nets by arrival alone,
+so consecutive nets lay anywhere in the tree: the 1,187 steps across gates
+were 27.3 um apart (median) and parted 115.3 ps above their flip-flops.
+
+Functional paths (386 buffers). The largest groups are the ingress
+registers behind the ``s_axis`` inputs (about 130 at the clock tree), whose
+minimum input delay is 0 at the mean clock arrival, the reset
+synchronizers' ``RESETN`` in shift mode, and ``process_read_data`` in the
+grid buffer. These were not traced further.
+
+Fix
+---
+
+``flow/scan_reorder.tcl`` now visits a chain's clock nets in the order of
+the tree. The nets below one tree cell follow each other, and siblings go
+from the latest clock to the earliest. The rule uses the tree's structure
+only, so new gates (such as those of the circular delay lines) fall into
+place without names.
+
+``flow/cts_post.tcl`` gives each memory's leaf a ``BUFx16f``
+(``CFR_MEMORY_LEAF_CELL``), swaps each memory's own gate to ``ICGx5``
+(``CFR_MEMORY_GATE_CELL``) and places it beside the memory's clock pin. The
+leaf moves on while the inputs' hold slack is under 30 ps
+(``CFR_MEMORY_HOLD_TARGET``), and a move is taken back where the registers
+that take the memory's read data would fall under that target. Without that
+last rule (the second trial below) the grid memories were clocked 160 ps
+about 160 ps ahead of their read data registers, which then took 1,015
+buffers.
+
+Results
+-------
+
+Counts from ``make hold-count`` on the release build (before) and on the
+build of the fix from ``make cts route final eco`` (after). The first trial
+had the strong leaf, the gate beside the pin and a 20 ps target. The second
+added the ``ICGx5`` and the 30 ps target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - Scan before
+     - Functional before
+     - Memory before
+     - Scan after
+     - Functional after
+     - Memory after
+   * - placement
+     - func
+     - 0
+     - 0
+     - 48
+     - 0
+     - 0
+     - 48
+   * - clock tree
+     - func
+     - 67
+     - 167
+     - 570
+     - 43
+     - 222
+     - 0
+   * - global routing
+     - func
+     - 167
+     - 174
+     - 522
+     - 46
+     - 128
+     - 193
+   * - routed repair
+     - func
+     - 87
+     - 32
+     - 4
+     - 20
+     - 272
+     - 0
+   * - routed repair
+     - shift
+     - 8
+     - 13
+     - 6
+     - 2
+     - 23
+     - 0
+   * - total
+     -
+     - 329
+     - 386
+     - 1,150
+     - 111
+     - 645
+     - 241
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Hold buffers
+   * - release 2.1
+     - 1,865
+   * - first trial (reorder, leaf, gate beside the pin, 20 ps)
+     - 985
+   * - second trial (as the first, ``ICGx5``, 30 ps)
+     - 2,157
+   * - fix
+     - 997
+
+The chain steps at global routing (``make hold-count``, ``route_pairs.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - steps across gates, of 14,328
+     - 1,187
+     - 1,017
+   * - clock delay below the split at FF, steps across gates (median)
+     - 115.3 ps
+     - 32.3 ps
+   * - distance of the steps across gates (median)
+     - 27.3 um
+     - 5.5 um
+   * - scan steps that took buffers
+     - 286
+     - 79
+   * - their clock delay below the split at FF (median)
+     - 157.3 ps
+     - 95.8 ps
+   * - their skew at FF, late against late (median)
+     - 0.8 ps
+     - 4.6 ps
+
+Timing of the ECO's layout with its extracted wires, each corner loaded
+with both and read one at a time, worst over the path groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - func setup at SS
+     - 86.5 ps
+     - 90.7 ps
+   * - func hold at SS, FF
+     - 20.2 ps, 10.5 ps
+     - 17.7 ps, 10.5 ps
+   * - shift hold at SS, FF (``scan_en`` free, as the repair times it)
+     - 20.2 ps, 10.3 ps
+     - 17.7 ps, 10.5 ps
+   * - design area
+     - 26,388 um2
+     - 26,286 um2
+
+On the layout after the fix, ``signoff run --only slack,electrical`` passed
+both groups (45 and 13 items) with ``setup_slack_ns=0.095883`` and
+``hold_slack_ns=0.01005``, against 0.091622 and 0.009574 in
+runs/signoff.csv. ``make check-scan`` with the ECO's netlist and
+``scan_chains_cts.txt`` passed (8 chains, 14,336 flip-flops, 18,016 bits),
+and ``make equiv-final`` ended EQUIVALENT. ``make check-layout`` passed its
+insertion, views and notch checks. The memory clock pins now arrive at
+112.4 to 195.1 ps at SS (mean 168.1 ps), against 162.2 to 245.9 ps in
+runs/memory-gating.rst, and the registers at up to 320.8 ps.
+
+What stays
+----------
+
+The memory buffers left after the fix come from the gap between placement
+estimates and routed wires on the long memory clock nets. The grid memory
+0's clock pin went from 118.6 ps at FF after the tree to 136.7 ps at
+global routing, and the 256x128 memory's from 132.6 ps to 102.7 ps and then
+92.8 ps routed, whose read data registers then took 216 buffers in the
+routed repair. Moving the leaves again after global routing would meet this,
+but the stock global route stage repairs before its hook. Chains stitched
+by gate at placement would cut the 1,017 crossings, at the cost of a
+placement run. The IFFT's circular delay lines were not built.
