@@ -11,7 +11,8 @@ OUTLINE = $(BUILD)/outline.mk
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/func/cfr.sdc
 FLOW_CONFIG = flow/config.mk
-FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/channel.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl
+FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/channel.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl \
+	flow/fastroute.tcl
 PLACE_SCRIPTS = flow/place_global.tcl flow/gate_split.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spare_cells.tcl \
 	flow/place_repair.tcl flow/report_place.tcl
 BACK_CONFIG = flow/backend.mk

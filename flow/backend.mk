@@ -18,6 +18,3 @@ export CFR_MEMORY_HOLD_TARGET = 30
 export CFR_MEMORY_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export CFR_MEMORY_GATE_CELL = ICGx5_ASAP7_75t_SL
 export CFR_CHAIN_FILE_CTS = $(CFR_BUILD)/scan_chains_cts.txt
-
-# routing
-export FASTROUTE_TCL = $(CFR_ROOT)/flow/fastroute.tcl

@@ -22,4 +22,10 @@ foreach inst [$block getInsts] {
 if {$members == 0} {
   error "no instance matches $::env(CFR_CHANNEL_INSTANCES)"
 }
-puts "channel: $members instances"
+
+# The patterns catch registers only, because synthesis numbers the gates. Left outside, the gates
+# packed against the region's west wall, and the wires of every register crossed it where global
+# routing found M2 and M4 full.
+source $::env(CFR_ROOT)/flow/group_gates.tcl
+set joined [join_gates $group]
+puts "channel: $members instances and $joined of their gates"

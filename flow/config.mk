@@ -45,6 +45,7 @@ export POST_DETAIL_PLACE_TCL = $(CFR_ROOT)/flow/place_repair.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
-# routing
+# routing: the floorplan stage reads the global-route settings and the database keeps them
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(CFR_ROOT)/flow/fastroute.tcl

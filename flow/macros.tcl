@@ -49,6 +49,105 @@ foreach name $grids x [dict get $geometry columns] orientation {MY R0 MY R0} {
   place $name $x $north $orientation
 }
 
+# Every bus of a pair leaves its channel at the south end and turns there, where the global router
+# found the layers along y full. The mouth, a halo deep on each side of the memories' south edge,
+# has no rows. A soft blockage there took in the repair's buffers and the clock gates (about 300
+# in each pair's mouth), whose pins took the tracks that the buses pass through, and a hard one
+# would lie over the rows' end cells.
+foreach {west east} $grids {
+  set x0 [expr {[[[$block findInst $west] getBBox] xMax] + round($halo * $dbu)}]
+  set x1 [expr {[[[$block findInst $east] getBBox] xMin] - round($halo * $dbu)}]
+  set edge [[[$block findInst $west] getBBox] yMin]
+  set y0 [expr {$edge - round($halo * $dbu)}]
+  set y1 [expr {$edge + round($halo * $dbu)}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set end [expr {$x + [$row getSiteCount] * $pitch}]
+    if {$y + [$site getHeight] <= $y0 || $y >= $y1 || $end <= $x0 || $x >= $x1} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $x) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $x $y $orient $direction $west_sites $pitch
+    }
+    set east_x [expr {$x + (($x1 - $x + $pitch - 1) / $pitch) * $pitch}]
+    if {$east_x < $end} {
+      odb::dbRow_create $block ${name}_e $site $east_x $y $orient $direction [expr {($end - $east_x) / $pitch}] $pitch
+    }
+  }
+}
+
+# Each grid memory's word registers, those on its pins, stay in their pair's channel above the
+# mouth. The write broadcast and the read return pull them along x, and a word register placed
+# in the other pair's channel sent its bus over the memories, where M6 is the one layer along x.
+# A write word reaches its pin through an inverter, which joins with its register.
+source $::env(CFR_ROOT)/flow/group_gates.tcl
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      set input $iterm
+    }
+  }
+  if {$inputs == 1} {
+    return $input
+  }
+  return ""
+}
+
+proc word_cells {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return {}
+  }
+  set cells {}
+  if {[$iterm isInputSignal]} {
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} break
+      lappend cells $inst
+      set input [single_input $inst]
+      if {[[$inst getMaster] isSequential] || $input eq ""} break
+      set net [$input getNet]
+    }
+  } else {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$inst getMaster] isSequential]} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+foreach {west east} $grids {
+  set x0 [expr {[[[$block findInst $west] getBBox] xMax] + round($halo * $dbu)}]
+  set x1 [expr {[[[$block findInst $east] getBBox] xMin] - round($halo * $dbu)}]
+  set y0 [expr {[[[$block findInst $west] getBBox] yMin] + round($halo * $dbu)}]
+  set region [odb::dbRegion_create $block "words_[llength [$block getRegions]]"]
+  odb::dbBox_create $region $x0 $y0 $x1 [expr {round($core_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region [$region getName]]
+  set members 0
+  foreach name [list $west $east] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      foreach inst [word_cells $iterm] {
+        if {[$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr members
+        }
+      }
+    }
+  }
+  puts "[$region getName]: $members cells on the pins of $west and $east, and [join_gates $group] of their gates"
+}
+
 # the IFFT's memories hang from the notch's south wall, pins to the west
 set hanging [expr {$notch_y0 - $grid_height}]
 lassign [dict get $geometry hanging] delay_x buffer_x
