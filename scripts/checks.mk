@@ -219,3 +219,14 @@ check-place:
 		> $(CHECKS_BUILD)/place/check.log 2>&1 || (tail -20 $(CHECKS_BUILD)/place/check.log; exit 1)
 	python3 scripts/check_place_log.py $(CHECKS_BUILD)/place/check.log $(CHECKS_BUILD)/place/setup.rpt
 .PHONY: check-place
+
+# the delay lines of words proved equal to release 2.1's shift registers at every length they
+# take, and the same proof on altered copies, three of which must end in a counterexample
+FORMAL_RELEASE = 2901091
+
+formal-delay:
+	bash tests/formal/run_delay.sh --release $(FORMAL_RELEASE)
+
+formal-delay-cases:
+	bash tests/formal/run_delay.sh --release $(FORMAL_RELEASE) --cases
+.PHONY: formal-delay formal-delay-cases

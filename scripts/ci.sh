@@ -42,6 +42,7 @@ step regfile make unit-regfile
 step sram make unit-sram unit-sram-cases
 step activation make unit-activation
 step lockstep make unit-lockstep unit-lockstep-cases
+step formal make formal-delay formal-delay-cases
 step place make place
 step placed-design make check-place
 step clock-gates make check-clock-gates check-clock-gates-cases CHECK_NETLIST=build/flow/results/asap7/cfr/base/3_place.v
