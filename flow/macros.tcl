@@ -51,9 +51,9 @@ foreach name $grids x [dict get $geometry columns] orientation {MY R0 MY R0} {
 
 # Every bus of a pair leaves its channel at the south end and turns there, where the global router
 # found the layers along y full. The mouth, a halo deep on each side of the memories' south edge,
-# has no rows. A soft blockage there took in the repair's buffers and the clock gates (about 300
-# in each pair's mouth), whose pins took the tracks that the buses pass through, and a hard one
-# would lie over the rows' end cells.
+# is blocked and has no rows. A soft blockage there took in about 1,100 of the repair's buffers
+# and 68 clock gates, whose pins took the tracks that the buses pass through, and a blockage over
+# rows lies over their end cells, which the placement check refuses.
 foreach {west east} $grids {
   set x0 [expr {[[[$block findInst $west] getBBox] xMax] + round($halo * $dbu)}]
   set x1 [expr {[[[$block findInst $east] getBBox] xMin] - round($halo * $dbu)}]

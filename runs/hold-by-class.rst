@@ -104,7 +104,7 @@ place without names.
 leaf moves on while the inputs' hold slack is under 30 ps
 (``CFR_MEMORY_HOLD_TARGET``), and a move is taken back where the registers
 that take the memory's read data would fall under that target. Without that
-last rule (the second trial below) the grid memories were clocked 160 ps
+last rule (the second trial below) the grid memories were clocked
 about 160 ps ahead of their read data registers, which then took 1,015
 buffers.
 
@@ -260,4 +260,68 @@ global routing, and the 256x128 memory's from 132.6 ps to 102.7 ps and then
 routed repair. Moving the leaves again after global routing would meet this,
 but the stock global route stage repairs before its hook. Chains stitched
 by gate at placement would cut the 1,017 crossings, at the cost of a
-placement run. The IFFT's circular delay lines were not built.
+placement run.
+
+On release 2.2
+--------------
+
+The figures above are from release 2.1's netlist. The development build of
+release 2.2 (the circular delay lines with their 119 word gates, and the
+routing changes of runs/route-pinch.rst, whose word regions keep each grid
+memory's registers beside its pins) counts as follows, by ``make
+hold-count`` on the build whose final DEF the release run rebuilds
+(runs/release-2.2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - Scan
+     - Functional
+     - Memory
+     - Total
+   * - placement
+     - func
+     - 0
+     - 0
+     - 104
+     - 104
+   * - clock tree
+     - func
+     - 78
+     - 238
+     - 25
+     - 341
+   * - global routing
+     - func
+     - 47
+     - 124
+     - 46
+     - 217
+   * - routed repair
+     - func
+     - 41
+     - 33
+     - 3
+     - 77
+   * - routed repair
+     - shift
+     - 0
+     - 12
+     - 0
+     - 12
+   * - total
+     -
+     - 166
+     - 407
+     - 178
+     - 751
+
+Of the 131 scan steps that took buffers, 104 cross between gates, with a
+median skew of 1.6 ps at both corners and a median clock delay below the
+split of 108.7 ps at FF. The memory class fell from 1,150 to 178, because
+the word registers now stand beside the memory pins that they feed. The
+functional class stays near release 2.1's 386, and its causes (the ingress
+inputs at zero minimum delay, the synchronizers in shift) were not traced
+further.
