@@ -597,6 +597,10 @@ of them share an x range.
 - The south and north pins of the ring, strobe and scan lie in one
   macro-free vertical channel between the two grid pairs, which also holds
   the ring node, the strobe stage and the configuration crossing.
+- Each grid memory's word registers, those on its pins with the gates that
+  serve one of them alone, are placed in their pair's channel above its
+  mouth. The mouth, a halo deep on each side of the memories' south edge,
+  has no rows, because the buses of the pair turn there.
 - Macro halos are 4 um.
 - Routing uses M1 to M7. The grid has M1 and M2 rails, M5 straps 0.216 um
   wide and M6 straps every 2.7 um for each rail, M5 straps every 1.08 um
