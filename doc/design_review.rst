@@ -617,3 +617,133 @@ latches unknown, and the workload's activity on the new gated nets.
        benches reset in mid-traffic at random phases, and the testbench's
        reset cases run unchanged. The floorplan check limits utilization.
      - ``make unit-lockstep``, the testbench, ``make check``
+
+Review of the delay-line change
+-------------------------------
+
+The plan of release 2.2's circular delay lines was reviewed by a reader who
+had no part in the change and received only the requirements and the plan.
+The reader was asked what breaks it: the pointers at reset and at the frame
+boundary, the read multiplexer's timing, scan through the new gates, the
+four-state reset check and the workload's activity on the new gates. The
+figures in the answers are from the sign-off of the release layout (final
+DEF sha256 16ca372f).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - D1
+     - A circular buffer delays by exactly its length from any pointer, so
+       the altered copy with a pointer without reset matches once the
+       benches compare. Only the unknown start state kills it.
+     - moderate
+     - Agreed. The benches are four-state and fail on the unknown pointer.
+       The property check proves that copy equal, as it must. The copies
+       with a wrap at a power of two and a word gate without the pair's
+       enable stand beside it.
+     - ``make unit-lockstep-cases``, ``make formal-delay-cases``
+   * - D2
+     - The pointer, the word gates and the pair's gate must act on the same
+       enable cycle, or every stop and start shifts the words.
+     - serious
+     - All three take the pair's enable, and the words' gates take the free
+       clock. The delay bench runs the lines on a gated clock with pauses
+       and resets at any phase, and the proof models the gates as cells.
+     - ``make unit-lockstep``, ``make formal-delay``
+   * - D3
+     - The read path now runs through the decode and an AND-OR multiplexer
+       of up to 63 words, with no fallback if it misses setup.
+     - serious
+     - 340 to 518 ps at unit level. In the layout the read paths keep at
+       least 56.4 ps at SS, so no read register was needed.
+     - the sign-off's ``slack``
+   * - D4
+     - The line's input drives every word's D pin, which lengthens the
+       butterfly's path back into the line.
+     - moderate
+     - The least setup slack at a word's D pin is 609 ps at SS.
+     - the sign-off's ``slack``
+   * - D5
+     - Each word gate's enable is the pair's enable and a decode, timed
+       against the gate's early clock pin.
+     - moderate
+     - The gates are the library's integrated clock gate, timed with gating
+       checks. The least enable slack at a word gate is 311 ps at SS.
+     - the sign-off's ``slack``, ``make check-clock-gates``
+   * - D6
+     - Skew between 119 small branches and the pair's registers falls on
+       short paths at FF.
+     - moderate
+     - The least functional hold slack at a word's D pin is 16.6 ps at FF,
+       and 24.6 ps from a pointer.
+     - the sign-off's ``slack``
+   * - D7
+     - In shift every word gate is open, and the chains cross between
+       branches on bare wires.
+     - moderate
+     - The least hold slack at a word's scan input is 10.7 ps at FF. 72 of
+       the 83 scan steps that took hold buffers cross between gates
+       (runs/hold-by-class.rst).
+     - the sign-off's ``slack`` in shift, ``make check-scan``
+   * - D8
+     - The words start unknown, and a short four-state run can end before
+       their unknowns reach control state.
+     - moderate
+     - The check reports no unknown control output on the RTL and the
+       final netlist. Whether its run outlasts the IFFT's first full pass
+       was not re-examined for this change.
+     - ``make check-reset-x``
+   * - D9
+     - The pointer never flushes, so one unknown enable cycle leaves it
+       unknown until the next reset.
+     - moderate
+     - The pointer has a synchronous reset with the unit, and the check
+       finds no unknown control output after reset. An unknown enable after
+       reset is not driven by any bench.
+     - ``make check-reset-x``
+   * - D10
+     - The 119 gates are clocked in every cycle, stopped ones too, and the
+       3 and 7 word lines may save nothing on the workload.
+     - serious
+     - On the workload at TT the 3 word line takes 0.053 mW with its gates
+       against 0.113 mW, the 7 word line 0.073 against 0.258, and the
+       five lines 0.67 against 4.34 mW. Total power falls from 44.02 to
+       39.46 mW.
+     - the sign-off's ``power``, ``make line-power``
+   * - D11
+     - 119 more gate sinks work against the 350 ps insertion limit.
+     - moderate
+     - Registers are clocked at 281 to 318 ps at SS, memory pins at 119 to
+       239 ps, and the clock skew is 32 ps.
+     - ``make check-layout``, the sign-off's ``clocks``
+   * - D12
+     - The multiplexers and gates add area and converge many word nets on
+       one multiplexer.
+     - moderate
+     - Synthesis gives 49,616 cells, and each line in the buffer form has
+       fewer cells than the shift register (runs/delay-lines.rst). Global
+       routing ends 17 tracks over at the grid channels' mouths, not at the
+       lines.
+     - synthesis report, runs/route-pinch.rst
+   * - D13
+     - A proof against the shift register needs a depth of the line's
+       length or an invariant, and may model the gates as enables.
+     - moderate
+     - k-induction proves every length with the gates and the pair's gate
+       modelled as cells. Every netlist is proved equivalent to the RTL.
+     - ``make formal-delay``, the equivalence targets
+   * - D14
+     - The plan lists lines of 63 to 1 words where the stages need 64 to
+       2, so one register outside each line must be placed.
+     - moderate
+     - Each stage's output register is the word outside its line, as in
+       release 2.1. The IFFT bench against release 2.1 over several symbols
+       with stops, and the testbench's latency of 36,861 cycles, show the
+       delays unchanged.
+     - ``make unit-lockstep``, the testbench

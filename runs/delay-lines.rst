@@ -81,13 +81,50 @@ cycle is harder on the shift register than the workload: its six lines take
 
 The read path at SS, without wires, is 340 to 518 ps from the pointer to
 the line's output, against 67.5 ps from the shift register's last word. In
-the layout the read paths into the stages' registers kept @READ@ at SS,
+the layout the read paths into the stages' registers kept at least 56.4 ps of setup slack at SS in the
+sign-off of the development build (from ``pointer[2]`` of the 31-word line),
 so no read register was needed.
 
 In the layout
 -------------
 
-@LAYOUT@
+The sign-off of the development build (``make signoff``, final DEF sha256
+16ca372f, SIGNOFF PASS) gives these figures from ``power/instances.tsv``
+on the workload at TT, in mW. Release 2.1's are from its clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Release 2.1, flip-flops
+     - Release 2.2, cells of the line
+     - Release 2.2, word gates
+   * - 63 words (pair 2)
+     - 2.293
+     - 0.249
+     - 0.031
+   * - 31 words (pair 3)
+     - 1.130
+     - 0.143
+     - 0.017
+   * - 15 words (pair 3)
+     - 0.549
+     - 0.091
+     - 0.010
+   * - 7 words (pair 4)
+     - 0.258
+     - 0.066
+     - 0.007
+   * - 3 words (pair 4)
+     - 0.113
+     - 0.049
+     - 0.004
+
+The five lines take 0.67 mW against 4.34 mW. The flip-flops of the whole
+block fall from 12.79 to 9.01 mW, the clock tree from 6.22 to 5.38 mW and
+the total from 44.02 to 39.46 mW. The gates' enables have 311 ps of setup
+slack at SS, the read paths at least 56.4 ps, and the least hold slack at a
+word register is 10.7 ps at FF (a scan input).
 
 Proofs
 ------

@@ -265,12 +265,12 @@ placement run.
 On release 2.2
 --------------
 
-The figures above are from release 2.1's netlist. The development build of
-release 2.2 (the circular delay lines with their 119 word gates, and the
-routing changes of runs/route-pinch.rst, whose word regions keep each grid
-memory's registers beside its pins) counts as follows, by ``make
-hold-count`` on the build whose final DEF the release run rebuilds
-(runs/release-2.2.rst).
+The figures above are from release 2.1's netlist. A development build of
+release 2.2 with the word registers fenced in their channels counted 751
+hold buffers (scan 166, functional 407, memory 178). That build missed the
+clock and scan enable slew limits, and the release layout keeps the word
+regions for the placement only. ``make hold-count`` on the release layout
+(final DEF sha256 16ca372f, the same in the release run) gives:
 
 .. list-table::
    :header-rows: 1
@@ -285,43 +285,49 @@ hold-count`` on the build whose final DEF the release run rebuilds
      - func
      - 0
      - 0
-     - 104
-     - 104
+     - 108
+     - 108
    * - clock tree
      - func
-     - 78
-     - 238
-     - 25
-     - 341
+     - 32
+     - 154
+     - 120
+     - 306
    * - global routing
      - func
-     - 47
-     - 124
-     - 46
-     - 217
+     - 39
+     - 138
+     - 1,520
+     - 1,697
    * - routed repair
      - func
-     - 41
-     - 33
-     - 3
-     - 77
+     - 38
+     - 48
+     - 0
+     - 86
    * - routed repair
      - shift
+     - 3
+     - 14
      - 0
-     - 12
-     - 0
-     - 12
+     - 17
    * - total
      -
-     - 166
-     - 407
-     - 178
-     - 751
+     - 112
+     - 354
+     - 1,748
+     - 2,214
 
-Of the 131 scan steps that took buffers, 104 cross between gates, with a
-median skew of 1.6 ps at both corners and a median clock delay below the
-split of 108.7 ps at FF. The memory class fell from 1,150 to 178, because
-the word registers now stand beside the memory pins that they feed. The
-functional class stays near release 2.1's 386, and its causes (the ingress
-inputs at zero minimum delay, the synchronizers in shift) were not traced
-further.
+The scan class fell from release 2.1's 329 to 112 and the functional
+class from 386 to 354. 72 of the 83
+scan steps with buffers still cross between gates (median skew 2.5 ps at
+SS, 2.8 ps at FF). The memory class is the regression. Nearly all of the
+1,520 buffers at global routing sit on the write data of the four grid
+memories (``u_grid_buffer.gen_macro[0..3]``), about 75 on pair 0's
+memories, on 1,011 memory pins in all. At the clock tree, each grid memory's leaf moved 3
+to 5 levels up and ended with 12.8 to 28.2 ps of hold slack against the
+target of 30 ps. With the global router's wires the slack falls under the
+repair's 5 ps margin on most bits of those buses, and every bit takes one
+or two buffers. Why the fenced build needed only 46 here was not traced,
+and no fix was tried in this release. Hold is met at SS and FF in both
+modes (least 9.1 ps), so the count is a cost of area and power only.

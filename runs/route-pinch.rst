@@ -110,9 +110,13 @@ are circular buffers (runs/delay-lines.rst). The first two rows are release
    * - M3 at 20%, M5 to M7 at 10%
      - 17
      - 47
-   * - mouths without rows (release 2.2)
+   * - mouths without rows
      - 33 on 33 edges
      - 23 on 23 edges
+   * - word regions for the placement only, removed after detailed
+       placement (release 2.2)
+     - 78 on 71 edges
+     - 17 on 17 edges
 
 The read return moved away from the east mouth gave more overflow, not
 less. Its cells combine the east pair's two read words with the west pair's
@@ -125,7 +129,7 @@ the west mouth's 256, plus 512 write nets each.
 
    * - Layer
      - Release 2.1, first route
-     - Release 2.2, first route
+     - Release 2.2 at 33, first route
    * - M2
      - 67
      - 4
@@ -149,21 +153,23 @@ The maps are drawn by ``scripts/congestion_map.py`` from the global
 router's report at the end of the stage
 (``congestion_post_recover_power.rpt``), over the memories of the final
 layout: release 2.1's from its development build, release 2.2's from its
-development build.
+development build with mouths without rows (23 tracks over).
 
 .. image:: figures/route-pinch-before.png
 
 .. image:: figures/route-pinch-after.png
 
 Release 2.1's 243 tracks lie over the inner memories and on the ring
-channel's west wall, all along x. Release 2.2's 23 lie at the mouths'
+channel's west wall, all along x. That build's 23 lie at the mouths'
 southern edges and on the ring channel's walls, 10 along x and 13 along y.
-Detailed routing ends with 0 violations, as before.
+The release layout's 17 (``congestion_post_recover_power.rpt`` of the
+release run) are all along x, between y = 144 and 190 um, at the same
+mouths. Its map was not redrawn. Detailed routing ends with 0 violations.
 
 What stays
 ----------
 
-Global routing still ends 23 tracks over, so the target of no overflow
+Global routing still ends 17 tracks over, so the target of no overflow
 before detailed routing is missed. The rest lies one gcell wide along the
 mouths, where each pair's 1,024 bus nets turn, and on the ring channel's
 walls. More room there would need wider channels, which move the
