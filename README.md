@@ -146,7 +146,7 @@ release 2.0's from its own (runs/release-2.0.rst).
 | Clock insertion, SS, every sink, gated ones and memory pins included | <= 350 ps | 304.2 ps | 304.8 ps | `scripts/check_insertion.py` |
 | Gate enables, setup at SS and hold at FF | >= 0 | 168.5 ps, 60.1 ps | 92.7 ps, 51.6 ps | `flow/report_gates.tcl` |
 | Memory inputs, hold at FF | >= 0 | not reported | 18.1 ps | `flow/report_gates.tcl` |
-| Static IR drop per rail, all 16 heights | <= 2% | 1.54% (VDD, instance 0) | 0.94% (VSS)COL | `make ir-column`, runs/release-2.1.rst |
+| Static IR drop per rail, all 16 heights | <= 2% | 1.54% (VDD, instance 0) | 0.93% (VDD, instance 0); release 2.2 layout 0.89% (VDD, instance 0) | `make ir-column`, runs/release-2.1.rst |
 | Static IR drop, committed feed points | <= 2% | 1.55% (VSS) | 0.94% (VSS) | sign-off `ir` |
 | Symbol throughput | <= 37,900 cycles | 36,862 cycles | 36,862 cycles | bench `+test=workload` |
 | Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | 36,861 cycles | bench, all runs |
