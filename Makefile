@@ -16,7 +16,7 @@ FLOORPLAN_SCRIPTS = flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl flow/chan
 PLACE_SCRIPTS = flow/place_global.tcl flow/gate_split.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spare_cells.tcl \
 	flow/place_repair.tcl flow/report_place.tcl
 BACK_CONFIG = flow/backend.mk
-CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+CTS_SCRIPTS = flow/rc.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/memory_write_skew.tcl flow/scan_reorder.tcl
 ROUTE_SCRIPTS = flow/rc.tcl flow/fastroute.tcl
 FINAL_SCRIPTS = flow/rc.tcl
 ECO_SCRIPTS = flow/rc.tcl flow/fastroute.tcl flow/eco.tcl

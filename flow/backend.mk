@@ -17,4 +17,11 @@ export CFR_MEMORY_SETUP_FLOOR = 60
 export CFR_MEMORY_HOLD_TARGET = 30
 export CFR_MEMORY_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export CFR_MEMORY_GATE_CELL = ICGx5_ASAP7_75t_SL
+# the grid memories' leaf wires take the trunk's wide rule (flow/cts_post.tcl)
+export CFR_MEMORY_WIDE_LEAF = u_grid_buffer.*
+# write registers clocked later than their memory (flow/memory_write_skew.tcl), each step one
+# cell, their clock kept 10 ps inside the insertion limit of 350 ps at SS
+export CFR_WRITE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CFR_WRITE_DELAY_STEPS = 4
+export CFR_WRITE_ARRIVAL_CAP = 340
 export CFR_CHAIN_FILE_CTS = $(CFR_BUILD)/scan_chains_cts.txt

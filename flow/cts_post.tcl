@@ -182,6 +182,7 @@ foreach record $::cfr_memory_inputs {
     $memory_name $memory_pin $levels $start_arrival [get_property $clock_pin arrival_max_rise] $hold $setup $read_hold]
 }
 
+source $::env(CFR_ROOT)/flow/memory_write_skew.tcl
 source $::env(CFR_ROOT)/flow/scan_reorder.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
@@ -217,5 +218,14 @@ while {[llength $queue]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk
   }
+}
+# and the leaf wires of the memories named in CFR_MEMORY_WIDE_LEAF, which run from the top of
+# the tree to the memory's gate: the wide wire brings the memory's clock earlier, for the hold
+# of its inputs, and so also its read data, which the IFFT memories' read registers can't take
+foreach record $::cfr_memory_inputs {
+  if {![string match $::env(CFR_MEMORY_WIDE_LEAF) [lindex $record 1]]} continue
+  set net [[[$block findInst [lindex $record 0]] findITerm Y] getNet]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk
 }
 puts "clock trunk nets: $trunk"
