@@ -8,7 +8,7 @@ import sys
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
-TREE_NAME = re.compile(r"^(clkbuf_|clone_|memory_clock_leaf_|clk_core_root|clk_ring_root)")
+TREE_NAME = re.compile(r"^(clkbuf_|clone_|memory_clock_leaf_|memory_write_delay_|clk_core_root|clk_ring_root)")
 MACRO = re.compile(r"^fake(ram|regfile)")
 GROUPS = ("flip-flops", "clock gates", "clock tree buffers", "logic and other buffers", "macros")
 
