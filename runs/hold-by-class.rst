@@ -268,9 +268,9 @@ On release 2.2
 The figures above are from release 2.1's netlist. A development build of
 release 2.2 with the word registers fenced in their channels counted 751
 hold buffers (scan 166, functional 407, memory 178). That build missed the
-clock and scan enable slew limits, and the release layout keeps the word
-regions for the placement only. ``make hold-count`` on the release layout
-(final DEF sha256 16ca372f, the same in the release run) gives:
+clock and scan enable slew limits, and release 2.2 keeps the word regions
+for the placement only. ``make hold-count`` on the layout of commit
+``6e1a6a7`` (final DEF sha256 16ca372f), before the fix below, gave:
 
 .. list-table::
    :header-rows: 1
@@ -319,15 +319,145 @@ regions for the placement only. ``make hold-count`` on the release layout
      - 2,214
 
 The scan class fell from release 2.1's 329 to 112 and the functional
-class from 386 to 354. 72 of the 83
-scan steps with buffers still cross between gates (median skew 2.5 ps at
-SS, 2.8 ps at FF). The memory class is the regression. Nearly all of the
-1,520 buffers at global routing sit on the write data of the four grid
-memories (``u_grid_buffer.gen_macro[0..3]``), about 75 on pair 0's
-memories, on 1,011 memory pins in all. At the clock tree, each grid memory's leaf moved 3
-to 5 levels up and ended with 12.8 to 28.2 ps of hold slack against the
-target of 30 ps. With the global router's wires the slack falls under the
-repair's 5 ps margin on most bits of those buses, and every bit takes one
-or two buffers. Why the fenced build needed only 46 here was not traced,
-and no fix was tried in this release. Hold is met at SS and FF in both
-modes (least 9.1 ps), so the count is a cost of area and power only.
+class from 386 to 354. 72 of the 83 scan steps with buffers still cross
+between gates (median skew 2.5 ps at SS, 2.8 ps at FF). The memory class
+was the regression: nearly all of the 1,520 buffers at global routing sat on
+the write data of the four grid memories (``u_grid_buffer.gen_macro[0..3]``),
+on 1,011 memory pins in all.
+
+Cause
+~~~~~
+
+The routing fix of runs/route-pinch.rst placed each grid memory's word
+registers in its own channel, beside its pins. In release 2.1 many of them
+stood far away (memory 2's ``wd_in[216]`` was driven from x = 51 um), and
+the wire gave each write bit its hold delay. Beside the pin the path is the
+register's clock-to-output and one inverter, about 50 ps at FF, against the
+memory's hold of 50 ps and the 8 ps uncertainty. One bit of grid memory 3
+on the clock tree's database of ``6e1a6a7``, at FF:
+
+.. code-block:: text
+
+   154.1  u_grid_buffer.macro_write_data[3][7]$_DFFE_PP_/CLK   (behind clockgate$_98, 32 registers)
+   205.4  u_grid_buffer.gen_macro[3].u_sram.u_macro/wd_in[7]   data arrival
+    93.0  memory_clock_leaf_3/Y                               (the leaf, moved to the top of the tree)
+   146.6  u_grid_buffer.gen_macro[3].u_sram.u_macro/clk       (22.1 ps of wire to the gate, 27.2 ps of ICGx5)
+   195.3  data required (8.0 uncertainty, -9.3 reconvergence, 50.0 hold)
+    10.1  slack
+
+The leaf moves of ``flow/cts_post.tcl`` had already taken each grid
+memory's clock to the top of the tree, so the memory could come no earlier.
+Its clock still passes a long wire from there and its own gate, and arrives
+only 7.5 to 27.9 ps before its write registers' at FF (grid memories 0, 2
+and 3: 125.0, 143.7 and 146.6 ps against 152.9, 157.0 and 154.1 ps). With the global router's wires the slack fell
+under the repair's margin of 5 ps on most bits, and each bit took one or two
+buffers.
+
+Fix
+~~~
+
+The write registers' clock comes later instead. ``flow/memory_write_skew.tcl``,
+run in the clock tree hook after the leaf moves, finds for each memory input
+still under the 30 ps target the clock gate of its register, and puts a
+``BUFx2`` between that gate and its branch, one step at a time and on every
+such gate at once. A step is taken back on a gate where its registers' setup
+(on their inputs and on the paths they launch) falls under the 60 ps floor,
+where their clock at SS passes 340 ps (``CFR_WRITE_ARRIVAL_CAP``, 10 ps
+inside the insertion limit of 350 ps), or where the inputs gain nothing. The
+grid memories' leaf wires also take the trunk's wide rule
+(``CFR_MEMORY_WIDE_LEAF``), which brings their clocks earlier at routing.
+Each step was judged at global routing on the layout of ``6e1a6a7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Delay cells
+     - Hold buffers, global routing
+     - Hold buffers, all stages (scan, functional, memory)
+   * - ``6e1a6a7``
+     - 0
+     - 1,697
+     - 2,214 (112, 354, 1,748)
+   * - write delays, cap 330 ps
+     - 10 on 25 gates
+     - 1,112
+     - not counted
+   * - write delays, cap 340 ps, wide leaf wires on all 11 memory clocks
+     - 24 on 25 gates
+     - 363
+     - 959 (118, 546, 295)
+   * - the same without wide leaf wires
+     - 24 on 25 gates
+     - 671
+     - 1,157 (117, 344, 696)
+   * - wide leaf wires on the grid memories only (release 2.2)
+     - 24 on 25 gates
+     - 183
+     - 699 (114, 374, 211)
+
+Without the wide wires, grid memory 3 alone took 498 buffers at global
+routing. With them on every memory, the IFFT's 256x128 memory clocked
+earlier, and its read data registers took 179 buffers. The cap binds: the
+clock tree's estimate of the write registers' latest clock (329.4 ps) came
+within 2 ps of the routed figure (327.9 ps) in the 330 ps trial, and the
+release layout's latest clock at SS is 330.5 ps.
+
+``make hold-count`` on the release layout (final DEF sha256 4a59f513,
+the same in the development build and the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - Scan
+     - Functional
+     - Memory
+     - Total
+   * - placement
+     - func
+     - 0
+     - 0
+     - 108
+     - 108
+   * - clock tree
+     - func
+     - 34
+     - 157
+     - 88
+     - 279
+   * - global routing
+     - func
+     - 44
+     - 132
+     - 7
+     - 183
+   * - routed repair
+     - func
+     - 35
+     - 70
+     - 6
+     - 111
+   * - routed repair
+     - shift
+     - 1
+     - 15
+     - 2
+     - 18
+   * - total
+     -
+     - 114
+     - 374
+     - 211
+     - 699
+
+The hold buffers fall from 2,214 to 699, and below release 2.1's 1,865.
+76 of the 86 scan steps with buffers still cross between gates. The memory
+buffers left stand mostly on the IFFT's 256x256 memory (73 in the routed
+layout, 69 of them from the clock tree stage and before). Its write
+registers share the IFFT pair's unit gate with about 1,000 other registers,
+whose setup slack (20.3 ps in the hook's estimate) leaves no room for a
+delay. The
+functional class keeps the ingress registers behind the ``s_axis`` inputs
+(about 130), whose input delay is 0 at the mean clock arrival.

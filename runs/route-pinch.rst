@@ -114,9 +114,17 @@ are circular buffers (runs/delay-lines.rst). The first two rows are release
      - 33 on 33 edges
      - 23 on 23 edges
    * - word regions for the placement only, removed after detailed
-       placement (release 2.2)
+       placement (commit ``6e1a6a7``)
      - 78 on 71 edges
      - 17 on 17 edges
+   * - the same with the memory write delays of runs/hold-by-class.rst
+       (release 2.2)
+     - 72 on 72 edges
+     - 56 on 56 edges
+   * - M6 without reserve over the memories, a tenth kept outside them by
+       region, at the global route stage only (taken back)
+     - 423 on 177 edges
+     - 96 on 87 edges
 
 The read return moved away from the east mouth gave more overflow, not
 less. Its cells combine the east pair's two read words with the west pair's
@@ -152,28 +160,43 @@ the west mouth's 256, plus 512 write nets each.
 The maps are drawn by ``scripts/congestion_map.py`` from the global
 router's report at the end of the stage
 (``congestion_post_recover_power.rpt``), over the memories of the final
-layout: release 2.1's from its development build, release 2.2's from its
-development build with mouths without rows (23 tracks over).
+layout: release 2.1's from its development build, release 2.2's from the
+release layout (final DEF sha256 4a59f513), with every memory's LEF read
+for the sizes.
 
 .. image:: figures/route-pinch-before.png
 
 .. image:: figures/route-pinch-after.png
 
 Release 2.1's 243 tracks lie over the inner memories and on the ring
-channel's west wall, all along x. That build's 23 lie at the mouths'
-southern edges and on the ring channel's walls, 10 along x and 13 along y.
-The release layout's 17 (``congestion_post_recover_power.rpt`` of the
-release run) are all along x, between y = 144 and 190 um, at the same
-mouths. Its map was not redrawn. Detailed routing ends with 0 violations.
+channel's west wall, all along x. Release 2.2's 56 are 50 along x in a few
+gcell columns over the inner memories 1 and 2 (x = 75.2, 86.1, 117.4, 126.0
+and 128.3 um, y = 137 to 190 um), where each edge has 1 to 6 tracks of M6
+against 8 elsewhere over the memories, and 6 along y at the east pair's
+mouth. Each is one track over. The column at x = 75.2 um holds an M7 strap
+and its M6 to M7 vias; why these columns and not the others with straps lose
+capacity was not traced. The nets there are the write broadcast's shared
+selects and data (``rebuffer`` and ``load_slew`` nets from x = 45 to 155
+um), which reach the muxes of all four memories' write registers.
+
+The router ends its rounds once every edge over its reserve has tracks
+free, so the last tracks lie in M6's reserve of a tenth over the memories,
+where no wire goes down. A reserve kept outside the memories only, set by
+region before the global route, gave more overflow, not less: 423 tracks at
+the first route, most on the die's top row of gcells over the memories, so
+it was taken back. The count at the end of the stage also depends on the
+repairs: commit ``6e1a6a7`` ended at 17 after 1,697 hold buffers were put
+in and their nets routed again, and release 2.2 at 56 after 183. Detailed
+routing ends with 0 violations.
 
 What stays
 ----------
 
-Global routing still ends 17 tracks over, so the target of no overflow
-before detailed routing is missed. The rest lies one gcell wide along the
-mouths, where each pair's 1,024 bus nets turn, and on the ring channel's
-walls. More room there would need wider channels, which move the
-memories of release 1.0's floorplan, or a read return built as one
-selection per pair, which is a change of the grid buffer's RTL. Neither was
-tried. The tightest area's figure of 111% is what the router quotes for its
-worst window, above which 1.1% of the die lies.
+Global routing still ends 56 tracks over (first route 72), so the target of
+no overflow before detailed routing is missed. All of it is one track over
+on single edges, in M6's reserve over the inner memories and at the east
+mouth, with tracks free. More room there would need wider channels, which
+move the memories of release 1.0's floorplan, a read return and write
+broadcast built as one selection per pair, which changes the grid buffer's
+RTL, or a reserve by region that the router takes as intended. None of
+these was done.
