@@ -626,8 +626,11 @@ had no part in the change and received only the requirements and the plan.
 The reader was asked what breaks it: the pointers at reset and at the frame
 boundary, the read multiplexer's timing, scan through the new gates, the
 four-state reset check and the workload's activity on the new gates. The
-figures in the answers are from the sign-off of the release layout (final
-DEF sha256 16ca372f).
+figures in the answers are from the sign-off of the development layout of
+commit ``6e1a6a7`` (final DEF sha256 16ca372f). Release 2.2's layout
+(4a59f513) differs from it in the clock branches of the memories' write
+registers and the hold buffers; its read paths from the pointers keep 39.5 ps
+at SS and its word registers 10.9 ps of hold at FF (runs/delay-lines.rst).
 
 .. list-table::
    :header-rows: 1

@@ -203,11 +203,11 @@ a clock transition of 60 ps at the clock pins.
      - Setup slack at SS
      - Hold slack at FF
    * - ``sym_strobe_out`` to ``sym_strobe_in``
-     - 541.8 ps
-     - 101.2 ps
+     - 484.0 ps
+     - 121.9 ps
    * - ``ring_out_*`` to ``ring_in_*``, worst bit
-     - 7,344.9 ps (``ring_out_valid``)
-     - 57.1 ps (``ring_out_data[0]``)
+     - 7,351.6 ps (``ring_out_data[1]``)
+     - 57.2 ps (``ring_out_data[0]``)
 
 Clock insertion
 ---------------
@@ -237,30 +237,32 @@ latest late arrival at SS to 350 ps.
      - Memory pins, smallest to largest
      - Latest late arrival
    * - SS
-     - 14,111
-     - 152.8 ps
-     - 259.2 ps
-     - 281.7 ps
-     - 152.8 to 230.2 ps
-     - 304.8 ps, at most 350 ps
+     - 14,131
+     - 111.5 ps
+     - 276.1 ps
+     - 303.4 ps
+     - 111.5 to 217.5 ps
+     - 330.5 ps, at most 350 ps
    * - TT
-     - 14,111
-     - 109.0 ps
-     - 201.0 ps
-     - 220.2 ps
-     - 109.0 to 172.3 ps
-     - 237.7 ps
+     - 14,131
+     - 88.2 ps
+     - 215.4 ps
+     - 238.6 ps
+     - 88.2 to 175.7 ps
+     - 259.2 ps
    * - FF
-     - 14,111
-     - 84.8 ps
-     - 169.6 ps
-     - 187.0 ps
-     - 84.8 to 140.8 ps
-     - 201.4 ps
+     - 14,131
+     - 75.7 ps
+     - 183.2 ps
+     - 204.5 ps
+     - 75.7 to 153.9 ps
+     - 221.8 ps
 
 The sinks behind a clock gate, unit gate, memory gate or gate from an
 enable, lie within these figures. The latest late arrival at SS is a
-register behind a gate from an enable. runs/memory-gating.rst gives the
+register behind a gate from an enable: a grid memory's address register,
+whose branch has a delay cell below its gate, so that the memory, clocked
+earlier, keeps hold at its inputs (runs/hold-by-class.rst). runs/memory-gating.rst gives the
 arrivals by kind of branch.
 
 The memories are clocked ahead of the registers that feed them, to save hold
@@ -382,14 +384,19 @@ synchronizers, so that the reset pins control the flip-flops directly.
      - ``clk_ring``
      - 238
      - as shifted in
-   * - 1 to 7
+   * - 1
      - ``clk_core``
-     - 2,014 each
+     - 2,016
      - as shifted in
+   * - 2 to 7
+     - ``clk_core``
+     - 2,017 each
+     - inverted
 
 Every stage inverts, because the ASAP7 scan flip-flop has only an inverting
 output, so a chain of odd length returns the complement of what was shifted
-in. The lengths are those of release 2.1, all even. Every clock gate's test
+in. The lengths are those of release 2.2: chains 2 to 7 are odd, so their
+data comes out inverted, where release 2.1's chains were all even. Every clock gate's test
 enable is on ``scan_en``, so shift clocks every flip-flop behind a gate and
 every memory. Shift therefore writes the memories at the addresses that the
 chains hold, which no test reads. In capture (``test_mode`` 1, ``scan_en``
@@ -400,6 +407,51 @@ placement and writes their order to ``build/flow/scan_chains.txt``, and
 ``flow/scan_reorder.tcl`` orders each chain again once the clock tree is
 built and writes ``build/flow/scan_chains_cts.txt``. The final netlist
 ``cfr.v`` holds the order that the layout has.
+
+Release 2.2
+-----------
+
+Release 2.2 has the function, register map, pins, pin order, outline, notch
+and memory placement of release 2.1. The IFFT's feedback lines of 3 to 63
+words are circular buffers with a gate on each word (runs/delay-lines.rst),
+each grid memory's word registers stand beside its pins, and the registers
+that write a memory are clocked after it (runs/hold-by-class.rst). The
+workload's power at TT falls from 44.0 mW to 39.5 mW. It is built anew, so
+every view changes, while nothing changes at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - ports, pins, pin order, outline, notch, supply pins
+     - those of release 1.0
+     - those of release 1.0, compared by ``make check-pins``
+   * - views
+     - ``build/views/`` of its commit
+     - ``build/views/``, all files new
+   * - clock gates
+     - 858: 11 unit gates, 11 memory gates, 836 from register enables
+     - 931: 141 in the RTL (the unit gates, the memory gates and 119 word
+       gates of the delay lines), 790 from register enables
+   * - scan chains
+     - 8 chains, 14,336 flip-flops, all of even length
+     - 8 chains, 14,356 flip-flops, chains 2 to 7 of odd length, so their
+       data leaves ``scan_out`` inverted
+   * - latest clock arrival at SS
+     - 304.8 ps
+     - 330.5 ps
+   * - power, workload at TT
+     - 44.0 mW
+     - 39.5 mW, of which the memories 19.0 mW
+
+The boundary budgets are those of release 1.0 and the column check passes
+on the new views (setup 484.0 ps on the strobe, hold 57.2 ps on the ring).
+The boundary, insertion and IR figures of this document are those of
+release 2.2. A top that already times the column from release 2.1's views
+reads the new views and times it again, and a tester that compares
+``scan_out`` takes the new chain lengths.
 
 Release 2.1
 -----------
@@ -438,8 +490,7 @@ the clock pin's energy at every edge whether or not the memory is enabled.
 A compiled memory usually charges most of it only with ``ce_in`` asserted,
 so on silicon the memory gates save mainly the clock buffer inside each
 macro and the clock branch to it, and the block's power is lower than
-release 2.0's by less than these figures show. The boundary, insertion and
-IR figures of this document are those of release 2.1.
+release 2.0's by less than these figures show.
 
 Release 2.0
 -----------
@@ -476,8 +527,7 @@ nothing changes at the pins.
      - 65.6 mW
 
 The top reads every view of ``build/views/`` and times the column again.
-The boundary, insertion and IR figures of this document are those of
-release 2.0. The clock gates lie inside the block, so the top's tree sees
+The clock gates lie inside the block, so the top's tree sees
 the same two clock pins, and the views' clock tree arcs give the new
 insertion.
 
@@ -525,14 +575,16 @@ Known weaknesses
   top's DRC and LVS cannot see inside them. Every figure that rests on them
   (setup and hold at their pins, power, IR drop) is an estimate.
 - The strobe between abutted instances has 73 ps of budget for the
-  variation of two unshared trees, against 28 ps of it that the column check
-  assumes (5% of each instance's insertion of up to 276 ps at SS in the
+  variation of two unshared trees, against 31 ps of it that the column check
+  assumes (5% of each instance's insertion of up to 306 ps at SS in the
   views). A top whose trees vary more than 5% of the insertion must time
   the column flat.
-- The insertion cap of 350 ps at SS leaves 45.2 ps of margin.
+- The insertion cap of 350 ps at SS leaves 19.5 ps of margin. The memory
+  write registers' delay cells take their clock up to 340 ps in the clock
+  tree's estimate, and no further.
 - The spare flip-flops lie in no scan chain, so a fix that uses one adds a
   flip-flop that scan does not reach.
-- The power of 44.0 mW rests on the memories' views, whose clock energy
+- The power of 39.5 mW rests on the memories' views, whose clock energy
   the memory gates remove, so the memories' share of it and the saving
   against release 2.0 are estimates.
 - The abstract obstructs M1 to M7 over the whole L, so the top cannot route

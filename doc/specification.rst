@@ -447,6 +447,16 @@ and the gate's clock pin can be taken up the tree to meet the 50 ps hold
 that the memories ask at their inputs. The edges are those of two gates in
 series, since both latches are open in the same phase.
 
+A grid memory's write registers stand beside its pins and reach them
+through one inverter, about 50 ps at FF, so even a memory clocked from the
+top of the tree leaves its write bits short of hold. The register gate of
+each such word therefore has delay cells below it, put in by the clock tree
+hook (``flow/memory_write_skew.tcl``) while the word's registers keep 60 ps
+of setup and their clock stays under 340 ps at SS, and the grid memories'
+long leaf wires take the clock trunk's wide rule. The registers are then
+clocked after the memory, and most of the hold buffers that each bit would
+otherwise need are left out.
+
 The wrapper's output register loads only in the cycle after a read
 (``read_done``, the registered read enable) and then holds the word until
 the next read. Every reader samples it in that cycle or later and before the

@@ -81,16 +81,19 @@ cycle is harder on the shift register than the workload: its six lines take
 
 The read path at SS, without wires, is 340 to 518 ps from the pointer to
 the line's output, against 67.5 ps from the shift register's last word. In
-the layout the read paths into the stages' registers kept at least 56.4 ps of setup slack at SS in the
-sign-off of the development build (from ``pointer[2]`` of the 31-word line),
-so no read register was needed.
+the release layout the read paths from the pointers keep at least 39.5 ps
+of setup slack at SS (from ``pointer[3]`` of the 31-word line), read by
+``report_checks`` slacks on the routed database with the views' slow SPEF.
+In the sign-off of an earlier development build (final DEF 16ca372f) the
+same paths kept 56.4 ps. No read register was needed.
 
 In the layout
 -------------
 
-The sign-off of the development build (``make signoff``, final DEF sha256
-16ca372f, SIGNOFF PASS) gives these figures from ``power/instances.tsv``
-on the workload at TT, in mW. Release 2.1's are from its clean run.
+The sign-off of the release run (``make signoff`` on commit ``f860cc1``,
+final DEF sha256 4a59f513, SIGNOFF PASS) gives these figures from
+``power/instances.tsv`` on the workload at TT, in mW. Release 2.1's are from
+its clean run.
 
 .. list-table::
    :header-rows: 1
@@ -101,11 +104,11 @@ on the workload at TT, in mW. Release 2.1's are from its clean run.
      - Release 2.2, word gates
    * - 63 words (pair 2)
      - 2.293
-     - 0.249
-     - 0.031
+     - 0.248
+     - 0.032
    * - 31 words (pair 3)
      - 1.130
-     - 0.143
+     - 0.144
      - 0.017
    * - 15 words (pair 3)
      - 0.549
@@ -113,7 +116,7 @@ on the workload at TT, in mW. Release 2.1's are from its clean run.
      - 0.010
    * - 7 words (pair 4)
      - 0.258
-     - 0.066
+     - 0.067
      - 0.007
    * - 3 words (pair 4)
      - 0.113
@@ -121,10 +124,11 @@ on the workload at TT, in mW. Release 2.1's are from its clean run.
      - 0.004
 
 The five lines take 0.67 mW against 4.34 mW. The flip-flops of the whole
-block fall from 12.79 to 9.01 mW, the clock tree from 6.22 to 5.38 mW and
-the total from 44.02 to 39.46 mW. The gates' enables have 311 ps of setup
-slack at SS, the read paths at least 56.4 ps, and the least hold slack at a
-word register is 10.7 ps at FF (a scan input).
+block fall from 12.79 to 9.07 mW, the clock tree from 6.22 to 5.38 mW and
+the total from 44.02 to 39.46 mW (``scripts/power_groups.py``). On the
+routed database with the views' SPEF, the 119 word gates' enables have
+362.0 ps of setup slack at SS, and the word registers' least hold slack is
+18.2 ps on ``D`` and 10.9 ps on ``SI`` at FF.
 
 Proofs
 ------

@@ -51,3 +51,8 @@ release-2.1,2901091,signoff,91.6,0.0,9.6,0,87701,26377,56605
 ci-release-2.1,3de97c7,ci,,,,,,,
 ir-column-2.1,2901091,ir-column,,,,,,,
 ci-records-2.1,a7e095e,ci,,,,,,,
+release-2.2-development,6e1a6a7,signoff,32.4,0.0,9.1,0,,,
+grt-release-2.2-development,6e1a6a7,grt,,,,17,,,
+release-2.2-first,90991ca,signoff,31.3,0.0,9.8,0,84308,26446,55407
+grt-release-2.2,f860cc1,grt,26.1,0.0,5.3,56,,,
+release-2.2,f860cc1,signoff,31.3,0.0,9.8,0,84308,26446,55407

@@ -1,19 +1,19 @@
 name,figure,value
 cfr,bench_latency_cycles,36861
 cfr,bench_symbol_cycles,36862
-cfr,cell_area_um2,9933.02
+cfr,cell_area_um2,9732
 cfr,core_area_um2,50213.5
 cfr,die_area_um2,51200.3
 cfr,excepted_endpoints,368
 cfr,exceptions,14
-cfr,hold_slack_ns,0.009077
+cfr,hold_slack_ns,0.009754
 cfr,max_delays_ns,0.941
 cfr,period_ns,0.941
-cfr,power_mw,39.456
-cfr,setup_slack_ns,0.032425
+cfr,power_mw,39.4575
+cfr,setup_slack_ns,0.031272
 cfr,synth_cells,49616
 cfr,timed_endpoints,62470
-cfr,wire_length_um,525021
+cfr,wire_length_um,525445
 cfr_activation,bench_latency_cycles,36861
 cfr_activation,bench_symbol_cycles,36862
 cfr_activation,cell_area_um2,9927.96

@@ -15,89 +15,103 @@ the ring and strobe channel between them. The IFFT's two large delay-line
 memories sit under the notch, which belongs to the top, and the three small
 ones on the south edge. Cells are coloured by unit. The routed layout is in
 `doc/layout.png`, with the macros, the cells and the signal wires and
-without the supply grid. Both pictures come from the release 2.1 layout.
+without the supply grid. Both pictures come from the release 2.2 layout.
 
 ## Status
 
-**Release 2.1 is commit 2901091.** It is the function of release 2.0
-with the memories' clocks gated by their own accesses, the memories' output
-registers loaded only after a read, and the registers whose synchronous
-reset overrides their enable behind clock gates, in the floorplan, pins, pin
-order, outline and notch of release 1.0. `make signoff` from a clean
-checkout of it, with `build/` empty and the locked limits beside it, ran in
-58 minutes and exited 0. It built the block from synthesis to GDS and
-views and ran the sign-off and the project's own checks, every one of which
-passed (runs/release-2.1.rst).
+**Release 2.2 is commit f860cc1.** It is the function of release 2.1 with
+the IFFT's feedback lines of 3 to 63 words built as circular buffers, one
+word written per cycle behind its own clock gate, in the floorplan, pins,
+pin order, outline and notch of release 1.0. Each grid memory's word
+registers stand beside its pins, and the registers that write a memory are
+clocked after it. `make signoff` from a clean checkout of it, with
+`build/` empty and the locked limits beside it, ran in 30 minutes and
+exited 0. It built the block from synthesis to GDS and views and ran the
+sign-off and the project's own checks, every one of which passed
+(runs/release-2.2.rst).
 
 | Configuration | Layout | Verdict |
 |---|---|---|
-| `signoff/cfr.toml` | release 2.1 | `SIGNOFF PASS`, 28 passed |
+| `signoff/cfr.toml` | release 2.2 | `SIGNOFF PASS`, 28 passed |
 
-The workload's power at TT is 44.0 mW against the project's goal of
-48.0 mW (65.6 mW in release 2.0). The memories went from 38.1 to 19.0 mW
-and the flip-flops from 14.9 to 12.8 mW (runs/memory-gating.rst, Power).
-The memory figures are estimates on the memories' own views, which charge
-the clock pin's energy at every edge whether or not the memory is enabled,
-so on silicon the saving is mainly each macro's clock buffer and its clock
-branch.
+The workload's power at TT is 39.5 mW against the goal of 41.0 mW (44.0 mW
+in release 2.1). The five circular buffers take 0.67 mW where release 2.1's
+shift registers took 4.34 mW, and the flip-flops of the block fall from
+12.8 to 9.1 mW and the clock tree from 6.2 to 5.4 mW (runs/delay-lines.rst).
+A pointer reset with the unit counts through each line, and the word under
+it is read through an AND-OR multiplexer on the same decode, so every line
+keeps its length and the IFFT its latency. The line of one word stays a
+register. The memory figures are estimates on the memories' own views.
 
-Each memory wrapper gates its macro's clock with `cfr_clock_gate`, enabled
-by that cycle's access, and each register file's read and write clocks
-apart: 11 memory gates beside the 11 unit gates. The IFFT memories' gates
-take the free clock with both the access and the stage pair's enable, so
-every macro clock passes one gate. Synthesis puts a library clock gate
-(`ICGx2_ASAP7_75t_L`) on every enable shared by 2 to 32 register bits: 767
-gates for 6,446 bits, split by place into 836. Every gate's test enable is
-on `scan_en`. 49 clusters of 11 spare cells (539 cells) stand on a regular
-grid, listed in doc/spare_cells.rst.
+The layout keeps 699 hold buffers, against 1,865 in release 2.1. Placing
+the grid memories' word registers beside their pins had removed the wire
+delay that gave each write bit its hold, and a first build needed 2,214.
+The clock gate of each register word that writes a memory now has delay
+cells below it, so those registers are clocked after the memory
+(runs/hold-by-class.rst). The latest clock arrival at SS rises from
+304.8 ps to 330.5 ps, under the limit of 350 ps.
 
-The changed units are proved equal to release 2.0's as follows.
+The changed unit is proved equal to release 2.1's as follows.
 
 | Unit | Proved by |
 |---|---|
-| `cfr_sram_*` (memory wrappers) | the lockstep benches through the units that hold them, and `make unit-sram` against the wrappers' own behaviour (every macro clock edge, the held output word) |
-| `cfr_grid_buffer` | `make unit-lockstep`, grid bench: release 2.0's unit from commit 19a3bf3 beside the new one, every output every cycle, resets in mid-traffic |
-| `cfr_ifft_ram_delay`, `cfr_ifft_delay` | `make unit-lockstep`, delay bench at 127, 255, 511, 1,023 and 2,047 words |
-| `cfr_ifft_stage`, `cfr_ifft_pair`, `cfr_ifft` | `make unit-lockstep`, IFFT bench |
-| `cfr` (one new connection) | the top-level testbench on the RTL and the netlists |
-| the folded resets (no RTL change) | equivalence of each netlist with the RTL |
+| `cfr_ifft_delay`, lines of 3 to 63 words | `make formal-delay`: each length against release 2.1's shift register, taken from commit 2901091, by k-induction, equal in every cycle from the line length's running edges after a reset |
+| `cfr_ifft_delay`, every length from 1 to 2,047 words | `make unit-lockstep`, delay bench: release 2.1's unit beside the new one on a gated clock with pauses and resets, every cycle from one line length after each reset |
+| `cfr_ifft_stage`, `cfr_ifft_pair`, `cfr_ifft` (no RTL change) | `make unit-lockstep`, IFFT bench: `out_valid` in every cycle, `out_re`, `out_im` and `out_time` while it is high, resets in mid-frame |
+| `cfr` | the top-level testbench on the RTL and the netlists, and equivalence of each netlist with the RTL |
 
-Every changed unit is or holds a memory wrapper, whose output register now
-holds and whose memory clock sees fewer edges, so equivalence cannot pair
-its registers with release 2.0's. It proves each new netlist against the new
-RTL instead. `make unit-lockstep-cases` shows each bench failing on altered
-copies of the RTL.
+After a reset in mid-traffic a circular buffer returns its stale words in
+another order than the shift register, and they reach the IFFT's outputs
+only while `out_valid` is low, where doc/specification.rst now gives those
+outputs as undefined. `make unit-lockstep-cases` and `make
+formal-delay-cases` show each bench and the proof failing on altered copies
+(read pointer one word ahead, pointer without reset, word gate on the wrong
+pointer value, and more). The change was reviewed by a reader who had only
+the requirements and the plan; the findings and the test for each are in
+doc/design_review.rst (Review of the delay-line change).
 
 Open, with the reason for each:
 
-- 191 enable bits in 43 register words keep their multiplexer, each listed
-  with its reason in `tests/cases/clock_gates/ungated.txt`: 147 bits of
-  `clk_ring` (their reset passes the ring reset's bypass, whose `test_mode`
-  synthesis can time on one clock only, and `clk_core` gains more), 41
-  core bits that synthesis keeps at any group size, and 3 bits in sets
-  smaller than it gates. `make check-clock-gates` fails on any other
-  ungated word (runs/memory-gating.rst, Ungated words).
-- The IFFT's delay lines in flip-flops (2,880 flip-flops, 4.4 mW) stay
-  shift registers. A circular buffer's pointer restarts at a reset, so it
-  could not match release 2.0 cycle by cycle after a reset in mid-traffic
-  (runs/memory-gating.rst, Delay lines in flip-flops).
+- Global routing ends 56 tracks over on 56 edges (first route 72), so the
+  target of no overflow before detailed routing is missed. Every edge is
+  one track over, in M6's reserve over the inner grid memories, where M6 is
+  the one layer along x, and at the east pair's mouth, with tracks free.
+  Detailed routing ends with 0 violations. Release 2.1 ended at 243. A
+  reserve kept outside the memories only gave 423 at the first route and
+  was taken back (runs/route-pinch.rst).
+- 199 enable bits in 44 register words keep their multiplexer, each listed
+  with its cause in `tests/cases/clock_gates/ungated.txt`: 146 bits of
+  `clk_ring` whose reset passes the ring reset's bypass, whose `test_mode`
+  is timed to `clk_core` only; the 41 core bits, whose reset synthesis keeps
+  as a clear apart from the enable and takes from the core reset bypass
+  cell, so that no gate stands behind it; `u_ring_node.ready`, a set of one
+  bit; 3 bits in sets under the minimum; and `u_strobe.strobe_count` (8
+  bits), gated in release 2.1, which synthesis now counts among the small
+  sets, for a reason not traced. The 41 core bits and `ready` were read
+  from the synthesis's own notes and none could be gated, so the list did
+  not shrink. `make check-clock-gates` fails on any other ungated word.
+- Hold buffers stay on the IFFT's 256x256 memory (73), whose write
+  registers share the pair's unit gate with about 1,000 others that have no
+  setup slack for a delay, and on the ingress registers behind `s_axis`.
 - Three mutants of the sign-off's draw survive, all in the memory
   wrappers: the output register's `read_done` stuck at 1 in a grid memory's
   wrapper and, in the control draw, in the 256x128 line's, and the 128x64
-  register file's write gate enabled in every cycle. A fourth, a grid
-  memory's gate enabled in every cycle, is set aside by the sign-off. Each
-  leaves every port unchanged and costs only power, since the output
-  register is read only after a read and an edge without an access changes
-  no memory. The memory wrapper bench catches all four (`make unit-sram`,
-  runs/memory-gating.rst, Mutants). The bars are met at 28 of 30 and 19 of
-  20.
+  register file's write gate enabled in every cycle. Each leaves every port
+  unchanged and costs only power. The memory wrapper bench catches all of
+  them (`make unit-sram`, runs/memory-gating.rst, Mutants). The bars are met
+  at 28 of 30 and 19 of 20.
 - The sign-off's mutant chain misreads a variable part-select into a wide
   word, so `cfr_cancel` writes its grid word by constant slot indices
   (runs/mutants-part-select.rst).
-- The DRC deck reports 87,701 markers in 12 rules that stock blocks break
+- The DRC deck reports 84,308 markers in 12 rules that stock blocks break
   too, which the sign-off does not judge (runs/drc-markers.rst gives their
-  causes on release 1.0). The grid's V6 markers would need narrower M7
-  straps, which change the supply pins and crowd M6, so they stay.
+  causes on release 1.0).
+- The power figures rest on activity without cell delays, so glitches in
+  the delay lines' decode and multiplexer are not counted, and the word
+  gates' test enables stuck at 1 cannot be found by stuck-at patterns,
+  for which the project has no pattern generation.
+- Scan chains 2 to 7 now have odd lengths, so their data leaves `scan_out`
+  inverted (doc/integration.rst, Scan).
 - The spare flip-flops have their clocks tied off and lie in no scan chain,
   and `scripts/spare_list.py` fails once a fix uses a spare cell, so a
   metal-only change updates that listing with its fix.
@@ -119,7 +133,8 @@ Open, with the reason for each:
 
 | Release | Commit | What it is | Verdict of its clean run | How to build |
 |---|---|---|---|---|
-| 2.1 | 2901091 | memory clock gates, output registers loaded after reads, folded resets gated | `SIGNOFF PASS`, 28 passed | `make signoff` |
+| 2.2 | f860cc1 | the IFFT's short delay lines as gated circular buffers, word registers beside the grid memories, memory write registers clocked after their memory | `SIGNOFF PASS`, 28 passed | `make signoff` |
+| 2.1 | 2901091 | memory clock gates, output registers loaded after reads, folded resets gated | `SIGNOFF PASS`, 28 passed | `git checkout 2901091 && make signoff` (runs/release-2.1.rst) |
 | 2.0 | 19a3bf3 | release 1.2's function built anew, clock gating by enable, spare cells | `SIGNOFF OPEN`, power goal | `git checkout 19a3bf3 && make signoff` (runs/release-2.0.rst) |
 | 1.2 | 5ed98b9 | the timed activation spliced into the release 1.0 layout again | `SIGNOFF OPEN`, `equiv` of the change | `git checkout 5ed98b9 && make signoff` (runs/release-1.2.rst) |
 | 1.1 | 1e290c2 | the timed activation as an ECO on the release 1.0 layout | `SIGNOFF OPEN`, `equiv` of the change | `git checkout 1e290c2 && make signoff` (runs/release-1.1.rst) |
@@ -131,37 +146,40 @@ longer the RTL. A checkout of release 2.0 passes the sign-off's `lock` check
 against it (`LOCK PASS`, 55 files), while a checkout of 1.0 to 1.2 passes it
 only with the locked limits of its own time beside it, and the records give
 the verdicts of their own runs. Release 1.2's open `equiv` item stays in
-runs/equiv-choices.rst as it was. Releases 2.0 and 2.1 prove their function
-against their own synthesis.
+runs/equiv-choices.rst as it was. Releases 2.0 to 2.2 prove their function
+against their own synthesis. `make unit-lockstep` and `make formal-delay`
+take release 2.1's units from commit 2901091 at run time.
 
 ## Targets and results
 
-Release 2.1's figures are from its clean run (runs/release-2.1.rst) and
-release 2.0's from its own (runs/release-2.0.rst).
+Release 2.2's figures are from its clean run (runs/release-2.2.rst) and
+release 2.1's from its own (runs/release-2.1.rst).
 
-| Target | Limit | Release 2.0 | Release 2.1 | Source |
+| Target | Limit | Release 2.1 | Release 2.2 | Source |
 |---|---|---|---|---|
-| Setup slack, SS, both modes | >= 0 | 33.5 ps | 91.6 ps | sign-off `slack` |
-| Hold slack, SS and FF | >= 0 | 9.7 ps | 9.6 ps | sign-off `slack` |
-| Clock insertion, SS, every sink, gated ones and memory pins included | <= 350 ps | 304.2 ps | 304.8 ps | `scripts/check_insertion.py` |
-| Gate enables, setup at SS and hold at FF | >= 0 | 168.5 ps, 60.1 ps | 92.7 ps, 51.6 ps | `flow/report_gates.tcl` |
-| Memory inputs, hold at FF | >= 0 | not reported | 18.1 ps | `flow/report_gates.tcl` |
-| Static IR drop per rail, all 16 heights | <= 2% | 1.54% (VDD, instance 0) | 0.93% (VDD, instance 0); release 2.2 layout 0.89% (VDD, instance 0) | `make ir-column`, runs/release-2.1.rst |
-| Static IR drop, committed feed points | <= 2% | 1.55% (VSS) | 0.94% (VSS) | sign-off `ir` |
+| Setup slack, SS, both modes | >= 0 | 91.6 ps | 31.3 ps | sign-off `slack` |
+| Hold slack, SS and FF | >= 0 | 9.6 ps | 9.8 ps | sign-off `slack` |
+| Clock insertion, SS, every sink, gated ones and memory pins included | <= 350 ps | 304.8 ps | 330.5 ps | `scripts/check_insertion.py` |
+| Gate enables, setup at SS and hold at FF | >= 0 | 92.7 ps, 51.6 ps | 171.6 ps, 47.4 ps | `flow/report_gates.tcl` |
+| Memory inputs, hold at FF | >= 0 | 18.1 ps | 18.0 ps | `flow/report_gates.tcl` |
+| Static IR drop per rail, all 16 heights | <= 2% | 0.93% (VDD, instance 0) | run outside CI, see runs/release-2.2.rst | `make ir-column` |
+| Static IR drop, committed feed points | <= 2% | 0.94% (VSS) | 0.90% (VSS) | sign-off `ir` |
 | Symbol throughput | <= 37,900 cycles | 36,862 cycles | 36,862 cycles | bench `+test=workload` |
 | Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | 36,861 cycles | bench, all runs |
-| SLVT share of cells | <= 25% | 7.42% | 10.39% | `scripts/check_slvt.py` |
-| Liberty views against routed timing, every arc | <= 10 ps | 1.2 ps | 0.9 ps | `scripts/check_views.py` |
-| Strobe and ring between abutted instances | >= 0 | setup 541.8 ps, hold 57.1 ps | setup 530.7 ps, hold 51.9 ps | `scripts/check_column.py` |
-| Scan shift through every chain | passes | 8 chains, 14,327 flops | 8 chains, 14,336 flops | `scripts/check_scan.py` |
+| SLVT share of cells | <= 25% | 10.39% | 8.05% | `scripts/check_slvt.py` |
+| Liberty views against routed timing, every arc | <= 10 ps | 0.9 ps | 0.8 ps | `scripts/check_views.py` |
+| Strobe and ring between abutted instances | >= 0 | setup 530.7 ps, hold 51.9 ps | setup 484.0 ps, hold 57.2 ps | `scripts/check_column.py` |
+| Scan shift through every chain | passes | 8 chains, 14,336 flops | 8 chains, 14,356 flops | `scripts/check_scan.py` |
 | Four-state reset, RTL and final netlist | no unknown | 0 of 10,238 samples each | 0 of 10,238 samples each | `scripts/check_reset_x.py` |
-| Gates' test enable on `scan_en` | every gate | 754 of 754 | 858 of 858 | `scripts/check_clock_gates.py` |
-| Enable bits behind a gate from an enable | every group of 2 or more | 4,554 of 5,181 (627 listed) | 6,446 of 6,637 (191 listed) | `scripts/check_clock_gates.py` |
-| Memory clock pins behind their own gate | every pin | 0 of 11 | 11 of 11 | `scripts/insertion_branches.py` |
+| Gates' test enable on `scan_en` | every gate | 858 of 858 | 931 of 931 | `scripts/check_clock_gates.py` |
+| Enable bits behind a gate from an enable | every group of 2 or more | 6,446 of 6,637 (191 listed) | 6,438 of 6,637 (199 listed) | `scripts/check_clock_gates.py` |
+| Memory clock pins behind their own gate | every pin | 11 of 11 | 11 of 11 | `scripts/insertion_branches.py` |
 | Pins, pin order, outline, notch as release 1.0 | equal | 118 pins, 117 pin-order lines equal | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, `scripts/check_notch.py` |
 | Spare cells | about 1% | 539 cells in 49 clusters | 539 cells in 49 clusters | `scripts/spare_list.py` |
-| Power, workload at TT | <= 48.0 mW (goal) | 65.6 mW | 44.0 mW | sign-off `power`, `goals` |
-| Cells | about 50,000 | 50,560 synthesized, 56,688 routed | 50,453 synthesized, 56,605 routed | sign-off `size`, `scripts/check_slvt.py` |
+| Global routing overflow before detailed routing | none | 243 tracks | 56 tracks (missed) | the router's log |
+| Hold buffers | as few as the cause allows | 1,865 | 699 | `make hold-count` |
+| Power, workload at TT | <= 41.0 mW (goal; 48.0 for release 2.1) | 44.0 mW | 39.5 mW | sign-off `power`, `goals` |
+| Cells | about 50,000 | 50,453 synthesized, 56,605 routed | 49,616 synthesized, 55,407 routed | sign-off `size`, `scripts/check_slvt.py` |
 | Outline | 51,200.3 um2 | 51,200 um2 | 51,200 um2 | sign-off `goals` |
 
 ## Layout of the repository
@@ -187,14 +205,16 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper and activation unit benches, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.0, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper and activation unit benches, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
 | `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
 | `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
 | `make unit-sram unit-sram-cases` | the memory wrappers' clock edges and held output word, and the bench on the four altered copies of the surviving mutants |
-| `make unit-lockstep unit-lockstep-cases` | release 2.0's grid buffer, delay lines and IFFT beside the current ones, and the benches on altered copies |
+| `make unit-lockstep unit-lockstep-cases` | release 2.1's grid buffer, delay lines and IFFT (from commit 2901091) beside the current ones, and the benches on altered copies |
+| `make formal-delay formal-delay-cases` | each circular delay line proved equal to release 2.1's shift register by k-induction, and the proof on altered copies |
+| `make line-power` | each delay line synthesized alone as a shift register and as a circular buffer, with its power on random data (runs/delay-lines.rst) |
 | `make check-pins check-pins-cases` | LEF pins and pin order against release 1.0's record, and on two altered copies |
 | `make check-spares`, `make spare-list` | the spare cells against doc/spare_cells.rst, and that listing written again |
 | `make equiv-synth equiv-place equiv-final` | equivalence of each netlist with the RTL |
