@@ -63,10 +63,12 @@ The changed unit is proved equal to release 2.1's as follows.
 After a reset in mid-traffic a circular buffer returns its stale words in
 another order than the shift register, and they reach the IFFT's outputs
 only while `out_valid` is low, where doc/specification.rst now gives those
-outputs as undefined. `make unit-lockstep-cases` and `make
-formal-delay-cases` show each bench and the proof failing on altered copies
-(read pointer one word ahead, pointer without reset, word gate on the wrong
-pointer value, and more). The change was reviewed by a reader who had only
+outputs as undefined. `make unit-lockstep-cases` shows each bench failing
+on altered copies (read pointer one word ahead, pointer without reset, word
+gate on the wrong pointer value, and more). `make formal-delay-cases` finds
+a counterexample on three of its four altered copies; the fourth, a pointer
+without reset, proves, since the delay does not depend on the pointer's
+start, and the four-state benches catch it by its unknown start. The change was reviewed by a reader who had only
 the requirements and the plan; the findings and the test for each are in
 doc/design_review.rst (Review of the delay-line change).
 
