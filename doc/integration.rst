@@ -334,9 +334,9 @@ The worst case for a rail is its first line a whole pitch above the south
 edge, because the cells and memories along that edge then hang 43.2 um from
 their nearest feed. ``signoff/cfr_power.toml`` is written for that case on
 VSS (first VDD line 21.6 um and first VSS line 43.2 um above the south
-edge), where the release 2.1 run read 0.94% on VSS. All 16 heights of the
-table were run on the release 2.1 layout (``make ir-column``,
-runs/release-2.1.rst). The worst is instance 0 on VDD at 0.93%, and every
+edge), where the release 2.2 run read 0.90% on VSS. All 16 heights of the
+table were run on the release 2.2 layout (``make ir-column``,
+runs/release-2.2.rst). The worst is instance 0 on VDD at 0.89%, and every
 height passes on both rails. The chip grid's own drop comes on top
 of these figures.
 

@@ -147,14 +147,38 @@ below 25 gates of memory write registers (runs/hold-by-class.rst).
 IR drop at the 16 heights
 -------------------------
 
-``make ir-column`` runs on the development build of the same final DEF
-(4a59f513); its figures are added here when it ends.
+``scripts/ir_column.py``, the script behind ``make ir-column``, ran the
+sign-off's power and IR checks once for each of the 16 heights of
+doc/integration.rst, three runs of two threads side by side, from 19:26 to
+20:25 UTC, beside the release run and CI. It ran on the development build
+of the same inputs, whose final DEF (``4a59f513...``) is this run's. Every
+height passes on both rails:
+
+.. code-block:: text
+
+     k  edge um VDD line um VSS line um   VDD %  VDD mV   VSS %  VSS mV power mW  ir
+     0    0.000      43.200      21.600   0.891    6.23   0.405    2.84    39.46  pass
+     6   23.760      19.440      41.040   0.380    2.66   0.834    5.84    39.46  pass
+    13   22.680      20.520      42.120   0.377    2.64   0.858    6.01    39.46  pass
+   worst VDD: 0.891 % (6.23 mV, at most 2 %) at k = 0, VDD line 43.200 um, u_ifft.g_pair[2]...u_sram.u_macro (162.184, 16.08)
+   worst VSS: 0.858 % (6.01 mV, at most 2 %) at k = 13, VDD line 20.520 um, u_ifft.g_pair[2]...u_sram.u_macro (162.184, 16.08)
+
+On the other 13 heights no rail exceeds 0.76%. Release 2.1's worst was
+0.93% (VDD, instance 0).
 
 CI
 --
 
-``bash .ci/run`` runs on a clean clone of the records after ``f860cc1``;
-its result is added here when it ends.
+``bash .ci/run`` on a clean clone of ``7cf3914`` (the release records
+after ``f860cc1``) with an empty ``HOME`` and the locked limits beside it
+passed its 17 steps in 9.5 minutes (19:56 to 20:06 UTC), beside the IR
+runs: the model and the cases, the lock, design, bench, coverage and
+mutants, the order, column, register file, memory wrapper and activation
+benches, the lockstep benches and their altered copies, the delay-line
+proofs and their altered copies, the flow through placement, the
+placed-design check, the clock gate check and its altered inputs, the
+placed netlist's equivalence with the RTL, ``signoff run --early``, the
+floorplan check and scan shift.
 
 Not run
 -------
