@@ -125,6 +125,13 @@ are circular buffers (runs/delay-lines.rst). The first two rows are release
        region, at the global route stage only (taken back)
      - 423 on 177 edges
      - 96 on 87 edges
+   * - M6 reserve a twentieth everywhere, at the global route stage only
+       (trial on the release's clock tree database)
+     - 55 on 53 edges
+     - 26 on 26 edges
+   * - M6 without reserve, at the global route stage only (trial)
+     - 50 on 44 edges
+     - 11 on 11 edges
 
 The read return moved away from the east mouth gave more overflow, not
 less. Its cells combine the east pair's two read words with the west pair's
@@ -188,6 +195,15 @@ it was taken back. The count at the end of the stage also depends on the
 repairs: commit ``6e1a6a7`` ended at 17 after 1,697 hold buffers were put
 in and their nets routed again, and release 2.2 at 56 after 183. Detailed
 routing ends with 0 violations.
+
+Without any reserve on M6 the first route still ends 50 tracks over, now
+on M2 and M4 in the two top rows of gcells, the 1.3 um strip between the
+grid memories' north edge (y = 189.84 um) and the die's edge, where the
+crossing wires take the layers along x that the memories obstruct below. So the wires that
+cross the inner memories along x need more than M6 over them and that
+strip give after their reserves; no reserve setting alone removes the
+overflow. These two trials were judged at global routing only and were
+not taken into the release.
 
 What stays
 ----------

@@ -222,7 +222,7 @@ the installed `signoff` command, which is its sign-off.
 | `make equiv-synth equiv-place equiv-final` | equivalence of each netlist with the RTL |
 | `make report-gates` | the gates' and memories' enable timing, insertion by branch, the power by group of cells |
 | `make hold-count` | the hold buffers of each repair by mode and path class, and the clocks of the scan steps that took them (runs/hold-by-class.rst) |
-| `make ir-column` | the static IR drop at the 16 heights of the column, outside CI (about two hours) |
+| `make ir-column` | the static IR drop at the 16 heights of the column, outside CI (an hour with three runs side by side) |
 | `make floorplan-picture picture` | `doc/floorplan.png` and `doc/layout.png` from the final DEF |
 | `make cases` | the test cases from the reference model |
 
