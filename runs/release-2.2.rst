@@ -178,7 +178,8 @@ benches, the lockstep benches and their altered copies, the delay-line
 proofs and their altered copies, the flow through placement, the
 placed-design check, the clock gate check and its altered inputs, the
 placed netlist's equivalence with the RTL, ``signoff run --early``, the
-floorplan check and scan shift.
+floorplan check and scan shift. Again on ``604c13e`` (records after ``7cf3914``),
+with nothing else running: 17 passed in 10.4 minutes.
 
 Not run
 -------

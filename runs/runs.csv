@@ -58,3 +58,4 @@ grt-release-2.2,f860cc1,grt,26.1,0.0,5.3,56,,,
 release-2.2,f860cc1,signoff,31.3,0.0,9.8,0,84308,26446,55407
 ci-release-2.2,7cf3914,ci,,,,,,,
 ir-column-2.2,f860cc1,ir-column,,,,,,,
+ci-records-2.2,604c13e,ci,,,,,,,
