@@ -256,7 +256,7 @@ signoff: $(VIEWS)/cfr.lef
 		echo $$? > build/signoff/cfr.status
 	tail -n 3 build/signoff/cfr.log
 	$(MAKE) --no-print-directory -k check check-place check-layout checks check-pins check-pins-cases \
-		check-clock-gates check-clock-gates-cases check-spares equiv-final report-gates \
+		check-clock-gates check-clock-gates-cases check-spares equiv-final report-gates unit-excess \
 		CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
 	test "$$(cat build/signoff/cfr.status)" = 0
 

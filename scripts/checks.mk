@@ -84,6 +84,42 @@ unit-sram-cases:
 unit-activation:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
 
+# the excess table against its generator, and the excess unit at P = 2, 3 and 4 against the
+# reference model with every table entry indexed by a peak
+EXCESS_WORK = build/unit/excess
+EXCESS_RUN = FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_loop.sh
+
+unit-excess:
+	$(EXCESS_RUN) --work $(EXCESS_WORK)/runs --only table --only excess
+
+# entry 200 raised by one in a copy of the RTL, which the bench must catch at each P in both
+# simulators, and entry 100 raised by one in a copy of the generated table, which the comparison
+# must refuse
+EXCESS_ALTERED = $(EXCESS_WORK)/altered
+EXCESS_FAILED = [0-9]+ lists, [1-9][0-9]* mismatches$$
+
+unit-excess-cases:
+	rm -rf $(EXCESS_ALTERED)
+	mkdir -p $(EXCESS_ALTERED)/table
+	cp -r rtl $(EXCESS_ALTERED)/entry
+	sed -i "s/8'd200: factor = 8'd192;/8'd200: factor = 8'd193;/" $(EXCESS_ALTERED)/entry/cfr_excess_rom.sv
+	test $$(diff rtl/cfr_excess_rom.sv $(EXCESS_ALTERED)/entry/cfr_excess_rom.sv | grep -c '^[<>]') -eq 2
+	python3 scripts/gen_excess_rom.py --output $(EXCESS_ALTERED)/generated.sv
+	sed "s/8'd100: factor = 8'd166;/8'd100: factor = 8'd167;/" $(EXCESS_ALTERED)/generated.sv \
+		> $(EXCESS_ALTERED)/table/cfr_excess_rom.sv
+	test $$(diff $(EXCESS_ALTERED)/generated.sv $(EXCESS_ALTERED)/table/cfr_excess_rom.sv | grep -c '^[<>]') -eq 2
+	! $(EXCESS_RUN) --rtl $(EXCESS_ALTERED)/entry --work $(EXCESS_ALTERED)/entry/runs --only excess \
+		> $(EXCESS_ALTERED)/entry.log
+	! $(EXCESS_RUN) --rtl $(EXCESS_ALTERED)/table --work $(EXCESS_ALTERED)/table/runs --only table \
+		> $(EXCESS_ALTERED)/table.log
+	grep -hE '^(excess_tb P=|FAIL|[0-9]+ passed)' $(EXCESS_ALTERED)/entry.log $(EXCESS_ALTERED)/table.log
+	test $$(grep -cE '^excess_tb P=[234]: $(EXCESS_FAILED)' $(EXCESS_ALTERED)/entry.log) -eq 6
+	grep -q '^0 passed, 6 failed$$' $(EXCESS_ALTERED)/entry.log
+	grep -q '^FAIL excess table matches scripts/gen_excess_rom.py' $(EXCESS_ALTERED)/table.log
+	grep -q '^0 passed, 1 failed$$' $(EXCESS_ALTERED)/table.log
+	@echo "excess cases: pass"
+.PHONY: unit-excess unit-excess-cases
+
 # release 2.1's delay lines, memory wrappers and the units above them, run beside the working
 # ones cycle by cycle
 LOCKSTEP_RELEASE = 2901091

@@ -41,6 +41,7 @@ step column make unit-column
 step regfile make unit-regfile
 step sram make unit-sram unit-sram-cases
 step activation make unit-activation
+step excess make unit-excess unit-excess-cases
 step lockstep make unit-lockstep unit-lockstep-cases
 step formal make formal-delay formal-delay-cases
 step place make place

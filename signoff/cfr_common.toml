@@ -54,7 +54,7 @@ output_ns = [0.0, 0.376]
 
 [[coverage.exclude]]
 module = "cfr_excess_rom"
-reason = "constant table; the cases index only the entries their peaks reach, and tests/unit/loop_tb checks all 256 entries against the reference model"
+reason = "constant table, which the cases index only where their peaks reach. make unit-excess, run by make ci and make signoff, compares rtl/cfr_excess_rom.sv with the output of scripts/gen_excess_rom.py and runs tests/unit/excess_tb.sv, which indexes all 256 entries at P = 2, 3 and 4 and checks the coefficients bit-exactly against the reference model. A change of one in any entry alters a checked coefficient"
 
 [[coverage.exclude]]
 module = "cfr_twiddle_rom"

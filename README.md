@@ -207,12 +207,13 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper and activation unit benches, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper and activation unit benches, the excess table against its generator and the excess unit against the reference model, and that bench's altered inputs, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
 | `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
 | `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
+| `make unit-excess unit-excess-cases` | `rtl/cfr_excess_rom.sv` against the output of `scripts/gen_excess_rom.py`, and `tests/unit/excess_tb.sv` at P = 2, 3 and 4 with every table entry indexed, checked against the reference model; the bench on a copy with one entry raised by one and the comparison on an altered generated table, each of which must fail. `make signoff` runs `unit-excess` too |
 | `make unit-sram unit-sram-cases` | the memory wrappers' clock edges and held output word, and the bench on the four altered copies of the surviving mutants |
 | `make unit-lockstep unit-lockstep-cases` | release 2.1's grid buffer, delay lines and IFFT (from commit 2901091) beside the current ones, and the benches on altered copies |
 | `make formal-delay formal-delay-cases` | each circular delay line proved equal to release 2.1's shift register by k-induction, and the proof on altered copies |
