@@ -148,7 +148,14 @@ longer the RTL. A checkout of release 2.0 passes the sign-off's `lock` check
 against it (`LOCK PASS`, 55 files), while a checkout of 1.0 to 1.2 passes it
 only with the locked limits of its own time beside it, and the records give
 the verdicts of their own runs. Release 1.2's open `equiv` item stays in
-runs/equiv-choices.rst as it was. Releases 2.0 to 2.2 prove their function
+runs/equiv-choices.rst as it was. The metal change of releases 1.1 and 1.2
+stays in the tree as it was at commit 5ed98b9, where it runs: the patch
+`eco/activation.patch`, the scripts `flow/eco_function.tcl`,
+`flow/eco_patch.py` and `flow/eco_frozen.py`, the configurations
+`signoff/cfr_activation.toml` and `signoff/cfr_activation_frozen.toml`, and
+the synthesis files in `tools/` that `tools/eco.mk` names. No build or CI
+step of later releases uses them (release 1.1's `flow/eco_function.tcl`
+differs, at 1e290c2). Releases 2.0 to 2.2 prove their function
 against their own synthesis. `make unit-lockstep` and `make formal-delay`
 take release 2.1's units from commit 2901091 at run time.
 
