@@ -40,6 +40,8 @@ module cfr_config_sync (
   logic                 config_request;
   logic                 config_acknowledge_ring;
   logic                 reload_ring;
+  logic                 reload_request_ring;
+  logic                 core_resetting;
   logic                 config_idle;
   logic                 config_load;
 
@@ -47,7 +49,10 @@ module cfr_config_sync (
   logic                 config_request_core;
   logic                 config_acknowledge;
   logic                 config_capture;
+  logic [1:0]           request_settle;
+  logic                 request_fresh;
   logic                 reload;
+  logic                 reload_request;
 
   // core domain: status source
   logic [23:0]          status_set;
@@ -60,6 +65,9 @@ module cfr_config_sync (
   // ring domain: status capture
   logic                 status_request_ring;
   logic                 status_acknowledge;
+  logic [1:0]           status_settle;
+  logic                 status_fresh;
+  logic                 status_capture;
 
   // crossings
   cfr_sync u_config_request_sync (
@@ -86,6 +94,13 @@ module cfr_config_sync (
     .q     (reload_ring)
   );
 
+  cfr_sync u_reload_request_sync (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (reload_request),
+    .q     (reload_request_ring)
+  );
+
   cfr_sync u_status_request_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
@@ -103,8 +118,11 @@ module cfr_config_sync (
   );
 
   // committed set and request
+  // a core in reset, or not yet seen out of it, cannot take a set, so nothing is
+  // loaded for it and a commit made meanwhile goes into its reload
+  assign core_resetting = reload_ring && !reload_request_ring;
   assign config_idle = !config_armed && !config_request && !config_acknowledge_ring;
-  assign config_load = config_idle && (commit_pending || reload_ring);
+  assign config_load = config_idle && !core_resetting && (commit_pending || reload_request_ring);
   assign commit_busy = commit_pending || reload_ring || !config_idle;
 
   always_ff @(posedge clk_ring) begin
@@ -141,18 +159,27 @@ module cfr_config_sync (
   end
 
   // snapshot capture
-  assign config_capture = config_request_core && !config_acknowledge;
+  // a request already high when the core leaves reset was loaded before it, so it
+  // is acknowledged without a capture; only a request seen low first is taken
+  assign config_capture = config_request_core && !config_acknowledge && request_fresh;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       config_acknowledge <= 1'b0;
+      request_settle <= 2'b00;
+      request_fresh <= 1'b0;
       reload <= 1'b1;
+      reload_request <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_reload <= 1'b0;
       {cfg_timed, cfg_count, cfg_iterations, cfg_weight_16qam, cfg_weight_qpsk, cfg_weight_unused,
        cfg_threshold} <= DEFAULT_SET;
     end else begin
+      request_settle <= {request_settle[0], 1'b1};
+      if (request_settle[1] && !config_request_core)
+        request_fresh <= 1'b1;
       config_acknowledge <= config_request_core;
+      reload_request <= reload && !config_capture;
       cfg_valid <= config_capture;
       if (config_capture) begin
         reload <= 1'b0;
@@ -195,21 +222,29 @@ module cfr_config_sync (
   end
 
   // status capture
-  // a core reset raises the reload request, so the ring reads the cleared
-  // status from then until the core has its set again
+  // a core reset raises reload, so the ring reads the cleared status from then
+  // until the core has its set again. As for the snapshot, a request already high
+  // when the ring leaves reset carries words from before it and is not taken.
+  assign status_capture = status_request_ring && !status_acknowledge && status_fresh;
+
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       status_acknowledge <= 1'b0;
+      status_settle <= 2'b00;
+      status_fresh <= 1'b0;
       ring_status <= 8'h00;
       ring_strobe_count <= 8'h00;
       ring_symbol_count <= 8'h00;
     end else begin
+      status_settle <= {status_settle[0], 1'b1};
+      if (status_settle[1] && !status_request_ring)
+        status_fresh <= 1'b1;
       status_acknowledge <= status_request_ring;
       if (reload_ring) begin
         ring_status <= 8'h00;
         ring_strobe_count <= 8'h00;
         ring_symbol_count <= 8'h00;
-      end else if (status_request_ring && !status_acknowledge) begin
+      end else if (status_capture) begin
         {ring_symbol_count, ring_strobe_count, ring_status} <= status_set;
       end
     end

@@ -47,6 +47,7 @@ module cfr_ring_node (
   logic       target_read;
   logic [7:0] address;
   logic       ready;
+  logic       node_ready;
 
   logic       header;
   logic [1:0] beat;
@@ -68,7 +69,10 @@ module cfr_ring_node (
       beat = previous_beat + 2'd1;
   end
 
-  assign access = ring_in_valid && beat == BEAT_DATA && target && ready;
+  // the synchronized reset asserts between edges and clears ready only at the next one
+  assign node_ready = ready && rst_n;
+
+  assign access = ring_in_valid && beat == BEAT_DATA && target && node_ready;
   assign write = access && !target_read;
   assign commit_write = write && (address == ADDRESS_COMMIT || address == ADDRESS_COMMIT_AT);
 
@@ -97,7 +101,7 @@ module cfr_ring_node (
     if (header && ring_in_data[7:6] == PENDING) begin
       if (ring_in_data[3:0] != 4'd0)
         forward_data[3:0] = ring_in_data[3:0] - 4'd1;
-      else if (ready)
+      else if (node_ready)
         forward_data[7:6] = DONE;
       else
         forward_data[7:6] = REFUSED;
@@ -113,7 +117,7 @@ module cfr_ring_node (
     ring_out_valid <= ring_in_valid;
     ring_out_data <= forward_data;
     if (header) begin
-      target <= ring_in_data[7:6] == PENDING && ring_in_data[3:0] == 4'd0 && ready;
+      target <= ring_in_data[7:6] == PENDING && ring_in_data[3:0] == 4'd0 && node_ready;
       target_read <= ring_in_data[5];
     end
     if (ring_in_valid && beat == BEAT_ADDRESS)

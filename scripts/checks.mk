@@ -84,6 +84,57 @@ unit-sram-cases:
 unit-activation:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
 
+# the bench on copies of the RTL with release 2.2's ring node, crossing or both, each of which must
+# fail in every seed in the reset cases that its files answer for, and in no other group
+ACTIVATION_RELEASE = f860cc1
+ACTIVATION_ALTERED = build/unit/activation/altered
+ACTIVATION_RUN = FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
+ACTIVATION_FAILED = [0-9]+ checks, [1-9][0-9]* failed$$
+ACTIVATION_CLEAN = [0-9]+ checks, 0 failed$$
+ACTIVATION_EARLIER = (strobe stage|instance)
+ACTIVATION_NODE = (ring reset at a frame|short ring reset)
+ACTIVATION_CROSSING = (commit in a core reset|status after a ring reset)
+
+unit-activation-cases:
+	rm -rf $(ACTIVATION_ALTERED)
+	mkdir -p $(ACTIVATION_ALTERED)
+	cp -r rtl $(ACTIVATION_ALTERED)/release
+	cp -r rtl $(ACTIVATION_ALTERED)/ring-node
+	cp -r rtl $(ACTIVATION_ALTERED)/crossing
+	git show $(ACTIVATION_RELEASE):rtl/cfr_ring_node.sv > $(ACTIVATION_ALTERED)/release/cfr_ring_node.sv
+	git show $(ACTIVATION_RELEASE):rtl/cfr_config_sync.sv > $(ACTIVATION_ALTERED)/release/cfr_config_sync.sv
+	git show $(ACTIVATION_RELEASE):rtl/cfr_ring_node.sv > $(ACTIVATION_ALTERED)/ring-node/cfr_ring_node.sv
+	git show $(ACTIVATION_RELEASE):rtl/cfr_config_sync.sv > $(ACTIVATION_ALTERED)/crossing/cfr_config_sync.sv
+	test $$(diff -rq rtl $(ACTIVATION_ALTERED)/release | wc -l) -eq 2
+	test $$(diff -rq rtl $(ACTIVATION_ALTERED)/ring-node | wc -l) -eq 1
+	test $$(diff -rq rtl $(ACTIVATION_ALTERED)/crossing | wc -l) -eq 1
+	! $(ACTIVATION_RUN) --rtl $(ACTIVATION_ALTERED)/release --work $(ACTIVATION_ALTERED)/release/runs \
+		> $(ACTIVATION_ALTERED)/release.log
+	! $(ACTIVATION_RUN) --rtl $(ACTIVATION_ALTERED)/ring-node --work $(ACTIVATION_ALTERED)/ring-node/runs \
+		> $(ACTIVATION_ALTERED)/ring-node.log
+	! $(ACTIVATION_RUN) --rtl $(ACTIVATION_ALTERED)/crossing --work $(ACTIVATION_ALTERED)/crossing/runs \
+		> $(ACTIVATION_ALTERED)/crossing.log
+	grep -E '^activation_tb: .*: $(ACTIVATION_FAILED)' $(ACTIVATION_ALTERED)/*/runs/seed1.log
+	test $$(cat $(ACTIVATION_ALTERED)/*/runs/seed*.log | grep -cE '^activation_tb: [0-9]+ passed, [1-9][0-9]* failed$$') -eq 9
+	test $$(cat $(ACTIVATION_ALTERED)/release/runs/seed*.log \
+		| grep -cE '^activation_tb: ($(ACTIVATION_NODE)|$(ACTIVATION_CROSSING)): $(ACTIVATION_FAILED)') -eq 12
+	test $$(cat $(ACTIVATION_ALTERED)/ring-node/runs/seed*.log \
+		| grep -cE '^activation_tb: $(ACTIVATION_NODE): $(ACTIVATION_FAILED)') -eq 6
+	test $$(cat $(ACTIVATION_ALTERED)/ring-node/runs/seed*.log \
+		| grep -cE '^activation_tb: $(ACTIVATION_CROSSING): $(ACTIVATION_CLEAN)') -eq 6
+	test $$(cat $(ACTIVATION_ALTERED)/crossing/runs/seed*.log \
+		| grep -cE '^activation_tb: $(ACTIVATION_CROSSING): $(ACTIVATION_FAILED)') -eq 6
+	test $$(cat $(ACTIVATION_ALTERED)/crossing/runs/seed*.log \
+		| grep -cE '^activation_tb: $(ACTIVATION_NODE): $(ACTIVATION_CLEAN)') -eq 6
+	test $$(cat $(ACTIVATION_ALTERED)/*/runs/seed*.log \
+		| grep -cE '^activation_tb: $(ACTIVATION_EARLIER): $(ACTIVATION_CLEAN)') -eq 18
+	@echo "activation cases: pass"
+
+# four ring nodes with the crossing on the first, in both simulators
+unit-ring:
+	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_ring.sh
+.PHONY: unit-activation-cases unit-ring
+
 # the excess table against its generator, and the excess unit at P = 2, 3 and 4 against the
 # reference model with every table entry indexed by a peak
 EXCESS_WORK = build/unit/excess

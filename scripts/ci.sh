@@ -40,7 +40,8 @@ step order make unit-order
 step column make unit-column
 step regfile make unit-regfile
 step sram make unit-sram unit-sram-cases
-step activation make unit-activation
+step activation make unit-activation unit-activation-cases
+step ring make unit-ring
 step excess make unit-excess unit-excess-cases
 step lockstep make unit-lockstep unit-lockstep-cases
 step formal make formal-delay formal-delay-cases

@@ -5,10 +5,12 @@ module activation_tb;
 
   localparam logic [1:0] PENDING = 2'd0;
   localparam logic [1:0] DONE = 2'd1;
+  localparam logic [1:0] REFUSED = 2'd2;
 
   localparam logic [7:0] ADDRESS_COMMIT = 8'h07;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
   localparam logic [7:0] ADDRESS_STROBE_COUNT = 8'h09;
+  localparam logic [7:0] ADDRESS_SYMBOL_COUNT = 8'h0A;
   localparam logic [7:0] ADDRESS_COMMIT_AT = 8'h0B;
 
   localparam logic [7:0] STATUS_DEFAULT = 8'h10;
@@ -45,17 +47,28 @@ module activation_tb;
     logic [7:0] data;
   } frame_t;
 
-  // checks
-  int passes = 0;
-  int failures = 0;
-  int mismatches = 0;
+  // checks, counted by group for the closing lines
+  int    passes = 0;
+  int    failures = 0;
+  int    mismatches = 0;
+  string group = "strobe stage";
+  string groups [$];
+  int    group_checks [string];
+  int    group_failures [string];
 
   function automatic void check(input bit condition, input string what);
+    if (!group_checks.exists(group)) begin
+      groups.push_back(group);
+      group_checks[group] = 0;
+      group_failures[group] = 0;
+    end
+    group_checks[group]++;
     if (condition) begin
       passes++;
     end else begin
       failures++;
-      if (failures < 80)
+      group_failures[group]++;
+      if (group_failures[group] <= 40)
         $display("%0t activation_tb: FAIL %s", $time, what);
     end
   endfunction
@@ -317,6 +330,7 @@ module activation_tb;
   wire         block_late;
   wire  [7:0]  block_count;
   wire  [7:0]  block_status = {block_set_timed, block_late, block_pending, block_default, 4'h0};
+  wire  [7:0]  block_symbol_count;
 
   cfr_reset_sync u_ring_reset (
     .clk         (clk_ring),
@@ -381,7 +395,7 @@ module activation_tb;
     .cfg_iterations       (cfg_iterations),
     .core_status          (block_status),
     .core_strobe_count    (block_count),
-    .core_symbol_count    (8'h00)
+    .core_symbol_count    (block_symbol_count)
   );
 
   cfr_strobe u_strobe (
@@ -415,6 +429,76 @@ module activation_tb;
   wire [SET_WIDTH-1:0] cfg_set = {cfg_iterations, cfg_weight_16qam, cfg_weight_qpsk, cfg_weight_unused,
                                   cfg_threshold};
 
+  // sequencer on the instance's active set, short slot
+  logic        block_close = 1'b0;
+  logic        block_pass_done = 1'b0;
+  logic        block_excess_done = 1'b0;
+  wire         block_symbol_done;
+  wire  [23:0] block_symbol_threshold;
+  wire  [7:0]  block_symbol_weight_unused;
+  wire  [7:0]  block_symbol_weight_qpsk;
+  wire  [7:0]  block_symbol_weight_16qam;
+  wire         block_pass_start;
+  wire         block_pass_output;
+  wire         block_busy;
+
+  cfr_sequencer #(
+    .SLOT (64)
+  ) u_block_sequencer (
+    .clk                  (clk_core),
+    .rst_n                (core_rst_n),
+    .symbol_close         (block_close),
+    .close_grid           (1'b0),
+    .close_received       (12'd3276),
+    .symbol_done          (block_symbol_done),
+    .active_threshold     (block_threshold),
+    .active_weight_unused (block_weight_unused),
+    .active_weight_qpsk   (block_weight_qpsk),
+    .active_weight_16qam  (block_weight_16qam),
+    .active_iterations    (block_iterations),
+    .threshold            (block_symbol_threshold),
+    .weight_unused        (block_symbol_weight_unused),
+    .weight_qpsk          (block_symbol_weight_qpsk),
+    .weight_16qam         (block_symbol_weight_16qam),
+    .process_grid         (),
+    .received             (),
+    .pass_start           (block_pass_start),
+    .pass_output          (block_pass_output),
+    .feed_starting        (1'b0),
+    .pass_done            (block_pass_done),
+    .tone_enable          (block_busy),
+    .tone_clear           (),
+    .ifft_active          (),
+    .ifft_out_valid       (1'b0),
+    .peak_clear           (),
+    .excess_start         (),
+    .excess_done          (block_excess_done),
+    .output_stalled       (1'b0),
+    .symbol_count         (block_symbol_count)
+  );
+
+  int block_pass_timer = 0;
+  bit block_pass_is_output = 1'b0;
+
+  always @(posedge clk_core) begin
+    block_pass_done <= 1'b0;
+    block_excess_done <= 1'b0;
+    if (block_pass_start === 1'b1) begin
+      block_pass_timer <= 10;
+      block_pass_is_output <= block_pass_output;
+    end else if (block_pass_timer > 0) begin
+      block_pass_timer <= block_pass_timer - 1;
+      if (block_pass_timer == 1) begin
+        block_pass_done <= 1'b1;
+        block_excess_done <= !block_pass_is_output;
+      end
+    end
+  end
+
+  wire [SET_WIDTH-1:0] block_symbol_set = {u_block_sequencer.iterations, block_symbol_weight_16qam,
+                                           block_symbol_weight_qpsk, block_symbol_weight_unused,
+                                           block_symbol_threshold};
+
   // references and event records, cycle k running from edge k to edge k+1
   int         core_cycle = 0;
   model_t     stage_model;
@@ -431,6 +515,8 @@ module activation_tb;
   snapshot_t  block_known [$];
   snapshot_t  block_last;
   int         block_snapshots = 0;
+  snapshot_t  block_arrived [$];
+  int         block_arrived_cycle [$];
 
   function automatic bit snapshot_known(input snapshot_t snapshot);
     foreach (block_known[k])
@@ -457,6 +543,8 @@ module activation_tb;
       block_last = '{timed: cfg_timed, at: cfg_count, set: cfg_set};
       block_snapshots++;
       block_valid_cycle = core_cycle;
+      block_arrived.push_back(block_last);
+      block_arrived_cycle.push_back(core_cycle);
       if (!snapshot_known(block_last))
         mismatch($sformatf("instance: snapshot %h timed %b A %0d was never committed", cfg_set, cfg_timed, cfg_count));
     end
@@ -1113,7 +1201,10 @@ module activation_tb;
     end
   endtask
 
+  // ring reads end on a ring edge, which the drifting core clock can meet in the same step, so the
+  // strobe is raised after a core edge to have exactly one edge sample it
   task automatic block_pulse();
+    core_step();
     block_strobe_in = 1'b1;
     core_step();
     block_strobe_in = 1'b0;
@@ -1460,8 +1551,454 @@ module activation_tb;
     check(mismatches == seen, {what, ": every cycle as the reference"});
   endtask
 
+  // a symbol closed now, with the set it must latch
+  task automatic block_symbol(input set_t expected, input string what);
+    int cycles;
+    check(block_busy === 1'b0, {what, ": sequencer idle"});
+    block_close = 1'b1;
+    core_step();
+    block_close = 1'b0;
+    core_step();
+    check(block_busy === 1'b1 && block_symbol_set === as_latched(expected),
+          $sformatf("%s: symbol latched %h, expected %h", what, block_symbol_set, as_latched(expected)));
+    cycles = 0;
+    while (block_symbol_done !== 1'b1 && cycles < 2000) begin
+      core_step();
+      cycles++;
+    end
+    check(block_symbol_done === 1'b1, {what, ": symbol done"});
+    core_wait(2);
+  endtask
+
+  function automatic bit only_active(input set_t activated [$], input int from, input set_t first, input set_t second);
+    for (int n = from; n < activated.size(); n++)
+      if (activated[n] !== first && activated[n] !== second)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [7:0] reset_byte(input logic [7:0] address);
+    return address == 8'h06 ? {5'd0, DEFAULT_SET[50:48]} : 8'(DEFAULT_SET >> (8 * address));
+  endfunction
+
+  // frame driven from now, 100 ps after an edge
+  task automatic drive_frame(input logic [7:0] header, input logic [7:0] address, input logic [7:0] data);
+    source_valid = 1'b1;
+    source_data = header;
+    @(posedge clk_ring);
+    #100;
+    source_data = address;
+    @(posedge clk_ring);
+    #100;
+    source_data = data;
+    @(posedge clk_ring);
+    #100;
+    source_valid = 1'b0;
+    source_data = 8'h00;
+  endtask
+
+  task automatic take_frame(output frame_t frame, input string what);
+    for (int wait_cycles = 0; wait_cycles < 8 && returned.size() == 0; wait_cycles++)
+      @(posedge clk_ring);
+    check(returned.size() == 1, $sformatf("%s: %0d frames came back, expected 1", what, returned.size()));
+    frame = returned.size() > 0 ? returned.pop_front() : 'x;
+  endtask
+
+  // register at a value of its own, so that a lost write and a lost read show
+  task automatic block_mark_register(input logic [7:0] address, output logic [7:0] value);
+    value = ~reset_byte(address);
+    ring_write(address, value);
+  endtask
+
+  // after a ring reset: the default set sent, and the register read back
+  task automatic block_after_ring_reset(input int arrivals, input logic [7:0] address, input logic [7:0] expected,
+                                        input string what);
+    logic [7:0] value;
+    block_wait_snapshot(arrivals, what);
+    check(!block_last.timed && block_last.set === DEFAULT_SET, {what, ": default set sent"});
+    ring_read(address, value);
+    check(value === expected, $sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // rst_ring_n asserted lead ps ahead of the edge that samples the header, or the data beat
+  task automatic block_assertion_case(input bit read, input int lead, input bit at_data);
+    logic [7:0] address;
+    logic [7:0] marked;
+    logic [7:0] data;
+    logic [7:0] header;
+    logic [7:0] expected;
+    frame_t     frame;
+    int         arrivals;
+    int         seen;
+    string      what;
+    what = $sformatf("instance, ring reset %0d ps before the %s of a %s", lead, at_data ? "data beat" : "header",
+                     read ? "read" : "write");
+    seen = mismatches;
+    address = 8'($urandom_range(5));
+    block_mark_register(address, marked);
+    data = marked ^ 8'h5A;
+    header = {PENDING, read, 5'd0};
+    arrivals = block_snapshots;
+
+    returned.delete();
+    @(posedge clk_ring);
+    #100;
+    fork
+      drive_frame(header, address, data);
+      begin
+        #((at_data ? 3 : 1) * 8 * NS - 100 - lead);
+        ring_reset_pin_n = 1'b0;
+      end
+    join
+    take_frame(frame, what);
+    expected = {at_data ? DONE : REFUSED, read, 5'd0};
+    check(frame.header === expected && frame.address === address,
+          $sformatf("%s: header %h address %h, expected %h %h", what, frame.header, frame.address, expected, address));
+    check(frame.data === data, $sformatf("%s: data beat %h, sent %h", what, frame.data, data));
+    #($urandom_range(200, 40) * NS);
+    ring_reset_pin_n = 1'b1;
+    block_after_ring_reset(arrivals, address, reset_byte(address), what);
+    check(mismatches == seen, {what, ": every cycle as the reference"});
+  endtask
+
+  // rst_ring_n pulse between two edges, header sampled 'after' cycles past the first edge after it
+  task automatic block_short_reset_case(input bit read, input int after);
+    logic [7:0] address;
+    logic [7:0] marked;
+    logic [7:0] data;
+    logic [7:0] header;
+    logic [7:0] expected;
+    frame_t     frame;
+    bit         taken;
+    int         arrivals;
+    int         seen;
+    string      what;
+    taken = after >= 3;
+    what = $sformatf("instance, %s header %0d cycles after a short ring reset", read ? "read" : "write", after);
+    seen = mismatches;
+    address = 8'($urandom_range(5));
+    block_mark_register(address, marked);
+    data = marked ^ 8'hC3;
+    header = {PENDING, read, 5'd0};
+    arrivals = block_snapshots;
+
+    returned.delete();
+    @(posedge clk_ring);
+    #100;
+    fork
+      begin
+        #($urandom_range(3000, 100));
+        ring_reset_pin_n = 1'b0;
+        #($urandom_range(3000, 100));
+        ring_reset_pin_n = 1'b1;
+      end
+      begin
+        repeat (after) @(posedge clk_ring);
+        if (after > 0)
+          #100;
+        drive_frame(header, address, data);
+      end
+    join
+    take_frame(frame, what);
+    expected = {taken ? DONE : REFUSED, read, 5'd0};
+    check(frame.header === expected && frame.address === address,
+          $sformatf("%s: header %h address %h, expected %h %h", what, frame.header, frame.address, expected, address));
+    if (read && taken)
+      check(frame.data === reset_byte(address), $sformatf("%s: read %h, expected %h", what, frame.data,
+                                                          reset_byte(address)));
+    else
+      check(frame.data === data, $sformatf("%s: data beat %h, sent %h", what, frame.data, data));
+    block_after_ring_reset(arrivals, address, !read && taken ? data : reset_byte(address), what);
+    check(mismatches == seen, {what, ": every cycle as the reference"});
+  endtask
+
+  // first snapshot after a core release, and its cycle from the release
+  task automatic block_first_after(input int arrivals, input int release_cycle, output snapshot_t first,
+                                   output int arrival, input string what);
+    for (int n = 0; n < 400 && block_arrived.size() == arrivals; n++)
+      core_step();
+    check(block_arrived.size() > arrivals, {what, ": a snapshot arrived after the release"});
+    if (block_arrived.size() > arrivals) begin
+      first = block_arrived[arrivals];
+      arrival = block_arrived_cycle[arrivals] - release_cycle;
+    end else begin
+      first = '{timed: 1'bx, at: 8'hxx, set: 'x};
+      arrival = -1;
+    end
+  endtask
+
+  // S2 with other weights and iterations than S1
+  function automatic set_t other_set(input set_t first);
+    set_t second;
+    second = first;
+    second[47:32] = ~first[47:32];
+    second[50:48] = first[50:48] == 3'd2 ? 3'd3 : 3'd2;
+    return second;
+  endfunction
+
+  int reload_arrival_min = 1 << 30;
+  int reload_arrival_max = -1;
+  int flight_arrival_min = 1 << 30;
+  int flight_arrival_max = -1;
+  int flight_hits = 0;
+
+  // S1 active, S2 committed during a core reset, the first strobe 'offset' cycles after the release
+  task automatic block_reset_commit_case(input bit timed, input int offset);
+    set_t       first;
+    set_t       second;
+    set_t       expected;
+    logic [7:0] at;
+    snapshot_t  reload;
+    int         arrivals;
+    int         release_cycle;
+    int         arrival;
+    int         mark;
+    int         seen;
+    bit         arrived;
+    string      what;
+    what = $sformatf("instance, %s in a core reset, strobe %0d cycles after the release", timed ? "COMMIT_AT" : "COMMIT",
+                     offset);
+    seen = mismatches;
+
+    // S1 timed, late and active
+    first = random_set();
+    block_commit(1'b1, block_count + 8'd50, first, {what, ", S1"});
+    block_pulse();
+    check(block_active === first, {what, ": S1 active before the reset"});
+    #(3 * US);
+
+    // A in the window of the restarted count, which the reload must not wait for
+    second = other_set(first);
+    at = timed ? 8'd3 : 8'($urandom);
+    core_reset_pin_n = 1'b0;
+    core_wait(300);
+    block_write_set(second);
+    block_known.push_back('{timed: timed, at: at, set: second});
+    ring_write(timed ? ADDRESS_COMMIT_AT : ADDRESS_COMMIT, at);
+    core_wait(2000);
+
+    arrivals = block_arrived.size();
+    mark = block_activated.size();
+    #($urandom_range(900));
+    core_reset_pin_n = 1'b1;
+    core_step();
+    release_cycle = core_cycle - 1;
+    while (core_cycle < release_cycle + offset - 1)
+      core_step();
+    block_strobe_in = 1'b1;
+    core_step();
+    block_strobe_in = 1'b0;
+    core_wait(2);
+    check(block_strobe_cycle == release_cycle + offset,
+          $sformatf("%s: strobe %0d cycles after the release", what, block_strobe_cycle - release_cycle));
+    arrived = block_arrived.size() > arrivals && block_arrived_cycle[arrivals] < block_strobe_cycle;
+    expected = arrived ? second : DEFAULT_SET;
+    check(block_active === expected, $sformatf("%s: active %h after the first strobe, expected %s %h", what,
+                                               block_active, arrived ? "S2" : "the default set", expected));
+
+    block_first_after(arrivals, release_cycle, reload, arrival, what);
+    check(reload.set === second && reload.timed == timed && (!timed || reload.at === at),
+          $sformatf("%s: first snapshot %h timed %b A %0d, expected S2 %h %b %0d", what, reload.set, reload.timed,
+                    reload.at, second, timed, at));
+    check(block_late === timed, $sformatf("%s: late %b at the first snapshot", what, block_late));
+    if (arrival >= 0) begin
+      reload_arrival_min = arrival < reload_arrival_min ? arrival : reload_arrival_min;
+      reload_arrival_max = arrival > reload_arrival_max ? arrival : reload_arrival_max;
+    end
+    $display("activation_tb: %s: first snapshot %0d cycles after the release", what, arrival);
+
+    while (core_cycle < block_strobe_cycle + 16)
+      core_step();
+    block_symbol(expected, {what, ", symbol after the first strobe"});
+
+    // further strobes
+    block_pulse();
+    check(block_active === second && block_change_count === (arrived ? 8'd1 : 8'd2),
+          $sformatf("%s: S2 active from count %0d, expected from the first strobe after its arrival", what,
+                    block_change_count));
+    block_pulse();
+    block_symbol(second, {what, ", symbol after further strobes"});
+    block_expect(second, timed ? STATUS_LATE : 8'h00, 8'd3, {what, ", further strobes"});
+    check(!ever_active(block_activated, mark, first), {what, ": S1 never active after the release"});
+    check(only_active(block_activated, mark, DEFAULT_SET, second), {what, ": default set, then S2 only"});
+    check(mismatches == seen, {what, ": every cycle as the reference"});
+  endtask
+
+  // a commit still in transfer at the core reset's assertion, another during the reset
+  task automatic block_reset_flight_case(input int delay);
+    set_t      first;
+    set_t      second;
+    snapshot_t reload;
+    frame_t    frame;
+    int        arrivals;
+    int        release_cycle;
+    int        arrival;
+    int        mark;
+    int        seen;
+    bit        in_flight;
+    string     what;
+    what = $sformatf("instance, core reset %0d ring cycles after a COMMIT", delay);
+    seen = mismatches;
+    first = random_set();
+    second = other_set(first);
+    block_write_set(first);
+    block_known.push_back('{timed: 1'b0, at: 8'h00, set: first});
+    returned.delete();
+    send_frame({PENDING, 1'b0, 1'b0, 4'd0}, ADDRESS_COMMIT, 8'h00);
+    repeat (delay) @(posedge clk_ring);
+    #($urandom_range(7800, 200));
+    in_flight = commit || u_config.commit_pending || u_config.config_armed || u_config.config_request
+                || u_config.config_acknowledge_ring;
+    core_reset_pin_n = 1'b0;
+    if (in_flight)
+      flight_hits++;
+    take_frame(frame, what);
+    check(frame.header === {DONE, 6'd0}, {what, ": commit frame done"});
+
+    core_wait(300);
+    block_write_set(second);
+    block_known.push_back('{timed: 1'b0, at: 8'h00, set: second});
+    ring_write(ADDRESS_COMMIT, 8'h00);
+    core_wait(2000);
+
+    arrivals = block_arrived.size();
+    mark = block_activated.size();
+    #($urandom_range(900));
+    core_reset_pin_n = 1'b1;
+    core_step();
+    release_cycle = core_cycle - 1;
+    block_first_after(arrivals, release_cycle, reload, arrival, what);
+    check(reload.set === second && !reload.timed,
+          $sformatf("%s: first snapshot %h timed %b, expected the commit made in the reset %h", what, reload.set,
+                    reload.timed, second));
+    if (arrival >= 0 && in_flight) begin
+      flight_arrival_min = arrival < flight_arrival_min ? arrival : flight_arrival_min;
+      flight_arrival_max = arrival > flight_arrival_max ? arrival : flight_arrival_max;
+    end
+    $display("activation_tb: %s: transfer %s at the assertion, first snapshot %0d cycles after the release", what,
+             in_flight ? "in flight" : "idle", arrival);
+    core_wait(20);
+    block_pulse();
+    block_pulse();
+    block_symbol(second, {what, ", symbol after two strobes"});
+    block_expect(second, 8'h00, 8'd2, {what, ", two strobes on"});
+    check(!ever_active(block_activated, mark, first), {what, ": set in flight never active after the release"});
+    check(only_active(block_activated, mark, DEFAULT_SET, second), {what, ": default set, then the later commit only"});
+    check(mismatches == seen, {what, ": every cycle as the reference"});
+  endtask
+
+  // words the core held since a ring release
+  wire  [23:0] core_words = {block_symbol_count, block_count, block_status};
+  logic [23:0] words_held [$];
+  bit          words_logging = 1'b0;
+
+  always @(posedge clk_core)
+    if (words_logging && words_held[$] !== core_words)
+      words_held.push_back(core_words);
+
+  function automatic bit word_held(input logic [7:0] address, input logic [7:0] value);
+    foreach (words_held[k])
+      if ((address == ADDRESS_STATUS && words_held[k][7:0] === value)
+          || (address == ADDRESS_STROBE_COUNT && words_held[k][15:8] === value)
+          || (address == ADDRESS_SYMBOL_COUNT && words_held[k][23:16] === value))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  time status_blank_min = 0;
+  time status_blank_max = 0;
+  int  status_cases = 0;
+
+  // rst_ring_n held while strobes and a symbol move the core's words, then reads back to back
+  task automatic block_status_reset_case(input int hold);
+    logic [7:0] addresses [$];
+    time        read_at [$];
+    logic [7:0] address;
+    logic [7:0] stale_count;
+    frame_t     frame;
+    time        released;
+    time        blank;
+    int         arrivals;
+    int         seen;
+    int         done;
+    bit         copied;
+    time        asserted;
+    string      what;
+    what = $sformatf("instance, status reads after a ring reset of %0d us", hold);
+    seen = mismatches;
+    block_pulse();
+    block_symbol(block_active, {what, ", symbol ahead of the reset"});
+    #(STATUS_SETTLE);
+    arrivals = block_snapshots;
+
+    ring_reset_pin_n = 1'b0;
+    asserted = $time;
+    stale_count = block_count;
+    #(US);
+    for (int n = 0; n < 3; n++) begin
+      block_pulse();
+      core_wait(200);
+    end
+    block_symbol(block_active, {what, ", symbol in the reset"});
+    check(block_count !== stale_count && block_count !== 8'h00, {what, ": core count moved in the reset"});
+    if ($time < asserted + hold * US)
+      #(asserted + hold * US - $time);
+    @(posedge clk_ring);
+    #($urandom_range(7900, 100));
+    words_held.delete();
+    words_held.push_back(core_words);
+    words_logging = 1'b1;
+    ring_reset_pin_n = 1'b1;
+    released = $time;
+
+    // counts first, since a stale copy would show there
+    returned.delete();
+    for (int n = 0; n < 80; n++) begin
+      if (n < 16)
+        address = n % 2 ? ADDRESS_SYMBOL_COUNT : ADDRESS_STROBE_COUNT;
+      else
+        address = n % 3 == 0 ? ADDRESS_STATUS : n % 3 == 1 ? ADDRESS_STROBE_COUNT : ADDRESS_SYMBOL_COUNT;
+      send_frame({PENDING, 1'b1, 1'b0, 4'd0}, address, 8'hFF);
+      addresses.push_back(address);
+      read_at.push_back($time - 100);
+    end
+    repeat (4) @(posedge clk_ring);
+    words_logging = 1'b0;
+    check(returned.size() == 80, $sformatf("%s: %0d of 80 reads came back", what, returned.size()));
+
+    done = 0;
+    copied = 1'b0;
+    blank = 0;
+    for (int n = 0; n < returned.size() && n < 80; n++) begin
+      frame = returned[n];
+      if (frame.header === {REFUSED, 1'b1, 5'd0} && done == 0)
+        continue;
+      check(frame.header === {DONE, 1'b1, 5'd0} && frame.address === addresses[n],
+            $sformatf("%s: read %0d returned header %h address %h", what, n, frame.header, frame.address));
+      done++;
+      check(frame.data === 8'h00 || word_held(addresses[n], frame.data),
+            $sformatf("%s: register %h reads %h %0d ns after the release, a word the core held only before it",
+                      what, addresses[n], frame.data, (read_at[n] - released) / NS));
+      if (!copied && addresses[n] == ADDRESS_STROBE_COUNT && frame.data === block_count) begin
+        copied = 1'b1;
+        blank = read_at[n] - released;
+      end
+    end
+    check(done > 60, $sformatf("%s: %0d reads taken", what, done));
+    check(copied && blank < US, $sformatf("%s: status read 0 for %0d ns after the release", what, blank / NS));
+    if (copied) begin
+      status_blank_min = status_cases == 0 || blank < status_blank_min ? blank : status_blank_min;
+      status_blank_max = status_cases == 0 || blank > status_blank_max ? blank : status_blank_max;
+      status_cases++;
+    end
+    block_wait_snapshot(arrivals, what);
+    check(mismatches == seen, {what, ": every cycle as the reference"});
+  endtask
+
   task automatic block_run();
     logic [7:0] value;
+    int         leads [4];
+    group = "instance";
     block_checking = 1'b1;
     block_known.push_back('{timed: 1'b0, at: 8'h00, set: DEFAULT_SET});
     #(200 * NS);
@@ -1491,6 +2028,40 @@ module activation_tb;
     block_in_time_case(2);
     block_ring_reset_case();
     block_in_time_case(3);
+
+    group = "ring reset at a frame";
+    leads = '{100, 1000, 4000, $urandom_range(7800, 100)};
+    foreach (leads[k])
+      for (int read = 0; read <= 1; read++)
+        block_assertion_case(read[0], leads[k], 1'b0);
+    for (int read = 0; read <= 1; read++) begin
+      block_assertion_case(read[0], 100, 1'b1);
+      block_assertion_case(read[0], 4000, 1'b1);
+    end
+
+    group = "short ring reset";
+    for (int after = 0; after <= 3; after++)
+      for (int read = 0; read <= 1; read++)
+        block_short_reset_case(read[0], after);
+
+    group = "commit in a core reset";
+    for (int timed = 0; timed <= 1; timed++)
+      for (int offset = 10; offset <= 70; offset += 10)
+        block_reset_commit_case(timed[0], offset);
+    for (int delay = 0; delay <= 6; delay++)
+      block_reset_flight_case(delay);
+    check(flight_hits > 0, $sformatf("core reset with a transfer in flight in %0d of 7 cases", flight_hits));
+    $display("activation_tb: reload after a core reset: first snapshot %0d to %0d cycles after the release",
+             reload_arrival_min, reload_arrival_max);
+    $display("activation_tb: reload behind a transfer in flight: first snapshot %0d to %0d cycles after the release",
+             flight_arrival_min, flight_arrival_max);
+
+    group = "status after a ring reset";
+    block_status_reset_case(3);
+    block_status_reset_case(5);
+    block_status_reset_case(8);
+    $display("activation_tb: status after a ring reset: read 0 for %0d to %0d ns after the release (%0d cases)",
+             status_blank_min / NS, status_blank_max / NS, status_cases);
     block_checking = 1'b0;
   endtask
 
@@ -1504,7 +2075,11 @@ module activation_tb;
     stage_run(random_cycles);
     block_run();
 
+    group = "all cases";
     check(mismatches == 0, $sformatf("%0d cycles away from the reference", mismatches));
+    foreach (groups[k])
+      $display("activation_tb: %s: %0d checks, %0d failed", groups[k], group_checks[groups[k]],
+               group_failures[groups[k]]);
     $display("activation_tb: %0d passed, %0d failed", passes, failures);
     if (failures != 0)
       $fatal(1, "activation_tb: failed");

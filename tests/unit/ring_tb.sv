@@ -682,6 +682,7 @@ module ring_tb;
     logic [SET_WIDTH-1:0] first_set;
     logic [SET_WIDTH-1:0] second_set;
     int unsigned count;
+    int unsigned busy_before;
 
     void'($value$plusargs("episodes=%d", episodes));
     void'($value$plusargs("random_episodes=%d", random_episodes));
@@ -893,24 +894,39 @@ module ring_tb;
     check(snapshot_count == count + 2 && snapshots[count] === first_set && snapshots[count + 1] === second_set,
           "back-to-back commits arrive in order");
 
-    // commits while the core holds a transfer open in reset
-    first_set = committed_model;
+    // a COMMIT_AT in the frame after a COMMIT lands during its transfer
+    count = snapshot_count;
+    busy_before = busy_commits;
+    apply_write(0, ADDRESS_COMMIT, 8'h00);
+    apply_write(0, ADDRESS_COMMIT_AT, 8'h66);
+    send_frame(header_of(PENDING, 1'b0, 0), ADDRESS_COMMIT, 8'h00);
+    send_frame(header_of(PENDING, 1'b0, 0), ADDRESS_COMMIT_AT, 8'h66);
+    for (int f = 0; f < 2; f++) begin
+      receive_frame(frame);
+      check(frame.header === header_of(DONE, 1'b0, 0), "commit frames done");
+    end
+    #(US);
+    check(busy_commits == busy_before + 1, "second commit landed during the first transfer");
+    check(snapshot_count == count + 2 && cfg_set === committed_model && cfg_timed === 1'b1 && cfg_count === 8'h66,
+          "commit during a transfer sent with its kind and A when the transfer ends");
+
+    // commits while the core is in reset: none is sent until the core is out of it, and then only the last
     count = snapshot_count;
     core_reset_pin_n = 1'b0;
     note_reset();
     write_set(0, random_set());
     write_register(0, ADDRESS_COMMIT, 8'h00);
-    check(u_config.config_request === 1'b1, "transfer held open by the core reset");
+    check(u_config.config_request === 1'b0, "no transfer to the core in reset");
     write_set(0, random_set());
     write_register(0, ADDRESS_COMMIT, 8'h00);
     second_set = committed_model;
     write_set(0, random_set());
-    check(u_config.config_request === 1'b1, "transfer still open");
+    check(u_config.config_request === 1'b0, "still no transfer");
     core_reset_pin_n = 1'b1;
     note_reset();
     #(US);
-    check(snapshot_count == count + 2 && snapshots[count] === first_set && snapshots[count + 1] === second_set,
-          "transfer open across commits carries the older set, the last commit follows");
+    check(snapshot_count == count + 1 && snapshots[count] === second_set,
+          "the last commit in the core reset is the first snapshot after the release");
     check(cfg_set === second_set, "core holds the last commit, not the shadow registers");
     check(busy_commits > 0, "commits landed during transfers");
 
