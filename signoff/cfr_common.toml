@@ -63,8 +63,8 @@ reason = "the octant address never exceeds 512, so the default arm of the table 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.config_acknowledge", "u_config_sync.config_request", "u_config_sync.reload", "u_config_sync.status_acknowledge", "u_config_sync.status_request"]
-reason = "four-phase handshake bits of the configuration and status transfers and the reload request, each into a two-stage cfr_sync"
+from = ["u_config_sync.config_acknowledge", "u_config_sync.config_request", "u_config_sync.reload", "u_config_sync.reload_request", "u_config_sync.status_acknowledge", "u_config_sync.status_request"]
+reason = "four-phase handshake bits of the configuration and status transfers, the reload flag (core in reset or waiting for its set) and the reload request (core out of reset and waiting), each a register into a two-stage cfr_sync"
 
 [[crossing]]
 scheme = "qualified"
