@@ -324,12 +324,20 @@ plan, and reported only faults shown with a failing case.
      - The ``STROBE_COUNT`` read as 0 after a reset might last a whole
        symbol and make two read passes agree on a wrong count.
      - moderate
-     - None. The status words are copied continually, every few hundred
-       nanoseconds, so the blank lasts until the reload arrives after a
-       core reset and under 1 us after a ring reset. Two passes 2 us apart
-       then disagree and are repeated.
+     - None in the hardware. The status words are copied continually, every
+       few hundred nanoseconds, so the blank lasts until the reload arrives
+       after a core reset and under 1 us after a ring reset, and a pass that
+       reads it normally disagrees with the next. A core reset that lasts
+       through both passes makes them agree on 0. When it ends after the
+       column's first strobe after the last pass and before the commit, the
+       commit is in time and passes the checks after the commit, and the
+       instance takes the set one strobe after the column, so one symbol runs
+       on the default set there. The status check after the activating
+       strobe, made before the next strobe, shows it (``pending`` = 1,
+       ``timed`` = 1).
      - the read passes of the timed update in ``tests/unit/column_tb.sv``,
-       the status checks of ``+test=core_reset`` and ``+test=ring_reset``
+       the status checks of ``+test=core_reset`` and ``+test=ring_reset``.
+       No test holds a core reset through both passes.
 
 The tests named are ``make unit-activation``, ``make unit-column`` and the
 testbench with ``+test=activation``. Releases 1.1 and 1.2 ran them on a

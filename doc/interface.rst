@@ -130,17 +130,18 @@ subcarrier ``n``, and the class of resource block ``r`` is the ``tuser`` of
 beat ``12r``. The symbol closes at the beat with ``tlast`` or at beat 3,275,
 whichever comes first. Gaps in ``tvalid`` are allowed anywhere.
 
-``s_axis_tready`` is driven by a register, so it never depends on the
-inputs of the same cycle. The engine is busy from the acceptance of a
-symbol's closing beat until the output pass of that symbol has read its
-last bin, and
-it can start the next symbol once it is free. While the engine is busy,
-``s_axis_tready`` is low on beat 3,275, so that the closing beat of a
-normal or long symbol is accepted only when its processing can start.
+``s_axis_tready`` is driven by a register and the synchronized reset, so it
+never depends on the inputs of the same cycle. The engine is busy from the
+acceptance of a symbol's closing beat until the output pass of that symbol
+has read its last bin, and it can start the next symbol once it is free.
+While the engine is busy, ``s_axis_tready`` is low on beat 3,275, so that
+the closing beat of a normal or long symbol is accepted only when its
+processing can start.
 All other beats are accepted at once, with two exceptions:
 
-* ``s_axis_tready`` is low while ``rst_core_n`` is asserted and in the
-  first cycle after its release.
+* ``s_axis_tready`` is low while ``rst_core_n`` is asserted and rises at
+  the third ``clk_core`` edge after its release (the fourth when the reset
+  synchronizer misses the first edge).
 * A short symbol whose ``tlast`` comes while the engine is busy is accepted
   at once, since the ready cannot follow ``tlast``. Its processing is then
   deferred until the engine is free, and ``s_axis_tready`` is low from the
@@ -162,7 +163,7 @@ per processing schedule, and the latency below holds for every symbol.
        ``STATUS.long`` is set
    * - Short symbol (``tlast`` on beat ``K - 1``, ``K < 3,276``)
      - subcarriers ``K`` to 3,275 are zero in every pass and leave the block
-       as zero with class 0; blocks not started read class 0;
+       as zero with class 0, also in a block that started before beat ``K``;
        ``STATUS.short`` is set
    * - First beats after ``rst_core_n`` is released
      - accepted and dropped up to and including the next ``tlast``;
@@ -170,9 +171,9 @@ per processing schedule, and the latency below holds for every symbol.
        block by sending a single beat with ``tlast``.
 
 Processing starts at most 8 cycles after the closing beat is accepted, or
-for a deferred short symbol at most 8 cycles after the cycle in which
-``s_axis_tready`` rises again. It follows a fixed schedule that does not
-depend on the data or on the iteration count. The last corrected subcarrier
+for a deferred short symbol in the cycle in which ``s_axis_tready`` rises
+again. It follows a fixed schedule that does not depend on the data or on
+the iteration count. The last corrected subcarrier
 leaves at most 37,900 cycles after the closing beat was accepted (for a
 deferred short symbol, after ``s_axis_tready`` rises again), as long as
 ``m_axis_tready`` is low for at most 900 cycles of the output burst. A longer
@@ -183,11 +184,12 @@ Output stream
 -------------
 
 Each symbol leaves as one burst of 3,276 beats on ``m_axis`` in subcarrier
-order, with the class of each subcarrier's block in ``tuser`` and ``tlast``
-on the last beat. Gaps in ``tvalid`` can occur. Once ``m_axis_tvalid`` is
-high it stays high, with stable data, until the beat is accepted, except
-when ``rst_core_n`` is asserted: the burst then ends without ``tlast`` and
-the symbols in the block are lost.
+order, with the class of each subcarrier's block in ``tuser`` (class 0 for
+the missing subcarriers of a short symbol) and ``tlast`` on the last beat.
+Gaps in ``tvalid`` can occur. Once ``m_axis_tvalid`` is high it stays high,
+with stable data, until the beat is accepted, except when ``rst_core_n`` is
+asserted: the burst then ends without ``tlast`` and the symbols in the block
+are lost.
 
 Symbol strobe
 -------------
@@ -198,10 +200,12 @@ Symbol strobe
 (see Configuration activation). Instance ``k`` of a column sees the strobe
 ``k`` cycles after instance 0, so the 16 instances see it spread over 15
 cycles. Processing starts at most 8 cycles after the closing beat of a
-symbol. The controller must keep the strobe at least 16 cycles away from the
-closing beat of a symbol, so that every instance's strobe lies on the same
-side of its processing start and every instance changes configuration at the
-same symbol.
+symbol. The controller must keep ``sym_strobe_in`` of instance 0 at least 16
+cycles away from the closing beat of a symbol, so that every instance's
+strobe lies on the same side of its processing start and every instance
+changes configuration at the same symbol. The rule cannot keep the strobe
+away from the start of a deferred short symbol, which the engine sets, so the
+instances of a column may take such a symbol with different sets.
 
 Register ring
 -------------
@@ -257,11 +261,15 @@ instance in reset.
    * - status done, refused or reserved
      - unchanged, never taken
 
-A node is not ready while ``rst_ring_n`` is asserted and after its release
-until it has sampled an idle beat. A header in the first cycle after the
-release is therefore refused. A ring reset asserted after a header has left
-the node marked done, but before the frame's last beat, loses the access
-although the returned header reads done.
+A node is not ready from the assertion of ``rst_ring_n`` on, so a header
+sampled at the first ``clk_ring`` edge after an assertion between edges is
+refused. After the release the node is ready once it has sampled an idle beat
+at the third edge or later. A header follows an idle beat, so a header
+sampled at one of the first three edges after the release is refused (four
+when the reset synchronizer misses the first edge) and a later one is taken.
+A ring reset asserted after a header has left the node marked done, but
+before the frame's last beat, loses the access although the returned header
+reads done.
 
 Registers
 ---------
@@ -308,7 +316,9 @@ Registers
      - ``ITERATIONS``
      - RW
      - 0x04
-     - bits 2:0, iterations per symbol (0 reads as 1, above 4 as 4)
+     - bits 2:0, iterations per symbol. Bits 2:0 read back as written and
+       bits 7:3 read 0. A count of 0 gives one iteration and 5 to 7 give
+       four.
    * - 0x07
      - ``COMMIT``
      - W, R
@@ -347,7 +357,8 @@ Registers
      - Meaning
    * - 0
      - ``long``
-     - a long symbol was received
+     - a long symbol was received, set when beat 3,275 is accepted without
+       ``tlast``
    * - 1
      - ``short``
      - a short symbol was received
@@ -356,10 +367,13 @@ Registers
      - a beat was dropped after ``rst_core_n``
    * - 3
      - ``stall``
-     - the output stalled for over 900 cycles
+     - the output stalled for over 900 cycles in one burst, set at the 901st
+       cycle of a burst with ``m_axis_tvalid`` high and ``m_axis_tready`` low,
+       consecutive or not
    * - 4
      - ``default``
-     - the core runs on the default set
+     - 1 while the active set's values equal the reset values of registers
+       0x00 to 0x06, however the set arrived
    * - 5
      - ``pending``
      - a set has arrived and waits for its activating strobe
@@ -374,8 +388,7 @@ Registers
        ``STROBE_COUNT`` to its ``A``
 
 Bits 0 to 3 are sticky until ``rst_core_n``, and ``rst_core_n`` also clears
-``late``. Addresses 0x0C and above read 0 and ignore writes. In release 1.0,
-address 0x0B read 0 and ignored writes as well.
+``late``. Addresses 0x0C and above read 0 and ignore writes.
 
 Registers 0x00 to 0x06 are shadow registers. A write to ``COMMIT`` or
 ``COMMIT_AT`` copies them into the committed set, which is kept in the ring
@@ -383,11 +396,64 @@ domain with the kind of the commit (timed after ``COMMIT_AT``, untimed after
 ``COMMIT`` and after a ring reset) and the written ``A``. The committed set is
 then sent to the core as one snapshot that carries the kind and ``A``. A
 commit written while a transfer is in progress is sent when that transfer
-ends. The status registers are copied from the core continually, every few
-hundred nanoseconds, and a change in the core reaches the ring domain within
-1 us. From a core reset until the core has received its set again,
-``STATUS``, ``STROBE_COUNT`` and ``SYMBOL_COUNT`` read 0. After a ring reset
-they read 0 for less than 1 us.
+ends.
+
+After a core reset the core asks for the committed set again, and the ring
+domain sends it as the reload. Nothing is sent to a core that is in reset or
+that the ring domain has not yet seen leave reset. The reload carries the set
+committed when the ring domain sees the core out of reset, so a commit
+written during the core reset goes into it. A commit written after that,
+while the reload is in transfer, follows it. A snapshot that was in transfer
+when the core reset was asserted is acknowledged by the core without being
+taken, and the reload is sent after it. Bit 0 of ``COMMIT`` and
+``COMMIT_AT`` reads 1 from the start of a core reset's status blank (see the
+table) until the reload's transfer has ended, and after a ring reset until
+the default set has been sent.
+
+The crossing takes the times below. Each part is counted in cycles of its
+clock, and a synchronizer that misses an edge adds one cycle to its part. An
+arrival is counted to the start of the arrival cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Parts in order
+     - Time
+   * - release of ``rst_core_n``
+     - arrival of the reload
+     - 2 to 3 ``clk_core`` (reset synchronizer, reload request), 3 to 4
+       ``clk_ring`` (synchronizer, load, request), 2 to 3 ``clk_core``
+       (synchronizer, capture)
+     - 28 to 38 ns
+   * - release of ``rst_core_n``, with a snapshot in transfer at the reset
+     - arrival of the reload
+     - 4 to 5 ``clk_core`` (reset synchronizer, synchronizer, acknowledge),
+       6 to 7 ``clk_ring`` (the old snapshot's handshake, load, request),
+       2 to 3 ``clk_core``
+     - 54 to 64 ns
+   * - ``clk_ring`` edge that samples a commit's last beat, no transfer in
+       progress
+     - arrival of the snapshot
+     - 3 ``clk_ring`` (committed set, load, request), 2 to 3 ``clk_core``
+     - 26 to 27 ns
+   * - the same, behind a transfer in progress
+     - arrival of the snapshot
+     - 3 to 9 ``clk_ring``, 2 to 3 ``clk_core``
+     - 26 to 75 ns
+   * - assertion of ``rst_core_n``
+     - the ring domain's status registers read 0
+     - 0 to 1 ``clk_core`` (reload), 2 to 3 ``clk_ring`` (synchronizer,
+       clear)
+     - 16 to 25 ns
+
+The status registers are copied from the core continually, every few hundred
+nanoseconds, and a change in the core reaches the ring domain within 1 us.
+After a core reset ``STATUS``, ``STROBE_COUNT`` and ``SYMBOL_COUNT`` read 0,
+from the time in the table until the first status copy that reaches the ring
+domain after the reload's arrival. After a ring reset they read 0 until a
+copy made after the release arrives, which takes less than 1 us.
 
 Configuration activation
 ------------------------
@@ -432,10 +498,10 @@ takes the set at the next strobe and shows ``late``, instead of holding it
 for many symbols.
 
 After a core reset the core runs on the default set, its count restarts at 0,
-and it asks the ring domain for the committed set again. The first snapshot
-after the reset, normally this reload, becomes active at the next strobe after
-it arrives whatever its kind, because its ``A`` refers to the count from
-before the reset. A timed reload sets ``late``.
+and it receives the committed set again as the reload (see Registers). The
+reload is the first snapshot after the reset. It becomes active at the next
+strobe after it arrives whatever its kind, because its ``A`` refers to a
+count from before the reset, and a timed reload sets ``late``.
 
 .. list-table::
    :header-rows: 1
@@ -471,10 +537,11 @@ before the reset. A timed reload sets ``late``.
    * - commit while a transfer is in progress
      - the latest commit is sent, with its kind and ``A``, when the current
        transfer ends
-   * - ``rst_core_n`` between a timed commit and its activation
-     - the core runs on the default set, the pending set is lost and the
-       count restarts at 0. The reload is active at the next strobe after it
-       arrives, with ``late`` = 1 and ``timed`` = 0.
+   * - ``rst_core_n`` between a timed commit and its activation, or a timed
+       commit written during the core reset
+     - the core runs on the default set, any pending set is lost and the
+       count restarts at 0. The reload carries the commit and is active at
+       the next strobe after it arrives, with ``late`` = 1 and ``timed`` = 0.
    * - ``rst_ring_n`` between a timed commit and its activation
      - the default set is sent untimed, replaces the pending set and is
        active at the next strobe after it arrives, with ``late`` = 0 and
@@ -512,8 +579,8 @@ follows.
    2 us apart mean that no strobe reached the instance between them, and the
    counts ``c_i`` refer to one common moment outside the spread of a strobe
    up the column. A pass that reads the blank after a reset normally
-   disagrees with the next one, and a blank that lasts through both passes
-   fails the checks of step 5.
+   disagrees with the next one. A core reset that lasts through both passes
+   can pass step 5 and is shown by step 6, as described below.
 #. Write ``COMMIT_AT`` to every instance ``i`` with
    ``A_i = (c_i + 2) mod 256``. At most 30 us may pass from the start of the
    last read pass until the last commit has arrived in its core. Strobes
@@ -530,16 +597,30 @@ follows.
    one common strobe, the second after the last pass of step 3. An instance
    that fails a check had a reset or missed the budget. It is reported and
    committed again.
-#. More than 1 us after the activating strobe, read ``STATUS`` of every
-   instance (``pending``, ``late`` and ``timed`` = 0) and registers 0x00 to
-   0x06 again. This shows a reset that came after step 5.
+#. More than 1 us after the activating strobe and before the next strobe,
+   read ``STATUS`` of every instance (``pending``, ``late`` and ``timed`` =
+   0). Read registers 0x00 to 0x06 again. This shows a reset that came after
+   step 5, and the core reset through step 3 described below.
 
 The read-back in step 5 shows a ring reset between steps 1 and 4, which
 leaves the status bits as expected but commits the reset values. A ring
 reset after the commit sends the default set untimed, which clears
 ``timed``.
 
-The release 1.0 procedure with ``COMMIT`` is the untimed form. The controller
+A core reset of instance ``k`` that lasts through both passes of step 3 gives
+``c_k`` = 0 and ``A_k`` = 2. When the reset ends after the column's first
+strobe after the last pass, and the ring domain sees the core out of reset
+before the commit of step 4 is written, the instance misses that strobe. Its
+commit follows the reload and is in time (``d`` = 2), so it passes step 5
+with ``(A_k - STROBE_COUNT) mod 256`` = 2. The instance then takes the new
+set one strobe after the column, and the symbol that starts between the two
+strobes runs on the default set there. Step 6 shows it as ``pending`` = 1 and
+``timed`` = 1. A reset that ends before that strobe, by more than the two
+cycles given under Resets, leaves the instance in step with the column. One
+that ends after the commit has been written puts the commit into the reload,
+which step 5 shows as ``late`` = 1.
+
+The untimed form of the procedure uses ``COMMIT``. The controller
 waits 1 us after a strobe, reads ``STROBE_COUNT`` of every instance, writes
 ``COMMIT`` to every instance, waits 1 us and reads every count again. This
 form can split the column. When a strobe falls among the 16 commit frames,
@@ -552,6 +633,10 @@ since a core reset restarts that instance's count at 0.
 Resets
 ------
 
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer at the second edge of its clock after the pin rises, or at the
+third when the synchronizer misses the first edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -562,9 +647,11 @@ Resets
        The symbols in the block are lost and an output burst in progress ends
        without ``tlast``. After the release the ingress drops beats up to and
        including the next ``tlast``, the core runs on the default set with
-       ``STROBE_COUNT`` at 0, asks the ring domain for the committed set, and
-       activates it at the next strobe after it arrives. The ring and its
-       registers are unaffected.
+       ``STROBE_COUNT`` at 0, receives the reload and activates it at the next
+       strobe after it arrives. A strobe registered at the first ``clk_core``
+       edge after the release is not counted, nor one at the second when the
+       synchronizer misses the first edge. The ring and the shadow registers
+       are unaffected.
    * - ``rst_ring_n`` alone
      - Shadow and committed registers return to their reset values. Frames
        for other instances pass through. Frames for this instance are
@@ -572,8 +659,9 @@ Resets
        default set to the core, untimed, and the core activates it at the
        next strobe. Processing and the streams are unaffected.
    * - both
-     - both of the above; the core activates the default set at the first
-       strobe after both releases
+     - both of the above. The reload carries the default set, or a commit
+       written after the ring's release, and is active at the next strobe
+       after it arrives.
 
 The pass-through registers of the ring and the strobe take no reset, so a
 reset of one instance never cuts the ring or the strobe of the instances
@@ -585,6 +673,7 @@ Scan and test
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
 are 1 and both clocks run at 10 ns. There are eight chains: chain 0 holds the
 ``clk_ring`` flip-flops and chains 1 to 7 the ``clk_core`` flip-flops.
-The flip-flops added in release 1.1 are on the chain of their clock domain.
+Every functional flip-flop is on the chain of its clock domain, and the
+spare flip-flops are on none.
 ``test_mode`` bypasses the reset synchronizers so that the reset pins control
 the flip-flops directly.

@@ -85,8 +85,8 @@ Symbol processing
 -----------------
 
 A symbol is processed with ``N`` iterations, where ``N`` is the
-``ITERATIONS`` register latched at processing start (0 reads as 1 and values
-above 4 as 4). The coefficients of every tone are zero at the start of a
+``ITERATIONS`` register latched at processing start (a count of 0 gives one
+iteration and 5 to 7 give four). The coefficients of every tone are zero at the start of a
 symbol. Iteration ``i`` (1 to ``N``) is one pass over bins 0 to 4,095 in
 natural order:
 
