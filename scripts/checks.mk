@@ -85,7 +85,9 @@ unit-activation:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
 
 # the bench on copies of the RTL with release 2.2's ring node, crossing or both, each of which must
-# fail in every seed in the reset cases that its files answer for, and in no other group
+# fail in every seed in the reset cases that its files answer for, and in no other group; and on the
+# two mutants of the sign-off's draw that its top-level bench lets through in these units (the ring
+# node ready at once after a ring reset, the status capture on the request's low level)
 ACTIVATION_RELEASE = f860cc1
 ACTIVATION_ALTERED = build/unit/activation/altered
 ACTIVATION_RUN = FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
@@ -101,6 +103,14 @@ unit-activation-cases:
 	cp -r rtl $(ACTIVATION_ALTERED)/release
 	cp -r rtl $(ACTIVATION_ALTERED)/ring-node
 	cp -r rtl $(ACTIVATION_ALTERED)/crossing
+	cp -r rtl $(ACTIVATION_ALTERED)/ready-set
+	cp -r rtl $(ACTIVATION_ALTERED)/status-inverted
+	perl -0777 -pi -e "s/if \(!rst_n\)\n      ready <= 1'b0;/if (!rst_n)\n      ready <= 1'b1;/ or die qq(ready reset not found\n)" \
+		$(ACTIVATION_ALTERED)/ready-set/cfr_ring_node.sv
+	perl -0777 -pi -e 's/assign status_capture = status_request_ring &&/assign status_capture = !status_request_ring &&/ or die qq(status capture not found\n)' \
+		$(ACTIVATION_ALTERED)/status-inverted/cfr_config_sync.sv
+	test $$(diff -r rtl $(ACTIVATION_ALTERED)/ready-set | grep -cE '^(diff|Only|[<>])') -eq 3
+	test $$(diff -r rtl $(ACTIVATION_ALTERED)/status-inverted | grep -cE '^(diff|Only|[<>])') -eq 3
 	git show $(ACTIVATION_RELEASE):rtl/cfr_ring_node.sv > $(ACTIVATION_ALTERED)/release/cfr_ring_node.sv
 	git show $(ACTIVATION_RELEASE):rtl/cfr_config_sync.sv > $(ACTIVATION_ALTERED)/release/cfr_config_sync.sv
 	git show $(ACTIVATION_RELEASE):rtl/cfr_ring_node.sv > $(ACTIVATION_ALTERED)/ring-node/cfr_ring_node.sv
@@ -114,8 +124,16 @@ unit-activation-cases:
 		> $(ACTIVATION_ALTERED)/ring-node.log
 	! $(ACTIVATION_RUN) --rtl $(ACTIVATION_ALTERED)/crossing --work $(ACTIVATION_ALTERED)/crossing/runs \
 		> $(ACTIVATION_ALTERED)/crossing.log
+	! $(ACTIVATION_RUN) --rtl $(ACTIVATION_ALTERED)/ready-set --work $(ACTIVATION_ALTERED)/ready-set/runs \
+		> $(ACTIVATION_ALTERED)/ready-set.log
+	! $(ACTIVATION_RUN) --rtl $(ACTIVATION_ALTERED)/status-inverted --work $(ACTIVATION_ALTERED)/status-inverted/runs \
+		> $(ACTIVATION_ALTERED)/status-inverted.log
+	test $$(cat $(ACTIVATION_ALTERED)/ready-set/runs/seed*.log \
+		| grep -cE '^activation_tb: short ring reset: $(ACTIVATION_FAILED)') -eq 3
+	test $$(cat $(ACTIVATION_ALTERED)/status-inverted/runs/seed*.log \
+		| grep -cE '^activation_tb: status after a ring reset: $(ACTIVATION_FAILED)') -eq 3
 	grep -E '^activation_tb: .*: $(ACTIVATION_FAILED)' $(ACTIVATION_ALTERED)/*/runs/seed1.log
-	test $$(cat $(ACTIVATION_ALTERED)/*/runs/seed*.log | grep -cE '^activation_tb: [0-9]+ passed, [1-9][0-9]* failed$$') -eq 9
+	test $$(cat $(ACTIVATION_ALTERED)/*/runs/seed*.log | grep -cE '^activation_tb: [0-9]+ passed, [1-9][0-9]* failed$$') -eq 15
 	test $$(cat $(ACTIVATION_ALTERED)/release/runs/seed*.log \
 		| grep -cE '^activation_tb: ($(ACTIVATION_NODE)|$(ACTIVATION_CROSSING)): $(ACTIVATION_FAILED)') -eq 12
 	test $$(cat $(ACTIVATION_ALTERED)/ring-node/runs/seed*.log \
@@ -127,7 +145,7 @@ unit-activation-cases:
 	test $$(cat $(ACTIVATION_ALTERED)/crossing/runs/seed*.log \
 		| grep -cE '^activation_tb: $(ACTIVATION_NODE): $(ACTIVATION_CLEAN)') -eq 6
 	test $$(cat $(ACTIVATION_ALTERED)/*/runs/seed*.log \
-		| grep -cE '^activation_tb: $(ACTIVATION_EARLIER): $(ACTIVATION_CLEAN)') -eq 18
+		| grep -cE '^activation_tb: $(ACTIVATION_EARLIER): $(ACTIVATION_CLEAN)') -eq 30
 	@echo "activation cases: pass"
 
 # four ring nodes with the crossing on the first, in both simulators

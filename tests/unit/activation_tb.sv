@@ -1896,6 +1896,17 @@ module activation_tb;
     if (words_logging && words_held[$] !== core_words)
       words_held.push_back(core_words);
 
+  // a read returns the status registers of its data beat's cycle, and a stale copy can last a
+  // single ring cycle between two reads, so every ring edge is checked as if read there
+  int stale_edges = 0;
+
+  always @(posedge clk_ring)
+    if (words_logging
+        && !((u_config.ring_status === 8'h00 || word_held(ADDRESS_STATUS, u_config.ring_status))
+             && (u_config.ring_strobe_count === 8'h00 || word_held(ADDRESS_STROBE_COUNT, u_config.ring_strobe_count))
+             && (u_config.ring_symbol_count === 8'h00 || word_held(ADDRESS_SYMBOL_COUNT, u_config.ring_symbol_count))))
+      stale_edges++;
+
   function automatic bit word_held(input logic [7:0] address, input logic [7:0] value);
     foreach (words_held[k])
       if ((address == ADDRESS_STATUS && words_held[k][7:0] === value)
@@ -1947,6 +1958,7 @@ module activation_tb;
     #($urandom_range(7900, 100));
     words_held.delete();
     words_held.push_back(core_words);
+    stale_edges = 0;
     words_logging = 1'b1;
     ring_reset_pin_n = 1'b1;
     released = $time;
@@ -1984,6 +1996,8 @@ module activation_tb;
         blank = read_at[n] - released;
       end
     end
+    check(stale_edges == 0, $sformatf("%s: status registers held a word from before the release at %0d ring edges",
+                                      what, stale_edges));
     check(done > 60, $sformatf("%s: %0d reads taken", what, done));
     check(copied && blank < US, $sformatf("%s: status read 0 for %0d ns after the release", what, blank / NS));
     if (copied) begin
