@@ -9,11 +9,10 @@ climb the column one instance per cycle. The notch of each instance holds
 the path's gain and power-meter block, which belongs to the top.
 
 A release is named by its commit. The figures of this document are those
-of release 2.0 (runs/release-2.0.rst), a new build of the function of
-release 1.2 with clock gating by enable and spare cells. Its pins, pin
-order, outline, notch, supply pins and memory placement are those of
-release 1.0, so it drops into the column in place of any earlier release.
-What changes for the top is described in Release 2.0 below.
+of release 2.3 (runs/release-2.3.rst). Its pins, pin order, outline, notch,
+supply pins and memory placement are those of release 1.0, so it drops into
+the column in place of any earlier release. What changes for the top from
+one release to the next is described in the release sections below.
 
 Hand-off views
 --------------
@@ -203,11 +202,11 @@ a clock transition of 60 ps at the clock pins.
      - Setup slack at SS
      - Hold slack at FF
    * - ``sym_strobe_out`` to ``sym_strobe_in``
-     - 484.0 ps
-     - 121.9 ps
+     - 513.2 ps
+     - 110.9 ps
    * - ``ring_out_*`` to ``ring_in_*``, worst bit
-     - 7,351.6 ps (``ring_out_data[1]``)
-     - 57.2 ps (``ring_out_data[0]``)
+     - 7,340.2 ps (``ring_out_data[6]``)
+     - 51.6 ps (``ring_out_data[4]``)
 
 Clock insertion
 ---------------
@@ -237,26 +236,26 @@ latest late arrival at SS to 350 ps.
      - Memory pins, smallest to largest
      - Latest late arrival
    * - SS
-     - 14,131
-     - 111.5 ps
-     - 276.1 ps
-     - 303.4 ps
-     - 111.5 to 217.5 ps
-     - 330.5 ps, at most 350 ps
+     - 14,135
+     - 117.8 ps
+     - 272.9 ps
+     - 311.7 ps
+     - 117.8 to 193.9 ps
+     - 338.0 ps, at most 350 ps
    * - TT
-     - 14,131
-     - 88.2 ps
-     - 215.4 ps
-     - 238.6 ps
-     - 88.2 to 175.7 ps
-     - 259.2 ps
+     - 14,135
+     - 90.4 ps
+     - 212.6 ps
+     - 239.5 ps
+     - 90.4 to 155.0 ps
+     - 259.3 ps
    * - FF
-     - 14,131
-     - 75.7 ps
-     - 183.2 ps
-     - 204.5 ps
-     - 75.7 to 153.9 ps
-     - 221.8 ps
+     - 14,135
+     - 75.8 ps
+     - 180.8 ps
+     - 207.6 ps
+     - 75.8 to 137.8 ps
+     - 224.1 ps
 
 The sinks behind a clock gate, unit gate, memory gate or gate from an
 enable, lie within these figures. The latest late arrival at SS is a
@@ -382,21 +381,21 @@ synchronizers, so that the reset pins control the flip-flops directly.
      - Data at ``scan_out``
    * - 0
      - ``clk_ring``
-     - 238
-     - as shifted in
-   * - 1
-     - ``clk_core``
-     - 2,016
-     - as shifted in
-   * - 2 to 7
+     - 243
+     - inverted
+   * - 1, 2, 4, 6
      - ``clk_core``
      - 2,017 each
      - inverted
+   * - 3, 5, 7
+     - ``clk_core``
+     - 2,018 each
+     - as shifted in
 
 Every stage inverts, because the ASAP7 scan flip-flop has only an inverting
 output, so a chain of odd length returns the complement of what was shifted
-in. The lengths are those of release 2.2: chains 2 to 7 are odd, so their
-data comes out inverted, where release 2.1's chains were all even. Every clock gate's test
+in. The lengths are those of release 2.3: chains 0, 1, 2, 4 and 6 are odd,
+so their data comes out inverted. Every clock gate's test
 enable is on ``scan_en``, so shift clocks every flip-flop behind a gate and
 every memory. Shift therefore writes the memories at the addresses that the
 chains hold, which no test reads. In capture (``test_mode`` 1, ``scan_en``
@@ -407,6 +406,53 @@ placement and writes their order to ``build/flow/scan_chains.txt``, and
 ``flow/scan_reorder.tcl`` orders each chain again once the clock tree is
 built and writes ``build/flow/scan_chains_cts.txt``. The final netlist
 ``cfr.v`` holds the order that the layout has.
+
+Release 2.3
+-----------
+
+Release 2.3 has the register map, pins, pin order, outline, notch and memory
+placement of release 2.2, with three reset faults at the configuration path
+mended (runs/reset-faults.rst). A ring header at the first ``clk_ring`` edge
+after ``rst_ring_n`` is asserted is refused. A set committed while
+``rst_core_n`` is asserted is the core's reload, the first snapshot after the
+release, which now arrives 31 to 40 ``clk_core`` cycles after the release.
+After a ring reset the status registers read 0 until a copy made after the
+release arrives. It is built anew, so every view changes, while nothing
+changes at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - ports, pins, pin order, outline, notch, supply pins
+     - those of release 1.0
+     - those of release 1.0, compared by ``make check-pins``
+   * - views
+     - ``build/views/`` of its commit
+     - ``build/views/``, all files new
+   * - clock gates
+     - 931: 141 in the RTL, 790 from register enables
+     - 926: 141 in the RTL, 785 from register enables
+   * - scan chains
+     - 8 chains, 14,356 flip-flops, chains 2 to 7 of odd length
+     - 8 chains, 14,365 flip-flops, chains 0, 1, 2, 4 and 6 of odd length
+   * - latest clock arrival at SS
+     - 330.5 ps
+     - 338.0 ps
+   * - power, workload at TT
+     - 39.5 mW
+     - 39.4 mW
+
+The boundary budgets are those of release 1.0 and the column check passes
+on the new views (setup 513.2 ps on the strobe, hold 51.6 ps on the ring).
+The boundary and insertion figures of this document are those of release
+2.3. A top that times the column from release 2.2's views reads the new
+views and times it again, and a tester that compares ``scan_out`` takes the
+new chain lengths. A controller that strobes within 40 ``clk_core`` cycles
+of a core reset's release sees that instance keep the default set for one
+symbol (doc/interface.rst, Registers).
 
 Release 2.2
 -----------

@@ -361,6 +361,18 @@ second handshake, which starts again once the previous transfer has ended and
 31 core cycles have passed, so the ring's copies are refreshed every few
 hundred nanoseconds and not only on a change.
 
+A core reset sets ``reload``, which blanks the ring's status copies, and the
+core raises a second level, ``reload_request``, from its first edge out of
+reset until it takes the reload. The ring domain loads nothing for the core
+while it sees ``reload`` without ``reload_request``, so a commit made during
+the core reset goes into the reload. A request that is already high when a
+side leaves reset was loaded before the reset ended, so it is acknowledged
+without a capture: the core takes a snapshot, and the ring a status copy,
+only once it has seen the request low after its release. The ring node takes
+its ``ready`` register and the synchronized ring reset together into each
+header's status and target and into the access, because the synchronizer's
+output falls at once while ``ready`` clears only at the next edge.
+
 The strobe stage registers the strobe, counts it in ``strobe_count`` and
 holds the active set and the pending set. With the pending set it keeps the
 count before activation, ``A - 1``, and a flag that the set waits for it.
