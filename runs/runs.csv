@@ -59,3 +59,6 @@ release-2.2,f860cc1,signoff,31.3,0.0,9.8,0,84308,26446,55407
 ci-release-2.2,7cf3914,ci,,,,,,,
 ir-column-2.2,f860cc1,ir-column,,,,,,,
 ci-records-2.2,604c13e,ci,,,,,,,
+grt-release-2.3,269b90e,grt,25.3,0.0,8.5,39,,,
+release-2.3,269b90e,signoff,32.7,0.0,10.0,0,83929,26478,55328
+ci-release-2.3,11449c7,ci,,,,,,,

@@ -1,19 +1,19 @@
 name,figure,value
 cfr,bench_latency_cycles,36861
 cfr,bench_symbol_cycles,36862
-cfr,cell_area_um2,9732
+cfr,cell_area_um2,9764.9
 cfr,core_area_um2,50213.5
 cfr,die_area_um2,51200.3
-cfr,excepted_endpoints,368
+cfr,excepted_endpoints,372
 cfr,exceptions,14
-cfr,hold_slack_ns,0.009754
+cfr,hold_slack_ns,0.01003
 cfr,max_delays_ns,0.941
 cfr,period_ns,0.941
-cfr,power_mw,39.4575
-cfr,setup_slack_ns,0.031272
-cfr,synth_cells,49616
-cfr,timed_endpoints,62470
-cfr,wire_length_um,525445
+cfr,power_mw,39.4221
+cfr,setup_slack_ns,0.032685
+cfr,synth_cells,49680
+cfr,timed_endpoints,62496
+cfr,wire_length_um,524784
 cfr_activation,bench_latency_cycles,36861
 cfr_activation,bench_symbol_cycles,36862
 cfr_activation,cell_area_um2,9927.96

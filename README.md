@@ -15,73 +15,62 @@ the ring and strobe channel between them. The IFFT's two large delay-line
 memories sit under the notch, which belongs to the top, and the three small
 ones on the south edge. Cells are coloured by unit. The routed layout is in
 `doc/layout.png`, with the macros, the cells and the signal wires and
-without the supply grid. Both pictures come from the release 2.2 layout.
+without the supply grid. Both pictures come from the release 2.3 layout.
 
 ## Status
 
-**Release 2.2 is commit f860cc1.** It is the function of release 2.1 with
-the IFFT's feedback lines of 3 to 63 words built as circular buffers, one
-word written per cycle behind its own clock gate, in the floorplan, pins,
-pin order, outline and notch of release 1.0. Each grid memory's word
-registers stand beside its pins, and the registers that write a memory are
-clocked after it. `make signoff` from a clean checkout of it, with
-`build/` empty and the locked limits beside it, ran in 30 minutes and
-exited 0. It built the block from synthesis to GDS and views and ran the
-sign-off and the project's own checks, every one of which passed
-(runs/release-2.2.rst).
+**Release 2.3 is commit 269b90e.** It is the function of release 2.2 with
+three reset faults at the configuration path mended, built anew from
+synthesis in the floorplan, pins, pin order, outline and notch of release
+1.0 (runs/reset-faults.rst). `make signoff` from a clean checkout of it, with
+`build/` empty and the locked limits beside it, ran in 57 minutes and exited
+0. It built the block from synthesis to GDS and views and ran the sign-off
+and the project's own checks, every one of which passed
+(runs/release-2.3.rst).
 
 | Configuration | Layout | Verdict |
 |---|---|---|
-| `signoff/cfr.toml` | release 2.2 | `SIGNOFF PASS`, 28 passed |
+| `signoff/cfr.toml` | release 2.3 | `SIGNOFF PASS`, 28 passed |
 
-The workload's power at TT is 39.5 mW against the goal of 41.0 mW (44.0 mW
-in release 2.1). The five circular buffers take 0.67 mW where release 2.1's
-shift registers took 4.34 mW, and the flip-flops of the block fall from
-12.8 to 9.1 mW and the clock tree from 6.2 to 5.4 mW (runs/delay-lines.rst).
-A pointer reset with the unit counts through each line, and the word under
-it is read through an AND-OR multiplexer on the same decode, so every line
-keeps its length and the IFFT its latency. The line of one word stays a
-register. The memory figures are estimates on the memories' own views.
+The three faults and what the block does now:
 
-The layout keeps 699 hold buffers, against 1,865 in release 2.1. Placing
-the grid memories' word registers beside their pins had removed the wire
-delay that gave each write bit its hold, and a first build needed 2,214.
-The clock gate of each register word that writes a memory now has delay
-cells below it, so those registers are clocked after the memory
-(runs/hold-by-class.rst). The latest clock arrival at SS rises from
-304.8 ps to 330.5 ps, under the limit of 350 ps.
+| Case | Release 2.2 | Release 2.3 |
+|---|---|---|
+| ring header sampled at the first `clk_ring` edge after `rst_ring_n` is asserted, or after a pulse shorter than a ring cycle | returned done, access lost | refused (0xA0 for a read), no access |
+| set committed while `rst_core_n` is asserted | the older set arrived first (timed, `late` = 1) 5 cycles after the release and a strobe in the next 60 to 70 cycles activated it | the last commit is the reload, the first snapshot after the release, 31 to 40 `clk_core` cycles after it |
+| status registers after a ring reset | a copy from before the reset for a few tens of ns | 0 until a copy made after the release, 152 to 159 ns |
 
-The changed unit is proved equal to release 2.1's as follows.
+A strobe that comes before the reload's arrival now leaves the default set
+active for one symbol, and the reload is active at the next strobe, as
+doc/interface.rst (Configuration activation) gives. Nothing changes at the
+pins, and the workload's power at TT is 39.4 mW against the goal of 41.0 mW
+(39.5 mW in release 2.2). The memory figures are estimates on the memories'
+own views.
+
+The changed units are proved as follows. Their function changes in the
+reset cases only, so they are not compared with release 2.2's.
 
 | Unit | Proved by |
 |---|---|
-| `cfr_ifft_delay`, lines of 3 to 63 words | `make formal-delay`: each length against release 2.1's shift register, taken from commit 2901091, by k-induction, equal in every cycle from the line length's running edges after a reset |
-| `cfr_ifft_delay`, every length from 1 to 2,047 words | `make unit-lockstep`, delay bench: release 2.1's unit beside the new one on a gated clock with pauses and resets, every cycle from one line length after each reset |
-| `cfr_ifft_stage`, `cfr_ifft_pair`, `cfr_ifft` (no RTL change) | `make unit-lockstep`, IFFT bench: `out_valid` in every cycle, `out_re`, `out_im` and `out_time` while it is high, resets in mid-frame |
+| `cfr_ring_node`, `cfr_config_sync` | `make unit-activation`: every activation case to the cycle, and the three faults' cases (ring resets 100 ps to 4 ns before a header and pulses shorter than a ring cycle, commits during a core reset with the first strobe 10 to 70 cycles after the release, status reads after ring resets of 3 to 8 us); `make unit-activation-cases` shows the bench failing on release 2.2's files (from commit f860cc1) in exactly those cases, and on the two altered copies of the sign-off's new survivors; `make unit-ring`: four nodes with the crossing, resets in every phase of a transfer |
 | `cfr` | the top-level testbench on the RTL and the netlists, and equivalence of each netlist with the RTL |
 
-After a reset in mid-traffic a circular buffer returns its stale words in
-another order than the shift register, and they reach the IFFT's outputs
-only while `out_valid` is low, where doc/specification.rst now gives those
-outputs as undefined. `make unit-lockstep-cases` shows each bench failing
-on altered copies (read pointer one word ahead, pointer without reset, word
-gate on the wrong pointer value, and more). `make formal-delay-cases` finds
-a counterexample on three of its four altered copies; the fourth, a pointer
-without reset, proves, since the delay does not depend on the pointer's
-start, and the four-state benches catch it by its unknown start. The change was reviewed by a reader who had only
-the requirements and the plan; the findings and the test for each are in
-doc/design_review.rst (Review of the delay-line change).
+The interface document states the rest of the reset behaviour that a
+verification engineer needs, with the crossing's times
+(doc/interface.rst, Registers and Resets).
 
 Open, with the reason for each:
 
-- Global routing ends 56 tracks over on 56 edges (first route 72), so the
-  target of no overflow before detailed routing is missed. Every edge is
-  one track over, in M6's reserve over the inner grid memories, where M6 is
-  the one layer along x, and at the east pair's mouth, with tracks free.
-  Detailed routing ends with 0 violations. Release 2.1 ended at 243. A
-  reserve kept outside the memories only gave 423 at the first route and
-  was taken back (runs/route-pinch.rst).
-- 199 enable bits in 44 register words keep their multiplexer, each listed
+- Global routing ends 39 tracks over on 39 edges (first route 41; release
+  2.2 56 and 72), so the target of no overflow before detailed routing is
+  missed. Every edge is one track over its adjusted capacity, with tracks
+  free (the router's log). Where the edges lie on this layout was not
+  mapped; on release 2.2 they were in M6's reserve over the inner grid
+  memories, where M6 is the one layer along x, and at the east pair's mouth
+  (runs/route-pinch.rst). Detailed routing ends with 0 violations. Clearing
+  it needs wider channels or one read and write selection per memory pair,
+  and neither was made.
+- 201 enable bits in 46 register words keep their multiplexer, each listed
   with its cause in `tests/cases/clock_gates/ungated.txt`: 146 bits of
   `clk_ring` whose reset passes the ring reset's bypass, whose `test_mode`
   is timed to `clk_core` only; the 41 core bits, whose reset synthesis keeps
@@ -89,31 +78,45 @@ Open, with the reason for each:
   cell, so that no gate stands behind it; `u_ring_node.ready`, a set of one
   bit; 3 bits in sets under the minimum; and `u_strobe.strobe_count` (8
   bits), gated in release 2.1, which synthesis now counts among the small
-  sets, for a reason not traced. The 41 core bits and `ready` were read
-  from the synthesis's own notes and none could be gated, so the list did
-  not shrink. `make check-clock-gates` fails on any other ungated word.
-- Hold buffers stay on the IFFT's 256x256 memory (73), whose write
+  sets, for a reason not traced; and the crossing's `request_fresh` and
+  `status_fresh`, sets of one bit. The 41 core bits and `ready` were read
+  from the synthesis's own notes and none could be gated.
+  `make check-clock-gates` fails on any other ungated word.
+- The layout keeps 644 hold buffers (673 put in over the stages, 699 in
+  release 2.2), 25 of them on the IFFT's 256x256 memory, whose write
   registers share the pair's unit gate with about 1,000 others that have no
-  setup slack for a delay, and on the ingress registers behind `s_axis`.
-- Three mutants of the sign-off's draw survive, all in the memory
+  setup slack for a delay, and others on the ingress registers behind
+  `s_axis` (`make hold-count`).
+- Five mutants of the sign-off's draw survive. Three are in the memory
   wrappers: the output register's `read_done` stuck at 1 in a grid memory's
   wrapper and, in the control draw, in the 256x128 line's, and the 128x64
   register file's write gate enabled in every cycle. Each leaves every port
-  unchanged and costs only power. The memory wrapper bench catches all of
-  them (`make unit-sram`, runs/memory-gating.rst, Mutants). The bars are met
-  at 28 of 30 and 19 of 20.
+  unchanged and costs only power, and the memory wrapper bench catches all
+  of them (`make unit-sram`, runs/memory-gating.rst, Mutants). Two are in
+  the control draw of the mended units: the ring node's `ready` set in
+  reset, and the status capture taken on the request's low level. The
+  top-level bench sees neither at a port, and the activation bench catches
+  both (`make unit-activation-cases`, runs/reset-faults.rst). The bars are
+  met at 28 of 30 and 17 of 20.
 - The sign-off's mutant chain misreads a variable part-select into a wide
   word, so `cfr_cancel` writes its grid word by constant slot indices
   (runs/mutants-part-select.rst).
-- The DRC deck reports 84,308 markers in 12 rules that stock blocks break
+- The DRC deck reports 83,929 markers in 12 rules that stock blocks break
   too, which the sign-off does not judge (runs/drc-markers.rst gives their
   causes on release 1.0).
 - The power figures rest on activity without cell delays, so glitches in
   the delay lines' decode and multiplexer are not counted, and the word
   gates' test enables stuck at 1 cannot be found by stuck-at patterns,
   for which the project has no pattern generation.
-- Scan chains 2 to 7 now have odd lengths, so their data leaves `scan_out`
-  inverted (doc/integration.rst, Scan).
+- Scan chains 0, 1, 2, 4 and 6 have odd lengths, so their data leaves
+  `scan_out` inverted (doc/integration.rst, Scan).
+- The reload after a core reset arrives 31 to 40 `clk_core` cycles after
+  the release, on the unit bench only; the netlist is not timed for it.
+  No test holds a core reset through both read passes of the column
+  update, whose outcome doc/interface.rst (Column update) gives.
+- The loop benches of the tone generator, the peak finder and the tone sum
+  (`tests/unit/run_loop.sh`) are run by no make target, and only the excess
+  table's bench runs in CI and the sign-off.
 - The spare flip-flops have their clocks tied off and lie in no scan chain,
   and `scripts/spare_list.py` fails once a fix uses a spare cell, so a
   metal-only change updates that listing with its fix.
@@ -135,7 +138,8 @@ Open, with the reason for each:
 
 | Release | Commit | What it is | Verdict of its clean run | How to build |
 |---|---|---|---|---|
-| 2.2 | f860cc1 | the IFFT's short delay lines as gated circular buffers, word registers beside the grid memories, memory write registers clocked after their memory | `SIGNOFF PASS`, 28 passed | `make signoff` |
+| 2.3 | 269b90e | release 2.2's function with the reset faults at the configuration path mended | `SIGNOFF PASS`, 28 passed | `make signoff` |
+| 2.2 | f860cc1 | the IFFT's short delay lines as gated circular buffers, word registers beside the grid memories, memory write registers clocked after their memory | `SIGNOFF PASS`, 28 passed | `git checkout f860cc1 && make signoff` (runs/release-2.2.rst) |
 | 2.1 | 2901091 | memory clock gates, output registers loaded after reads, folded resets gated | `SIGNOFF PASS`, 28 passed | `git checkout 2901091 && make signoff` (runs/release-2.1.rst) |
 | 2.0 | 19a3bf3 | release 1.2's function built anew, clock gating by enable, spare cells | `SIGNOFF OPEN`, power goal | `git checkout 19a3bf3 && make signoff` (runs/release-2.0.rst) |
 | 1.2 | 5ed98b9 | the timed activation spliced into the release 1.0 layout again | `SIGNOFF OPEN`, `equiv` of the change | `git checkout 5ed98b9 && make signoff` (runs/release-1.2.rst) |
@@ -155,40 +159,40 @@ stays in the tree as it was at commit 5ed98b9, where it runs: the patch
 `signoff/cfr_activation.toml` and `signoff/cfr_activation_frozen.toml`, and
 the synthesis files in `tools/` that `tools/eco.mk` names. No build or CI
 step of later releases uses them (release 1.1's `flow/eco_function.tcl`
-differs, at 1e290c2). Releases 2.0 to 2.2 prove their function
+differs, at 1e290c2). Releases 2.0 to 2.3 prove their function
 against their own synthesis. `make unit-lockstep` and `make formal-delay`
 take release 2.1's units from commit 2901091 at run time.
 
 ## Targets and results
 
-Release 2.2's figures are from its clean run (runs/release-2.2.rst) and
-release 2.1's from its own (runs/release-2.1.rst).
+Release 2.3's figures are from its clean run (runs/release-2.3.rst) and
+release 2.2's from its own (runs/release-2.2.rst).
 
-| Target | Limit | Release 2.1 | Release 2.2 | Source |
+| Target | Limit | Release 2.2 | Release 2.3 | Source |
 |---|---|---|---|---|
-| Setup slack, SS, both modes | >= 0 | 91.6 ps | 31.3 ps | sign-off `slack` |
-| Hold slack, SS and FF | >= 0 | 9.6 ps | 9.8 ps | sign-off `slack` |
-| Clock insertion, SS, every sink, gated ones and memory pins included | <= 350 ps | 304.8 ps | 330.5 ps | `scripts/check_insertion.py` |
-| Gate enables, setup at SS and hold at FF | >= 0 | 92.7 ps, 51.6 ps | 171.6 ps, 47.4 ps | `flow/report_gates.tcl` |
-| Memory inputs, hold at FF | >= 0 | 18.1 ps | 18.0 ps | `flow/report_gates.tcl` |
-| Static IR drop per rail, all 16 heights | <= 2% | 0.93% (VDD, instance 0) | 0.89% (VDD, instance 0) | `make ir-column` |
-| Static IR drop, committed feed points | <= 2% | 0.94% (VSS) | 0.90% (VSS) | sign-off `ir` |
+| Setup slack, SS, both modes | >= 0 | 31.3 ps | 32.7 ps | sign-off `slack` |
+| Hold slack, SS and FF | >= 0 | 9.8 ps | 10.0 ps | sign-off `slack` |
+| Clock insertion, SS, every sink, gated ones and memory pins included | <= 350 ps | 330.5 ps | 338.0 ps | `scripts/check_insertion.py` |
+| Gate enables, setup at SS and hold at FF | >= 0 | 171.6 ps, 47.4 ps | 133.4 ps, 60.3 ps | `flow/report_gates.tcl` |
+| Memory inputs, hold at FF | >= 0 | 18.0 ps | 20.8 ps | `flow/report_gates.tcl` |
+| Static IR drop per rail, all 16 heights | <= 2% | 0.89% (VDD, instance 0) | not yet run on this layout | `make ir-column` |
+| Static IR drop, committed feed points | <= 2% | 0.90% (VSS) | 0.88% (VSS) | sign-off `ir` |
 | Symbol throughput | <= 37,900 cycles | 36,862 cycles | 36,862 cycles | bench `+test=workload` |
 | Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | 36,861 cycles | bench, all runs |
-| SLVT share of cells | <= 25% | 10.39% | 8.05% | `scripts/check_slvt.py` |
-| Liberty views against routed timing, every arc | <= 10 ps | 0.9 ps | 0.8 ps | `scripts/check_views.py` |
-| Strobe and ring between abutted instances | >= 0 | setup 530.7 ps, hold 51.9 ps | setup 484.0 ps, hold 57.2 ps | `scripts/check_column.py` |
-| Scan shift through every chain | passes | 8 chains, 14,336 flops | 8 chains, 14,356 flops | `scripts/check_scan.py` |
+| SLVT share of cells | <= 25% | 8.05% | 7.91% | `scripts/check_slvt.py` |
+| Liberty views against routed timing, every arc | <= 10 ps | 0.8 ps | 0.9 ps | `scripts/check_views.py` |
+| Strobe and ring between abutted instances | >= 0 | setup 484.0 ps, hold 57.2 ps | setup 513.2 ps, hold 51.6 ps | `scripts/check_column.py` |
+| Scan shift through every chain | passes | 8 chains, 14,356 flops | 8 chains, 14,365 flops | `scripts/check_scan.py` |
 | Four-state reset, RTL and final netlist | no unknown | 0 of 10,238 samples each | 0 of 10,238 samples each | `scripts/check_reset_x.py` |
-| Gates' test enable on `scan_en` | every gate | 858 of 858 | 931 of 931 | `scripts/check_clock_gates.py` |
-| Enable bits behind a gate from an enable | every group of 2 or more | 6,446 of 6,637 (191 listed) | 6,438 of 6,637 (199 listed) | `scripts/check_clock_gates.py` |
+| Gates' test enable on `scan_en` | every gate | 931 of 931 | 926 of 926 | `scripts/check_clock_gates.py` |
+| Enable bits behind a gate from an enable | every group of 2 or more | 6,438 of 6,637 (199 listed) | 6,438 of 6,639 (201 listed) | `scripts/check_clock_gates.py` |
 | Memory clock pins behind their own gate | every pin | 11 of 11 | 11 of 11 | `scripts/insertion_branches.py` |
 | Pins, pin order, outline, notch as release 1.0 | equal | 118 pins, 117 pin-order lines equal | 118 pins, 117 pin-order lines equal | `scripts/check_pins.py`, `scripts/check_notch.py` |
 | Spare cells | about 1% | 539 cells in 49 clusters | 539 cells in 49 clusters | `scripts/spare_list.py` |
-| Global routing overflow before detailed routing | none | 243 tracks | 56 tracks (missed) | the router's log |
-| Hold buffers | as few as the cause allows | 1,865 | 699 | `make hold-count` |
-| Power, workload at TT | <= 41.0 mW (goal; 48.0 for release 2.1) | 44.0 mW | 39.5 mW | sign-off `power`, `goals` |
-| Cells | about 50,000 | 50,453 synthesized, 56,605 routed | 49,616 synthesized, 55,407 routed | sign-off `size`, `scripts/check_slvt.py` |
+| Global routing overflow before detailed routing | none | 56 tracks (missed) | 39 tracks (missed) | the router's log |
+| Hold buffers | as few as the cause allows | 699 | 673 (644 left in the layout) | `make hold-count` |
+| Power, workload at TT | <= 41.0 mW (goal) | 39.5 mW | 39.4 mW | sign-off `power`, `goals` |
+| Cells | about 50,000 | 49,616 synthesized, 55,407 routed | 49,680 synthesized, 55,328 routed | sign-off `size`, `scripts/check_slvt.py` |
 | Outline | 51,200.3 um2 | 51,200 um2 | 51,200 um2 | sign-off `goals` |
 
 ## Layout of the repository
@@ -214,12 +218,14 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper and activation unit benches, the excess table against its generator and the excess unit against the reference model, and that bench's altered inputs, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper, activation and ring unit benches, the activation bench on release 2.2's ring node and crossing and on two altered copies, the excess table against its generator and the excess unit against the reference model, and that bench's altered inputs, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
 | `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
 | `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
+| `make unit-activation unit-activation-cases` | the ring node, the crossing, the strobe stage and the sequencer: every activation case to the cycle, the ring resets at a header, the commit during a core reset and the status after a ring reset; and the bench on release 2.2's ring node and crossing (from commit f860cc1) and on the two altered copies of the sign-off's surviving mutants in these units, each of which must fail its own cases only |
+| `make unit-ring` | four ring nodes with the crossing on the first: frames through nodes in reset, commits during transfers, resets in every phase of a transfer |
 | `make unit-excess unit-excess-cases` | `rtl/cfr_excess_rom.sv` against the output of `scripts/gen_excess_rom.py`, and `tests/unit/excess_tb.sv` at P = 2, 3 and 4 with every table entry indexed, checked against the reference model; the bench on a copy with one entry raised by one and the comparison on an altered generated table, each of which must fail. `make signoff` runs `unit-excess` too |
 | `make unit-sram unit-sram-cases` | the memory wrappers' clock edges and held output word, and the bench on the four altered copies of the surviving mutants |
 | `make unit-lockstep unit-lockstep-cases` | release 2.1's grid buffer, delay lines and IFFT (from commit 2901091) beside the current ones, and the benches on altered copies |
