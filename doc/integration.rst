@@ -333,10 +333,10 @@ The worst case for a rail is its first line a whole pitch above the south
 edge, because the cells and memories along that edge then hang 43.2 um from
 their nearest feed. ``signoff/cfr_power.toml`` is written for that case on
 VSS (first VDD line 21.6 um and first VSS line 43.2 um above the south
-edge), where the release 2.2 run read 0.90% on VSS. All 16 heights of the
-table were run on the release 2.2 layout (``make ir-column``,
-runs/release-2.2.rst). The worst is instance 0 on VDD at 0.89%, and every
-height passes on both rails. The chip grid's own drop comes on top
+edge), where the release 2.3 run read 0.88% on VSS. All 16 heights of the
+table were run on the release 2.3 layout (``make ir-column``,
+runs/release-2.3.rst). The worst is instance 0 on VDD at 0.87% and
+instance 13 on VSS at 0.84%, and every height passes on both rails. The chip grid's own drop comes on top
 of these figures.
 
 The SRAMs are modelled at 1.2 mW for each 256x256 and 0.5 mW for each
@@ -447,8 +447,8 @@ changes at the pins.
 
 The boundary budgets are those of release 1.0 and the column check passes
 on the new views (setup 513.2 ps on the strobe, hold 51.6 ps on the ring).
-The boundary and insertion figures of this document are those of release
-2.3. A top that times the column from release 2.2's views reads the new
+The boundary, insertion and IR figures of this document are those of
+release 2.3. A top that times the column from release 2.2's views reads the new
 views and times it again, and a tester that compares ``scan_out`` takes the
 new chain lengths. A controller that strobes within 40 ``clk_core`` cycles
 of a core reset's release sees that instance keep the default set for one

@@ -148,9 +148,24 @@ no build input changed since ``269b90e``), with an empty ``HOME``: 19 passed,
 0 failed, 08:03:55 to 08:24:16 UTC, 20 minutes, beside the end of the clean
 run's own checks and the column IR runs.
 
+Column IR drop
+--------------
+
+``make ir-column`` is not part of the clean run. Its script ran on the
+development build, whose final DEF is the clean run's, from 08:11 to 10:26
+UTC: instances 0 to 11 in ``build/ir-column`` with three runs side by side,
+and 12 to 15 in a second folder with four, whose reports were then copied
+in and read with ``--collect``. Every height passes on both rails.
+
+.. code-block:: text
+
+   worst VDD: 0.874 % (6.12 mV, at most 2 %) at k = 0, VDD line 43.200 um, u_ifft.g_pair[2]...g_regfile64.u_sram.u_macro (162.184, 16.08)
+   worst VSS: 0.842 % (5.89 mV, at most 2 %) at k = 13, VDD line 20.520 um, u_ifft.g_pair[2]...g_regfile64.u_sram.u_macro (162.184, 16.08)
+
+Release 2.2 read 0.89% on VDD at instance 0 and 0.86% on VSS at instance 13.
+
 Not run
 -------
 
-``make ir-column`` (the 16 column heights) is not part of the clean run. The
-netlist was not simulated for the reload's arrival time, which the unit bench
-measures.
+The netlist was not simulated for the reload's arrival time, which the unit
+bench measures.

@@ -175,7 +175,7 @@ release 2.2's from its own (runs/release-2.2.rst).
 | Clock insertion, SS, every sink, gated ones and memory pins included | <= 350 ps | 330.5 ps | 338.0 ps | `scripts/check_insertion.py` |
 | Gate enables, setup at SS and hold at FF | >= 0 | 171.6 ps, 47.4 ps | 133.4 ps, 60.3 ps | `flow/report_gates.tcl` |
 | Memory inputs, hold at FF | >= 0 | 18.0 ps | 20.8 ps | `flow/report_gates.tcl` |
-| Static IR drop per rail, all 16 heights | <= 2% | 0.89% (VDD, instance 0) | not yet run on this layout | `make ir-column` |
+| Static IR drop per rail, all 16 heights | <= 2% | 0.89% (VDD, instance 0) | 0.87% (VDD, instance 0) | `make ir-column` |
 | Static IR drop, committed feed points | <= 2% | 0.90% (VSS) | 0.88% (VSS) | sign-off `ir` |
 | Symbol throughput | <= 37,900 cycles | 36,862 cycles | 36,862 cycles | bench `+test=workload` |
 | Latency, tlast to last output | <= 37,900 cycles | 36,861 cycles | 36,861 cycles | bench, all runs |
