@@ -415,9 +415,10 @@ placement of release 2.2, with three reset faults at the configuration path
 mended (runs/reset-faults.rst). A ring header at the first ``clk_ring`` edge
 after ``rst_ring_n`` is asserted is refused. A set committed while
 ``rst_core_n`` is asserted is the core's reload, the first snapshot after the
-release, which now arrives 31 to 40 ``clk_core`` cycles after the release.
-After a ring reset the status registers read 0 until a copy made after the
-release arrives. It is built anew, so every view changes, while nothing
+release, and arrives at the time that doc/interface.rst (Registers) gives in
+its table of the crossing's times. After a ring reset the status registers
+read 0 until a copy made after the release arrives, in the time that the same
+section gives. It is built anew, so every view changes, while nothing
 changes at the pins.
 
 .. list-table::
@@ -450,9 +451,9 @@ on the new views (setup 513.2 ps on the strobe, hold 51.6 ps on the ring).
 The boundary, insertion and IR figures of this document are those of
 release 2.3. A top that times the column from release 2.2's views reads the new
 views and times it again, and a tester that compares ``scan_out`` takes the
-new chain lengths. A controller that strobes within 40 ``clk_core`` cycles
-of a core reset's release sees that instance keep the default set for one
-symbol (doc/interface.rst, Registers).
+new chain lengths. A strobe that comes before the reload's arrival leaves
+the default set active for one symbol, and the reload is active at the next
+strobe after it arrives (doc/interface.rst, Configuration activation).
 
 Release 2.2
 -----------

@@ -92,7 +92,10 @@ only if each copy fails exactly its groups. Seed 1 on release 2.2's files:
 commit during the reset as the only snapshot after the release, and
 ``make unit-ring`` runs it in CI.
 
-Figures from the benches (30 seeds of the activation bench):
+Figures from the benches (30 seeds of the activation bench, with seeds 1 to
+3 run again on 2026-12-23 for the rows on a commit in flight). They are what
+the bench's cases gave, not bounds: the bounds are the crossing's times in
+doc/interface.rst (Registers), derived stage by stage from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -102,20 +105,30 @@ Figures from the benches (30 seeds of the activation bench):
      - After the fix
    * - first snapshot after a core reset with a commit in it
      - the older set, 5 ``clk_core`` cycles after the release
-     - the last commit, 31 to 40 cycles after the release
-   * - with a transfer in flight at the assertion
+     - the last commit, 31 to 40 cycles (29.2 to 37.6 ns) after the release
+   * - with a commit in flight at the assertion
      - the set in flight
-     - the last commit, 31 to 66 cycles after the release
+     - the last commit, 31 to 66 cycles after the release: 63 to 65 cycles
+       (59 to 61 ns) when the core reset comes 0 to 3 ring cycles after the
+       ``COMMIT`` (seeds 1 to 3), and 31 to 39 cycles when it comes 4 to 6
+       ring cycles after it
    * - status registers after a ring reset
      - a copy from before the reset, from about 60 ns
-     - 0 until 152 to 159 ns, then a copy made after the release
+     - the first ``STROBE_COUNT`` read that returned the count had its data
+       beat sampled 152 to 159 ns after the release, and the read of it 64 ns
+       before did not return the count
 
-A strobe in the first 31 to 40 cycles after a core release now comes before
-the reload, so the default set stays active for that symbol and the reload is
-active at the next strobe, as doc/interface.rst (Configuration activation)
-gives. The reload cannot arrive sooner without loading the set before the
-ring domain has seen the core out of reset, which is what let the older set
-through.
+The bench reads ``STROBE_COUNT`` once in 64 ns after a ring reset, so the
+last figure places the end of the blank within a 64 ns window and is not its
+length. The bench checks that the copy comes within the interface's 1 us.
+
+A strobe that comes before the reload's arrival leaves the default set
+active for that symbol, and the reload is active at the next strobe after it
+arrives, as doc/interface.rst (Configuration activation) gives. The bench's
+strobes at 10 to 70 cycles after the release fall on both sides of the
+arrival and check that rule on each side. The reload cannot arrive sooner
+without loading the set before the ring domain has seen the core out of
+reset, which is what let the older set through.
 
 Layout runs
 -----------

@@ -1999,7 +1999,8 @@ module activation_tb;
     check(stale_edges == 0, $sformatf("%s: status registers held a word from before the release at %0d ring edges",
                                       what, stale_edges));
     check(done > 60, $sformatf("%s: %0d reads taken", what, done));
-    check(copied && blank < US, $sformatf("%s: status read 0 for %0d ns after the release", what, blank / NS));
+    check(copied && blank < US, $sformatf("%s: first STROBE_COUNT read with the count sampled %0d ns after the release",
+                                          what, blank / NS));
     if (copied) begin
       status_blank_min = status_cases == 0 || blank < status_blank_min ? blank : status_blank_min;
       status_blank_max = status_cases == 0 || blank > status_blank_max ? blank : status_blank_max;
@@ -2074,7 +2075,8 @@ module activation_tb;
     block_status_reset_case(3);
     block_status_reset_case(5);
     block_status_reset_case(8);
-    $display("activation_tb: status after a ring reset: read 0 for %0d to %0d ns after the release (%0d cases)",
+    // the sampling edge of the first STROBE_COUNT read's data beat with the count; reads of it are 64 ns apart
+    $display("activation_tb: status after a ring reset: count first read %0d to %0d ns after the release (%0d cases)",
              status_blank_min / NS, status_blank_max / NS, status_cases);
     block_checking = 1'b0;
   endtask

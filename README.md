@@ -32,17 +32,18 @@ and the project's own checks, every one of which passed
 |---|---|---|
 | `signoff/cfr.toml` | release 2.3 | `SIGNOFF PASS`, 28 passed |
 
-The three faults and what the block does now:
+The three faults and what the block does now (release 2.2's behaviour in
+runs/reset-faults.rst; the times in doc/interface.rst, Registers):
 
 | Case | Release 2.2 | Release 2.3 |
 |---|---|---|
 | ring header sampled at the first `clk_ring` edge after `rst_ring_n` is asserted, or after a pulse shorter than a ring cycle | returned done, access lost | refused (0xA0 for a read), no access |
-| set committed while `rst_core_n` is asserted | the older set arrived first (timed, `late` = 1) 5 cycles after the release and a strobe in the next 60 to 70 cycles activated it | the last commit is the reload, the first snapshot after the release, 31 to 40 `clk_core` cycles after it |
-| status registers after a ring reset | a copy from before the reset for a few tens of ns | 0 until a copy made after the release, 152 to 159 ns |
+| set committed while `rst_core_n` is asserted | the older set arrived first, as a timed reload with `late` = 1, and a strobe activated it | the last commit is the reload, the first snapshot after the release, which arrives at the time that the interface's table of the crossing's times gives |
+| status registers after a ring reset | a copy from before the reset | 0 until a copy made after the release arrives, in the time that the interface gives |
 
-A strobe that comes before the reload's arrival now leaves the default set
-active for one symbol, and the reload is active at the next strobe, as
-doc/interface.rst (Configuration activation) gives. Nothing changes at the
+A strobe that comes before the reload's arrival leaves the default set
+active for one symbol, and the reload is active at the next strobe after it
+arrives (doc/interface.rst, Configuration activation). Nothing changes at the
 pins, and the workload's power at TT is 39.4 mW against the goal of 41.0 mW
 (39.5 mW in release 2.2). The memory figures are estimates on the memories'
 own views.
@@ -110,9 +111,12 @@ Open, with the reason for each:
   for which the project has no pattern generation.
 - Scan chains 0, 1, 2, 4 and 6 have odd lengths, so their data leaves
   `scan_out` inverted (doc/integration.rst, Scan).
-- The reload after a core reset arrives 31 to 40 `clk_core` cycles after
-  the release, on the unit bench only; the netlist is not timed for it.
-  No test holds a core reset through both read passes of the column
+- The crossing's times in doc/interface.rst (Registers) are derived stage
+  by stage from the RTL. The activation bench prints the reload's arrival
+  but does not check it against the table; it checks that the status
+  registers after a ring reset hold a copy within the interface's 1 us
+  (runs/reset-faults.rst). The netlist is not timed for either.
+- No test holds a core reset through both read passes of the column
   update, whose outcome doc/interface.rst (Column update) gives.
 - The loop benches of the tone generator, the peak finder and the tone sum
   (`tests/unit/run_loop.sh`) are run by no make target, and only the excess
