@@ -257,7 +257,7 @@ signoff: $(VIEWS)/cfr.lef
 	tail -n 3 build/signoff/cfr.log
 	$(MAKE) --no-print-directory -k check check-place check-layout checks check-pins check-pins-cases \
 		check-clock-gates check-clock-gates-cases check-spares equiv-final report-gates unit-excess \
-		CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
+		unit-loop CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_CHAINS=$(BUILD)/scan_chains_cts.txt
 	test "$$(cat build/signoff/cfr.status)" = 0
 
 # equivalence with the RTL, of the synthesized netlist, of the placed one with its scan chains

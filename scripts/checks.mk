@@ -189,6 +189,44 @@ unit-excess-cases:
 	@echo "excess cases: pass"
 .PHONY: unit-excess unit-excess-cases
 
+# the loop's other units at P = 2, 3 and 4 (the tone generator once) against the reference model,
+# in both simulators
+LOOP_WORK = build/unit/loop
+
+unit-loop:
+	$(EXCESS_RUN) --work $(LOOP_WORK)/runs --only tone_gen --only peak_finder --only tone_sum
+
+# one altered copy of the RTL for each unit, which its bench must catch in every run: the tone
+# generator's phase stepping backwards, the peak finder's insertion comparison turned round, and
+# the tone sum's real part truncated instead of rounded
+LOOP_ALTERED = $(LOOP_WORK)/altered
+LOOP_FAILED = [0-9]+ [a-z]+, [1-9][0-9]* mismatches$$
+
+unit-loop-cases:
+	rm -rf $(LOOP_ALTERED)
+	mkdir -p $(LOOP_ALTERED)
+	cp -r rtl $(LOOP_ALTERED)/tone_gen
+	cp -r rtl $(LOOP_ALTERED)/peak_finder
+	cp -r rtl $(LOOP_ALTERED)/tone_sum
+	perl -pi -e 's/phase <= phase \+ step;/phase <= phase - step;/' $(LOOP_ALTERED)/tone_gen/cfr_tone_gen.sv
+	perl -pi -e 's/magnitude > peak_mag\[24\*i \+: 24\]/magnitude < peak_mag[24*i +: 24]/' \
+		$(LOOP_ALTERED)/peak_finder/cfr_peak_finder.sv
+	perl -pi -e "s/23'sd511/23'sd0/ if /re_product =/" $(LOOP_ALTERED)/tone_sum/cfr_tone_sum.sv
+	for unit in tone_gen peak_finder tone_sum; do \
+		test $$(diff -r rtl $(LOOP_ALTERED)/$$unit | grep -c '^[<>]') -eq 2 || exit 1; \
+		! $(EXCESS_RUN) --rtl $(LOOP_ALTERED)/$$unit --work $(LOOP_ALTERED)/$$unit/runs --only $$unit \
+			> $(LOOP_ALTERED)/$$unit.log || exit 1; \
+	done
+	grep -hE '^(tone_gen_tb|peak_finder_tb|tone_sum_tb)|^[0-9]+ passed' $(LOOP_ALTERED)/*.log
+	test $$(grep -cE '^tone_gen_tb: $(LOOP_FAILED)' $(LOOP_ALTERED)/tone_gen.log) -eq 2
+	grep -q '^0 passed, 2 failed$$' $(LOOP_ALTERED)/tone_gen.log
+	test $$(grep -cE '^peak_finder_tb P=[234]: $(LOOP_FAILED)' $(LOOP_ALTERED)/peak_finder.log) -eq 6
+	grep -q '^0 passed, 6 failed$$' $(LOOP_ALTERED)/peak_finder.log
+	test $$(grep -cE '^tone_sum_tb P=[234]: $(LOOP_FAILED)' $(LOOP_ALTERED)/tone_sum.log) -eq 6
+	grep -q '^0 passed, 6 failed$$' $(LOOP_ALTERED)/tone_sum.log
+	@echo "loop cases: pass"
+.PHONY: unit-loop unit-loop-cases
+
 # release 2.1's delay lines, memory wrappers and the units above them, run beside the working
 # ones cycle by cycle
 LOCKSTEP_RELEASE = 2901091

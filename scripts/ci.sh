@@ -43,6 +43,7 @@ step sram make unit-sram unit-sram-cases
 step activation make unit-activation unit-activation-cases
 step ring make unit-ring
 step excess make unit-excess unit-excess-cases
+step loop make unit-loop unit-loop-cases
 step lockstep make unit-lockstep unit-lockstep-cases
 step formal make formal-delay formal-delay-cases
 step place make place

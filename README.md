@@ -118,9 +118,6 @@ Open, with the reason for each:
   (runs/reset-faults.rst). The netlist is not timed for either.
 - No test holds a core reset through both read passes of the column
   update, whose outcome doc/interface.rst (Column update) gives.
-- The loop benches of the tone generator, the peak finder and the tone sum
-  (`tests/unit/run_loop.sh`) are run by no make target, and only the excess
-  table's bench runs in CI and the sign-off.
 - The spare flip-flops have their clocks tied off and lie in no scan chain,
   and `scripts/spare_list.py` fails once a fix uses a spare cell, so a
   metal-only change updates that listing with its fix.
@@ -222,7 +219,7 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper, activation and ring unit benches, the activation bench on release 2.2's ring node and crossing and on two altered copies, the excess table against its generator and the excess unit against the reference model, and that bench's altered inputs, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper, activation and ring unit benches, the activation bench on release 2.2's ring node and crossing and on two altered copies, the excess table against its generator and the excess unit against the reference model, and that bench's altered inputs, the tone generator, peak finder and tone sum benches and their altered copies, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
@@ -231,6 +228,7 @@ the installed `signoff` command, which is its sign-off.
 | `make unit-activation unit-activation-cases` | the ring node, the crossing, the strobe stage and the sequencer: every activation case to the cycle, the ring resets at a header, the commit during a core reset and the status after a ring reset; and the bench on release 2.2's ring node and crossing (from commit f860cc1) and on the two altered copies of the sign-off's surviving mutants in these units, each of which must fail its own cases only |
 | `make unit-ring` | four ring nodes with the crossing on the first: frames through nodes in reset, commits during transfers, resets in every phase of a transfer |
 | `make unit-excess unit-excess-cases` | `rtl/cfr_excess_rom.sv` against the output of `scripts/gen_excess_rom.py`, and `tests/unit/excess_tb.sv` at P = 2, 3 and 4 with every table entry indexed, checked against the reference model; the bench on a copy with one entry raised by one and the comparison on an altered generated table, each of which must fail. `make signoff` runs `unit-excess` too |
+| `make unit-loop unit-loop-cases` | `tests/unit/tone_gen_tb.sv`, `peak_finder_tb.sv` and `tone_sum_tb.sv` (the last two at P = 2, 3 and 4) against the reference model in both simulators; and each bench on a copy of its unit altered in one line (phase stepping backwards, the insertion comparison turned round, the real part truncated), which must fail in every run. `make signoff` runs `unit-loop` too |
 | `make unit-sram unit-sram-cases` | the memory wrappers' clock edges and held output word, and the bench on the four altered copies of the surviving mutants |
 | `make unit-lockstep unit-lockstep-cases` | release 2.1's grid buffer, delay lines and IFFT (from commit 2901091) beside the current ones, and the benches on altered copies |
 | `make formal-delay formal-delay-cases` | each circular delay line proved equal to release 2.1's shift register by k-induction, and the proof on altered copies |
