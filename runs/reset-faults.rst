@@ -122,6 +122,37 @@ The bench reads ``STROBE_COUNT`` once in 64 ns after a ring reset, so the
 last figure places the end of the blank within a 64 ns window and is not its
 length. The bench checks that the copy comes within the interface's 1 us.
 
+The bench checks the crossing's times of doc/interface.rst (Registers) at
+each case that reaches a row. The table gives whole nanoseconds, so each
+bound is taken to 0.5 ns, and the bench's stretched core cycles (its clock
+jitter) are added to the upper bound. Seeds 1 to 30, run on 2026-12-23, all
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Interface
+     - Bench, 30 seeds
+   * - assertion of ``rst_core_n`` to the status blank
+     - 16 to 25 ns
+     - 19.2 to 20.1 ns (14 cases a seed)
+   * - release of ``rst_core_n`` to the reload
+     - 28 to 38 ns
+     - 28.2 to 36.8 ns
+   * - the same, a snapshot in transfer at the reset
+     - 54 to 64 ns
+     - 58.6 to 62.1 ns
+   * - commit's last beat to the snapshot, no transfer in progress
+     - 26 to 27 ns
+     - 25.9 to 26.9 ns (33 cases a seed)
+   * - the same, behind a transfer in progress
+     - 26 to 75 ns
+     - no case
+
+On release 2.2's crossing the reload comes 3.8 to 4.6 ns after the release,
+and ``make unit-activation-cases`` requires that this check fails there.
+
 A strobe that comes before the reload's arrival leaves the default set
 active for that symbol, and the reload is active at the next strobe after it
 arrives, as doc/interface.rst (Configuration activation) gives. The bench's

@@ -87,7 +87,8 @@ unit-activation:
 # the bench on copies of the RTL with release 2.2's ring node, crossing or both, each of which must
 # fail in every seed in the reset cases that its files answer for, and in no other group; and on the
 # two mutants of the sign-off's draw that its top-level bench lets through in these units (the ring
-# node ready at once after a ring reset, the status capture on the request's low level)
+# node ready at once after a ring reset, the status capture on the request's low level); release 2.2's
+# crossing, whose reload comes 4 ns after the release, also fails the interface's crossing time
 ACTIVATION_RELEASE = f860cc1
 ACTIVATION_ALTERED = build/unit/activation/altered
 ACTIVATION_RUN = FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_activation.sh
@@ -133,6 +134,8 @@ unit-activation-cases:
 	test $$(cat $(ACTIVATION_ALTERED)/status-inverted/runs/seed*.log \
 		| grep -cE '^activation_tb: status after a ring reset: $(ACTIVATION_FAILED)') -eq 3
 	grep -E '^activation_tb: .*: $(ACTIVATION_FAILED)' $(ACTIVATION_ALTERED)/*/runs/seed1.log
+	grep -qE 'FAIL .*: core release to the reload after [0-9]+ ps, the interface gives 28 to 38 ns' \
+		$(ACTIVATION_ALTERED)/crossing/runs/seed1.log
 	test $$(cat $(ACTIVATION_ALTERED)/*/runs/seed*.log | grep -cE '^activation_tb: [0-9]+ passed, [1-9][0-9]* failed$$') -eq 15
 	test $$(cat $(ACTIVATION_ALTERED)/release/runs/seed*.log \
 		| grep -cE '^activation_tb: ($(ACTIVATION_NODE)|$(ACTIVATION_CROSSING)): $(ACTIVATION_FAILED)') -eq 12

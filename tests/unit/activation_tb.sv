@@ -21,6 +21,7 @@ module activation_tb;
   localparam time NS = 1000;
   localparam time US = 1000000;
   localparam time STATUS_SETTLE = 1200 * NS;
+  localparam time CORE_PERIOD = 941;
 
   typedef logic [SET_WIDTH-1:0] set_t;
 
@@ -517,6 +518,11 @@ module activation_tb;
   int         block_snapshots = 0;
   snapshot_t  block_arrived [$];
   int         block_arrived_cycle [$];
+  // the start of each arrival cycle, and the core clock's stretch up to it
+  time        block_arrived_time [$];
+  time        block_arrived_stretch [$];
+  time        core_edge_last = 0;
+  time        core_stretch = 0;
 
   function automatic bit snapshot_known(input snapshot_t snapshot);
     foreach (block_known[k])
@@ -527,6 +533,8 @@ module activation_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    if (core_edge_last > 0 && $time - core_edge_last > CORE_PERIOD)
+      core_stretch += $time - core_edge_last - CORE_PERIOD;
     if (stage_rst_n !== 1'b1)
       model_reset(stage_model);
     else
@@ -545,6 +553,8 @@ module activation_tb;
       block_valid_cycle = core_cycle;
       block_arrived.push_back(block_last);
       block_arrived_cycle.push_back(core_cycle);
+      block_arrived_time.push_back(core_edge_last);
+      block_arrived_stretch.push_back(core_stretch);
       if (!snapshot_known(block_last))
         mismatch($sformatf("instance: snapshot %h timed %b A %0d was never committed", cfg_set, cfg_timed, cfg_count));
     end
@@ -557,6 +567,7 @@ module activation_tb;
     block_strobe_seen = block_strobe_in === 1'b1;
 
     core_cycle++;
+    core_edge_last = $time;
   end
 
   // comparison and changes of the active set
@@ -1141,6 +1152,10 @@ module activation_tb;
       landed_snapshots = block_snapshots;
   end
 
+  time last_data_beat = 0;
+  time last_data_stretch = 0;
+  bit  last_data_idle = 1'b0;
+
   task automatic send_frame(input logic [7:0] header, input logic [7:0] address, input logic [7:0] data);
     @(posedge clk_ring);
     #100;
@@ -1153,6 +1168,10 @@ module activation_tb;
     #100;
     source_data = data;
     @(posedge clk_ring);
+    // the edge that samples the data beat, and whether a snapshot was in transfer then
+    last_data_beat = $time;
+    last_data_stretch = core_stretch;
+    last_data_idle = u_config.config_idle === 1'b1;
     #100;
     source_valid = 1'b0;
     source_data = 8'h00;
@@ -1229,13 +1248,68 @@ module activation_tb;
                     busy_reads, landed_snapshots - arrivals));
   endtask
 
+  // The crossing's times of doc/interface.rst (Registers). The table gives whole nanoseconds, so
+  // each bound is taken to 0.5 ns, and the core clock's stretched cycles in the interval (this
+  // bench's jitter) are added to the upper bound.
+  int  crossing_checked [string];
+  time crossing_min [string];
+  time crossing_max [string];
+
+  function automatic bit crossing_within(input time elapsed, input time stretch, input int low_ns, input int high_ns);
+    return elapsed + 500 >= low_ns * NS && elapsed <= high_ns * NS + 500 + stretch;
+  endfunction
+
+  function automatic void crossing_note(input string row, input time elapsed);
+    if (!crossing_checked.exists(row)) begin
+      crossing_checked[row] = 0;
+      crossing_min[row] = elapsed;
+      crossing_max[row] = elapsed;
+    end
+    crossing_checked[row]++;
+    crossing_min[row] = elapsed < crossing_min[row] ? elapsed : crossing_min[row];
+    crossing_max[row] = elapsed > crossing_max[row] ? elapsed : crossing_max[row];
+  endfunction
+
+  function automatic void crossing_check(input string row, input time elapsed, input time stretch, input int low_ns,
+                                         input int high_ns, input string what);
+    crossing_note(row, elapsed);
+    check(crossing_within(elapsed, stretch, low_ns, high_ns),
+          $sformatf("%s: %s after %0d ps, the interface gives %0d to %0d ns (core clock stretched %0d ps)", what,
+                    row, elapsed, low_ns, high_ns, stretch));
+  endfunction
+
+  // a row's closing line; a row that no case reached fails
+  function automatic void crossing_report(input string row);
+    check(crossing_checked.exists(row), {"crossing time never measured: ", row});
+    if (crossing_checked.exists(row))
+      $display("activation_tb: crossing time, %s: %0d to %0d ps (%0d cases)", row, crossing_min[row],
+               crossing_max[row], crossing_checked[row]);
+  endfunction
+
   task automatic block_commit(input bit timed, input logic [7:0] at, input set_t set, input string what);
-    int arrivals;
+    int  arrivals;
+    int  listed;
+    time sampled;
+    time stretch;
+    bit  idle;
     block_write_set(set);
     arrivals = block_snapshots;
+    listed = block_arrived.size();
     block_known.push_back('{timed: timed, at: at, set: set});
     ring_write(timed ? ADDRESS_COMMIT_AT : ADDRESS_COMMIT, at);
+    sampled = last_data_beat;
+    stretch = last_data_stretch;
+    idle = last_data_idle;
     block_poll(arrivals, what);
+    if (block_checking && block_arrived.size() > listed) begin
+      stretch = block_arrived_stretch[listed] - stretch;
+      if (idle)
+        crossing_check("commit to snapshot, no transfer in progress", block_arrived_time[listed] - sampled, stretch,
+                       26, 27, what);
+      else
+        crossing_check("commit to snapshot, behind a transfer", block_arrived_time[listed] - sampled, stretch, 26, 75,
+                       what);
+    end
     check(block_snapshots == arrivals + 1 && block_last.set === set && block_last.timed == timed
           && (!timed || block_last.at === at),
           $sformatf("%s: snapshot %h timed %b A %0d, expected %h %b %0d", what, block_last.set, block_last.timed,
@@ -1742,6 +1816,28 @@ module activation_tb;
   int flight_arrival_max = -1;
   int flight_hits = 0;
 
+  // rst_core_n asserted now: the ring's status words, if any is not 0, read 0 within the interface's time
+  task automatic core_reset_blank(input string what);
+    time asserted;
+    time stretch;
+    time edge_at;
+    asserted = $time;
+    stretch = core_stretch;
+    core_reset_pin_n = 1'b0;
+    if (u_config.ring_status === 8'h00 && u_config.ring_strobe_count === 8'h00 && u_config.ring_symbol_count === 8'h00)
+      return;
+    edge_at = asserted;
+    for (int n = 0; n < 8; n++) begin
+      @(posedge clk_ring);
+      edge_at = $time;
+      #1;
+      if (u_config.ring_status === 8'h00 && u_config.ring_strobe_count === 8'h00
+          && u_config.ring_symbol_count === 8'h00)
+        break;
+    end
+    crossing_check("core reset to the status blank", edge_at - asserted, core_stretch - stretch, 16, 25, what);
+  endtask
+
   // S1 active, S2 committed during a core reset, the first strobe 'offset' cycles after the release
   task automatic block_reset_commit_case(input bit timed, input int offset);
     set_t       first;
@@ -1755,6 +1851,8 @@ module activation_tb;
     int         mark;
     int         seen;
     bit         arrived;
+    time        released;
+    time        stretch;
     string      what;
     what = $sformatf("instance, %s in a core reset, strobe %0d cycles after the release", timed ? "COMMIT_AT" : "COMMIT",
                      offset);
@@ -1770,7 +1868,7 @@ module activation_tb;
     // A in the window of the restarted count, which the reload must not wait for
     second = other_set(first);
     at = timed ? 8'd3 : 8'($urandom);
-    core_reset_pin_n = 1'b0;
+    core_reset_blank(what);
     core_wait(300);
     block_write_set(second);
     block_known.push_back('{timed: timed, at: at, set: second});
@@ -1781,6 +1879,8 @@ module activation_tb;
     mark = block_activated.size();
     #($urandom_range(900));
     core_reset_pin_n = 1'b1;
+    released = $time;
+    stretch = core_stretch;
     core_step();
     release_cycle = core_cycle - 1;
     while (core_cycle < release_cycle + offset - 1)
@@ -1797,6 +1897,9 @@ module activation_tb;
                                                block_active, arrived ? "S2" : "the default set", expected));
 
     block_first_after(arrivals, release_cycle, reload, arrival, what);
+    if (arrival >= 0)
+      crossing_check("core release to the reload", block_arrived_time[arrivals] - released,
+                     block_arrived_stretch[arrivals] - stretch, 28, 38, what);
     check(reload.set === second && reload.timed == timed && (!timed || reload.at === at),
           $sformatf("%s: first snapshot %h timed %b A %0d, expected S2 %h %b %0d", what, reload.set, reload.timed,
                     reload.at, second, timed, at));
@@ -1836,6 +1939,9 @@ module activation_tb;
     int        mark;
     int        seen;
     bit        in_flight;
+    time       released;
+    time       stretch;
+    time       elapsed;
     string     what;
     what = $sformatf("instance, core reset %0d ring cycles after a COMMIT", delay);
     seen = mismatches;
@@ -1865,9 +1971,21 @@ module activation_tb;
     mark = block_activated.size();
     #($urandom_range(900));
     core_reset_pin_n = 1'b1;
+    released = $time;
+    stretch = core_stretch;
     core_step();
     release_cycle = core_cycle - 1;
     block_first_after(arrivals, release_cycle, reload, arrival, what);
+    // a snapshot that the ring loaded before it saw the core reset is in transfer at the reset
+    if (arrival >= 0) begin
+      elapsed = block_arrived_time[arrivals] - released;
+      stretch = block_arrived_stretch[arrivals] - stretch;
+      if (crossing_within(elapsed, stretch, 28, 38))
+        crossing_note("core release to the reload", elapsed);
+      else
+        crossing_check("core release to the reload, a snapshot in transfer at the reset", elapsed, stretch, 54, 64,
+                       what);
+    end
     check(reload.set === second && !reload.timed,
           $sformatf("%s: first snapshot %h timed %b, expected the commit made in the reset %h", what, reload.set,
                     reload.timed, second));
@@ -2070,6 +2188,9 @@ module activation_tb;
              reload_arrival_min, reload_arrival_max);
     $display("activation_tb: reload behind a transfer in flight: first snapshot %0d to %0d cycles after the release",
              flight_arrival_min, flight_arrival_max);
+    crossing_report("core reset to the status blank");
+    crossing_report("core release to the reload");
+    crossing_report("core release to the reload, a snapshot in transfer at the reset");
 
     group = "status after a ring reset";
     block_status_reset_case(3);
@@ -2078,6 +2199,9 @@ module activation_tb;
     // the sampling edge of the first STROBE_COUNT read's data beat with the count; reads of it are 64 ns apart
     $display("activation_tb: status after a ring reset: count first read %0d to %0d ns after the release (%0d cases)",
              status_blank_min / NS, status_blank_max / NS, status_cases);
+    crossing_report("commit to snapshot, no transfer in progress");
+    if (crossing_checked.exists("commit to snapshot, behind a transfer"))
+      crossing_report("commit to snapshot, behind a transfer");
     block_checking = 1'b0;
   endtask
 

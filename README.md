@@ -112,10 +112,11 @@ Open, with the reason for each:
 - Scan chains 0, 1, 2, 4 and 6 have odd lengths, so their data leaves
   `scan_out` inverted (doc/integration.rst, Scan).
 - The crossing's times in doc/interface.rst (Registers) are derived stage
-  by stage from the RTL. The activation bench prints the reload's arrival
-  but does not check it against the table; it checks that the status
-  registers after a ring reset hold a copy within the interface's 1 us
-  (runs/reset-faults.rst). The netlist is not timed for either.
+  by stage from the RTL. The activation bench checks four of the table's
+  five rows at every case that reaches them, and the status copy after a
+  ring reset within the interface's bound (runs/reset-faults.rst). No case
+  commits behind a transfer in progress, so that row is not checked, and
+  the netlist is not timed for any of them.
 - No test holds a core reset through both read passes of the column
   update, whose outcome doc/interface.rst (Column update) gives.
 - The spare flip-flops have their clocks tied off and lie in no scan chain,
@@ -225,7 +226,7 @@ the installed `signoff` command, which is its sign-off.
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
 | `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
 | `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
-| `make unit-activation unit-activation-cases` | the ring node, the crossing, the strobe stage and the sequencer: every activation case to the cycle, the ring resets at a header, the commit during a core reset and the status after a ring reset; and the bench on release 2.2's ring node and crossing (from commit f860cc1) and on the two altered copies of the sign-off's surviving mutants in these units, each of which must fail its own cases only |
+| `make unit-activation unit-activation-cases` | the ring node, the crossing, the strobe stage and the sequencer: every activation case to the cycle, the crossing's times against doc/interface.rst (Registers), the ring resets at a header, the commit during a core reset and the status after a ring reset; and the bench on release 2.2's ring node and crossing (from commit f860cc1) and on the two altered copies of the sign-off's surviving mutants in these units, each of which must fail its own cases only |
 | `make unit-ring` | four ring nodes with the crossing on the first: frames through nodes in reset, commits during transfers, resets in every phase of a transfer |
 | `make unit-excess unit-excess-cases` | `rtl/cfr_excess_rom.sv` against the output of `scripts/gen_excess_rom.py`, and `tests/unit/excess_tb.sv` at P = 2, 3 and 4 with every table entry indexed, checked against the reference model; the bench on a copy with one entry raised by one and the comparison on an altered generated table, each of which must fail. `make signoff` runs `unit-excess` too |
 | `make unit-loop unit-loop-cases` | `tests/unit/tone_gen_tb.sv`, `peak_finder_tb.sv` and `tone_sum_tb.sv` (the last two at P = 2, 3 and 4) against the reference model in both simulators; and each bench on a copy of its unit altered in one line (phase stepping backwards, the insertion comparison turned round, the real part truncated), which must fail in every run. `make signoff` runs `unit-loop` too |
