@@ -322,10 +322,11 @@ Registers
    * - 0x07
      - ``COMMIT``
      - W, R
-     - 0x00
+     - 0x01
      - a write of any value commits, and the set becomes active at the next
        strobe after it arrives; reads bit 0 = transfer to the core in
-       progress
+       progress, which is 1 after a ring reset until the default set has
+       been sent
    * - 0x08
      - ``STATUS``
      - R
@@ -344,10 +345,10 @@ Registers
    * - 0x0B
      - ``COMMIT_AT``
      - W, R
-     - 0x00
+     - 0x01
      - a write of value ``A`` commits like ``COMMIT``, and the set becomes
        active at the strobe that brings ``STROBE_COUNT`` to ``A``; reads
-       bit 0 = transfer to the core in progress
+       bit 0 = transfer to the core in progress, as ``COMMIT``
 
 .. list-table::
    :header-rows: 1
