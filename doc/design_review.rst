@@ -336,8 +336,12 @@ plan, and reported only faults shown with a failing case.
        strobe, made before the next strobe, shows it (``pending`` = 1,
        ``timed`` = 1).
      - the read passes of the timed update in ``tests/unit/column_tb.sv``,
-       the status checks of ``+test=core_reset`` and ``+test=ring_reset``.
-       No test holds a core reset through both passes.
+       the status checks of ``+test=core_reset`` and ``+test=ring_reset``;
+       the timed updates of ``tests/unit/column_tb.sv`` with one instance in
+       core reset through both passes, released after the first strobe
+       after them, before it, and after the commits (``make unit-column``;
+       ``make unit-column-cases`` shows the last failing on release 2.2's
+       crossing).
 
 The tests named are ``make unit-activation``, ``make unit-column`` and the
 testbench with ``+test=activation``. Releases 1.1 and 1.2 ran them on a

@@ -190,6 +190,26 @@ and 17 of 20.
 Not done
 --------
 
-No test holds a core reset through both read passes of the column update
-(doc/interface.rst, Column update, gives the outcome). The reload's arrival
-time is measured on the unit bench only, not on the netlist.
+The crossing's times are checked on the unit bench only, not on the
+netlist.
+
+A core reset through both read passes of the column update
+-----------------------------------------------------------
+
+``tests/unit/column_tb.sv`` has since run three timed updates with one
+instance in core reset through both read passes, with the strobes placed by
+the bench (seeds 1 to 8 of ``make unit-column``, 2026-12-23, all passed):
+
+- released after the first strobe after the passes and before the commits:
+  the passes agree with 0 for the instance, step 5 passes with
+  ``(A - STROBE_COUNT) mod 256`` = 2, the instance runs on the default set
+  from the column's strobe, step 6 reads ``pending`` = 1 and ``timed`` = 1,
+  and it takes the set at the next strobe;
+- released 200 ns before that strobe: in step with the column;
+- released after the commits: step 5 reads ``late`` = 1, ``timed`` = 0 and
+  ``pending`` = 1, and the instance takes the set at the column's strobe.
+
+Each is what doc/interface.rst (Column update) gives. ``make
+unit-column-cases`` runs the bench on release 2.2's ring node and crossing
+(from ``f860cc1``): seeds 1 and 2 fail only in the third case, where the
+older set arrives first, and the target requires that.

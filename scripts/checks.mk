@@ -29,6 +29,29 @@ unit-order:
 unit-column:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_column.sh
 
+# the column bench on release 2.2's ring node and crossing (from commit f860cc1), which must fail in
+# every seed, and only in the update whose core reset ends after the commits: there release 2.2
+# sent the older set first
+COLUMN_ALTERED = build/unit/column/altered
+COLUMN_RELEASE_CASE = in core reset through both passes, released after the commits
+
+unit-column-cases:
+	rm -rf $(COLUMN_ALTERED)
+	mkdir -p $(COLUMN_ALTERED)
+	cp -r rtl $(COLUMN_ALTERED)/release
+	git show f860cc1:rtl/cfr_config_sync.sv > $(COLUMN_ALTERED)/release/cfr_config_sync.sv
+	git show f860cc1:rtl/cfr_ring_node.sv > $(COLUMN_ALTERED)/release/cfr_ring_node.sv
+	test $$(diff -rq rtl $(COLUMN_ALTERED)/release | wc -l) -eq 2
+	! FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_column.sh --rtl $(COLUMN_ALTERED)/release \
+		--work $(COLUMN_ALTERED)/release/runs 1 2 > $(COLUMN_ALTERED)/release.log
+	grep -h 'FAIL' $(COLUMN_ALTERED)/release/runs/seed*.log | head -n 6
+	test $$(grep -cE '^column_tb: [0-9]+ passed, [1-9][0-9]* failed$$' $(COLUMN_ALTERED)/release/runs/seed*.log \
+		| grep -c ':1$$') -eq 2
+	test $$(grep -h 'column_tb: FAIL' $(COLUMN_ALTERED)/release/runs/seed*.log \
+		| grep -vc '$(COLUMN_RELEASE_CASE)') -eq 0
+	@echo "column cases: pass"
+.PHONY: unit-column-cases
+
 # both register file wrappers with pins valid only around the rising edge
 unit-regfile:
 	FOUR_STATE_SIM='$(SIM_FOUR_STATE)' bash tests/unit/run_regfile.sh

@@ -37,7 +37,7 @@ step model python3 model/test_model.py
 step cases bash -c 'make cases >/dev/null && git diff --exit-code --stat tests/cases'
 step function signoff_verdict signoff/cfr.toml build/ci/function --only lock,design,bench,coverage,mutants
 step order make unit-order
-step column make unit-column
+step column make unit-column unit-column-cases
 step regfile make unit-regfile
 step sram make unit-sram unit-sram-cases
 step activation make unit-activation unit-activation-cases

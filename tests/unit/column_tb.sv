@@ -830,6 +830,176 @@ module column_tb;
              what, passes, polls, early, INSTANCES, common);
   endtask
 
+  // Timed column update with instance k in core reset through both read passes (doc/interface.rst,
+  // Column update). The strobes are placed by hand: S1 after the last pass, S2 the column's
+  // activating strobe, S3 the next. The reset ends
+  //   RELEASE_AFTER_STROBE: after S1 and before the commits, so k misses S1, passes step 5 with
+  //     (A - STROBE_COUNT) mod 256 = 2, takes the set at S3 and runs on the default set from S2
+  //     to S3, which step 6 shows as pending = 1 and timed = 1;
+  //   RELEASE_BEFORE_STROBE: 200 ns before S1, so k stays in step with the column;
+  //   RELEASE_AFTER_COMMIT: after the commits are written, so the commit is the reload and step 5
+  //     shows late = 1.
+  localparam int RELEASE_AFTER_STROBE = 0;
+  localparam int RELEASE_BEFORE_STROBE = 1;
+  localparam int RELEASE_AFTER_COMMIT = 2;
+
+  function automatic string release_name(input int release_kind);
+    case (release_kind)
+      RELEASE_AFTER_STROBE:  return "released after the first strobe after the passes";
+      RELEASE_BEFORE_STROBE: return "released before that strobe";
+      default:               return "released after the commits";
+    endcase
+  endfunction
+
+  task automatic fire_strobe();
+    strobe_request = 1'b1;
+    wait_strobe();
+    repeat (INSTANCES + 4) @(posedge clk_core);
+    #100;
+  endtask
+
+  task automatic update_column_core_reset(input set_t sets [INSTANCES], input int k, input int release_kind);
+    request_t   requests [$];
+    logic [1:0] outcomes [$];
+    logic [7:0] values [$];
+    logic [7:0] counts [INSTANCES];
+    logic [7:0] previous [INSTANCES];
+    logic [7:0] targets [INSTANCES];
+    logic [7:0] statuses [INSTANCES];
+    bit         busy;
+    int         polls;
+    int         refused;
+    int         base;
+    int         late_at;
+    string      what;
+    what = $sformatf("timed update, instance %0d in core reset through both passes, %s", k, release_name(release_kind));
+
+    // no strobe but those placed here
+    wait_strobe();
+    strobe_period = 1 << 30;
+    #(US);
+    read_all(ADDRESS_STATUS, statuses);
+    for (int i = 0; i < INSTANCES; i++)
+      check(statuses[i][5] === 1'b0, $sformatf("%s: instance %0d idle before the update, STATUS %h", what, i, statuses[i]));
+
+    core_reset_pin_n[k] = 1'b0;
+    #(100 * NS);
+
+    // step 3: two passes, which agree, with 0 for instance k
+    read_all(ADDRESS_STROBE_COUNT, previous);
+    #(PASS_GAP);
+    read_all(ADDRESS_STROBE_COUNT, counts);
+    for (int i = 0; i < INSTANCES; i++)
+      check(counts[i] === previous[i], $sformatf("%s: instance %0d passes read %0d and %0d", what, i, previous[i],
+                                                 counts[i]));
+    check(counts[k] === 8'd0, $sformatf("%s: instance %0d in reset reads STROBE_COUNT %0d", what, k, counts[k]));
+    base = strobes_seen[0];
+
+    if (release_kind == RELEASE_BEFORE_STROBE) begin
+      core_reset_pin_n[k] = 1'b1;
+      #(200 * NS);
+    end
+    fire_strobe();
+    if (release_kind == RELEASE_AFTER_STROBE) begin
+      core_reset_pin_n[k] = 1'b1;
+      #(200 * NS);
+    end
+
+    // step 4
+    for (int i = 0; i < INSTANCES; i++) begin
+      targets[i] = counts[i] + 8'd2;
+      committed[i].push_back(shadow_of(i));
+      committed_times[i].push_back($time);
+      requests.push_back('{target: i, read: 1'b0, address: ADDRESS_COMMIT_AT, data: targets[i]});
+    end
+    transact(requests, outcomes, values);
+    foreach (outcomes[i])
+      check(outcomes[i] === DONE, $sformatf("%s: COMMIT_AT of instance %0d done", what, i));
+    if (release_kind == RELEASE_AFTER_COMMIT) begin
+      #(100 * NS);
+      core_reset_pin_n[k] = 1'b1;
+    end
+
+    // step 5
+    requests = {};
+    for (int i = 0; i < INSTANCES; i++)
+      requests.push_back('{target: i, read: 1'b1, address: ADDRESS_COMMIT_AT, data: 8'h00});
+    polls = 0;
+    do begin
+      transact(requests, outcomes, values);
+      polls++;
+      busy = 1'b0;
+      foreach (values[i])
+        if (outcomes[i] !== DONE || values[i] !== 8'h00)
+          busy = 1'b1;
+    end while (busy && polls < 20);
+    check(!busy, $sformatf("%s: transfers over after %0d polls", what, polls));
+    #(1100 * NS);
+    read_all(ADDRESS_STATUS, statuses);
+    read_all(ADDRESS_STROBE_COUNT, values);
+    for (int i = 0; i < INSTANCES; i++) begin
+      logic [7:0] distance;
+      distance = targets[i] - values[i];
+      if (i != k)
+        check(statuses[i][7:5] === 3'b101 && distance == 8'd1,
+              $sformatf("%s: step 5, instance %0d STATUS %h, A %0d, count %0d", what, i, statuses[i], targets[i],
+                        values[i]));
+      else if (release_kind == RELEASE_AFTER_STROBE)
+        check(statuses[i][7:5] === 3'b101 && distance == 8'd2,
+              $sformatf("%s: step 5, instance %0d STATUS %h, A %0d, count %0d, expected to pass with a distance of 2",
+                        what, i, statuses[i], targets[i], values[i]));
+      else if (release_kind == RELEASE_BEFORE_STROBE)
+        check(statuses[i][7:5] === 3'b101 && distance == 8'd1,
+              $sformatf("%s: step 5, instance %0d STATUS %h, A %0d, count %0d, expected in step", what, i,
+                        statuses[i], targets[i], values[i]));
+      else
+        check(statuses[i][7:5] === 3'b011,
+              $sformatf("%s: step 5, instance %0d STATUS %h, expected late = 1, timed = 0, pending = 1", what, i,
+                        statuses[i]));
+    end
+    read_shadows(refused);
+    check(refused == 0, $sformatf("%s: shadow read back", what));
+
+    // the column's activating strobe, then step 6 before the next strobe
+    fire_strobe();
+    for (int i = 0; i < INSTANCES; i++)
+      if (i != k || release_kind != RELEASE_AFTER_STROBE)
+        check(activated_at(i, sets[i], base) == base + 2,
+              $sformatf("%s: instance %0d activated at strobe %0d, expected %0d", what, i,
+                        activated_at(i, sets[i], base), base + 2));
+    if (release_kind == RELEASE_AFTER_STROBE)
+      check(activated_at(k, sets[k], base) == -1 && active_set[k] === DEFAULT_SET && running_default[k] === 1'b1,
+            $sformatf("%s: instance %0d runs on the default set from the column's strobe, active %h", what, k,
+                      active_set[k]));
+    #(1100 * NS);
+    read_all(ADDRESS_STATUS, statuses);
+    for (int i = 0; i < INSTANCES; i++) begin
+      if (i == k && release_kind == RELEASE_AFTER_STROBE)
+        check(statuses[i][7:5] === 3'b101,
+              $sformatf("%s: step 6, instance %0d STATUS %h, expected pending = 1 and timed = 1", what, i,
+                        statuses[i]));
+      else if (i == k && release_kind == RELEASE_AFTER_COMMIT)
+        check(statuses[i][5] === 1'b0,
+              $sformatf("%s: step 6, instance %0d STATUS %h, expected pending = 0", what, i, statuses[i]));
+      else
+        check(statuses[i][7:5] === 3'b000,
+              $sformatf("%s: step 6, instance %0d STATUS %h, expected pending, late and timed = 0", what, i,
+                        statuses[i]));
+    end
+
+    // the next strobe
+    fire_strobe();
+    late_at = activated_at(k, sets[k], base);
+    if (release_kind == RELEASE_AFTER_STROBE)
+      check(late_at == base + 3, $sformatf("%s: instance %0d activated at strobe %0d, expected %0d, one after the column",
+                                           what, k, late_at, base + 3));
+    check_holds(sets, what);
+    check_snapshots(what);
+    strobe_period = TIMED_STROBE_CYCLES;
+    $display("column_tb: %s: instance %0d STROBE_COUNT %0d, activated at strobe %0d, the column at %0d", what, k,
+             strobe_count[k], late_at, base + 2);
+  endtask
+
   initial begin
     set_t sets [INSTANCES];
     set_t old_sets [INSTANCES];
@@ -993,6 +1163,18 @@ module column_tb;
           split_seen = 1'b1;
       end
       check(split_seen, "timed update: a strobe fell among the snapshots");
+      strobe_period = STROBE_CYCLES;
+    end
+
+    // timed updates with one instance in core reset through both read passes
+    begin
+      strobe_period = TIMED_STROBE_CYCLES;
+      for (int release_kind = RELEASE_AFTER_STROBE; release_kind <= RELEASE_AFTER_COMMIT; release_kind++) begin
+        for (int i = 0; i < INSTANCES; i++)
+          sets[i] = random_set();
+        write_shadows(sets, 1'b1, refused);
+        update_column_core_reset(sets, $urandom_range(INSTANCES - 1), release_kind);
+      end
       strobe_period = STROBE_CYCLES;
     end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/run_column.sh [SEED...]
+# Usage: tests/unit/run_column.sh [--rtl DIR] [--work DIR] [SEED...]
 # FOUR_STATE_SIM is the simulator command, taking "-f FILE --top TOP --seed N".
 # SIM_FLAGS, when set, is added to every run (a plusarg, say).
 set -euo pipefail
@@ -10,23 +10,33 @@ if [ -z "${FOUR_STATE_SIM:-}" ] || ! command -v "${FOUR_STATE_SIM%% *}" > /dev/n
 fi
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=$root/rtl
 build=$root/build/unit-b/column
+seeds=()
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) rtl=$(cd "$2" && pwd); shift 2 ;;
+    --work) build=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
+    -*) echo "column_tb: unknown option $1"; echo "column_tb: FAIL"; exit 1 ;;
+    *) seeds+=("$1"); shift ;;
+  esac
+done
 mkdir -p "$build"
 
-seeds=("$@")
 if [ ${#seeds[@]} -eq 0 ]; then
   seeds=(1 2 3 4 5 6 7 8)
 fi
 
 cat > "$build/column.f" <<LIST
 --timescale 1ps/1ps
-$root/rtl/cfr_sync.sv
-$root/rtl/cfr_reset_sync.sv
+$rtl/cfr_sync.sv
+$rtl/cfr_reset_sync.sv
 $root/tb/cells/INVx1_ASAP7_75t_L.sv
 $root/tb/cells/AO22x1_ASAP7_75t_L.sv
-$root/rtl/cfr_config_sync.sv
-$root/rtl/cfr_strobe.sv
-$root/rtl/cfr_ring_node.sv
+$rtl/cfr_config_sync.sv
+$rtl/cfr_strobe.sv
+$rtl/cfr_ring_node.sv
 $root/tests/unit/column_tb.sv
 LIST
 
