@@ -710,10 +710,16 @@ at SS and its word registers 10.9 ps of hold at FF (runs/delay-lines.rst).
      - The words start unknown, and a short four-state run can end before
        their unknowns reach control state.
      - moderate
-     - The check reports no unknown control output on the RTL and the
-       final netlist. Whether its run outlasts the IFFT's first full pass
-       was not re-examined for this change.
-     - ``make check-reset-x``
+     - The short run ends 1,600 cycles after the release, before any
+       symbol's data has passed the IFFT, so it could not show it: with the
+       IFFT's delay-line pointer left without its reset it still passes.
+       A full run now also sends a normal symbol after the aligning beat and
+       lasts until that symbol has left (36,861 cycles after its last beat),
+       judging the data of every beat that leaves as well. It reports no
+       unknown on the RTL, and fails on that altered copy with all 3,276
+       data beats unknown.
+     - ``make check-reset-x`` (short and full, RTL and final netlist),
+       ``make check-reset-x-cases``
    * - D9
      - The pointer never flushes, so one unknown enable cycle leaves it
        unknown until the next reset.

@@ -21,6 +21,7 @@ BENCH_GRAMMAR = [
     ("checked", re.compile(r"^xcheck strobe ([01]) ring ([01])$")),
     ("output", re.compile(r"^xcheck output (\w+) samples (\d+) unknown (\d+)$")),
     ("summary", re.compile(r"^xcheck samples (\d+) unknown (\d+)$")),
+    ("full", re.compile(r"^xcheck full symbols (\d+) cycles (\d+)$")),
 ]
 OUTPUTS = ["s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "sym_strobe_out", "ring_out_valid",
            "scan_out"]
@@ -58,6 +59,8 @@ def simulate(args):
     with open(file_list, "w") as out:
         out.writelines(path + "\n" for path in sources(args))
     command += ["-f", os.path.abspath(file_list), "--top", "reset_x_tb", "--seed", str(args.seed)]
+    if args.full:
+        command.append("+full")
     log_path = os.path.join(args.build, "sim.log")
     lines = run_simulator(command, args.build, log_path, args.timeout)
     problems = [line for line in lines if PROBLEM_LINE.search(line) and not BENCH_LINE.match(line)]
@@ -78,6 +81,9 @@ def main():
     parser.add_argument("--bench", default=os.path.join(ROOT, "tests/xcheck/reset_x_tb.sv"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=600, help="seconds")
+    parser.add_argument("--full", action="store_true",
+                        help="a normal symbol follows, and the run lasts until it has left; the data of every "
+                             "beat that leaves is judged too")
     args = parser.parse_args()
 
     try:
@@ -99,7 +105,7 @@ def main():
                     break
             else:
                 raise CheckError("bench line not understood: %s" % line)
-        for name in ("released", "checked", "summary"):
+        for name in ("released", "checked", "summary") + (("full",) if args.full else ()):
             if name not in seen:
                 raise CheckError("bench printed no '%s' line, see %s" % (name, os.path.join(args.build, "sim.log")))
     except CheckError as error:
@@ -107,11 +113,12 @@ def main():
         return 1
 
     samples, unknowns = int(seen["summary"][0]), int(seen["summary"][1])
-    judged = OUTPUTS
+    expected = OUTPUTS + (["m_axis_tdata"] if args.full else [])
+    judged = expected
     # in a netlist the chains end on functional flip-flops that no reset sets, and scan_out is
     # read in shift only, so it is shown and not judged
     if args.netlist and "scan_out" in outputs:
-        judged = [name for name in OUTPUTS if name != "scan_out"]
+        judged = [name for name in expected if name != "scan_out"]
         unknowns -= outputs["scan_out"][1]
         unknown = [item for item in unknown if item[1] != "scan_out"]
         print("scan_out not judged on a netlist: %d unknown of %d samples" % outputs["scan_out"][::-1])
@@ -121,10 +128,10 @@ def main():
         print("unknown %s = %s at %s ps" % (name, value, time))
     figure = "%d unknown of %d samples" % (unknowns, samples)
     reasons = []
-    missing = sorted(set(OUTPUTS) - set(outputs))
+    missing = sorted(set(expected) - set(outputs))
     if missing:
         reasons.append("never sampled: %s" % ", ".join(missing))
-    if sum(outputs.get(name, (0, 0))[0] for name in OUTPUTS) != samples:
+    if sum(outputs.get(name, (0, 0))[0] for name in expected) != samples:
         reasons.append("the counts of the outputs do not add up")
     if unknowns:
         named = [name for name in judged if outputs.get(name, (0, 0))[1]]
@@ -135,6 +142,10 @@ def main():
         reasons.append("sym_strobe_out or ring_out_valid went unchecked")
     if samples == 0:
         reasons.append("nothing sampled")
+    if args.full:
+        print("full run: %s symbol left, %s cycles after its last beat went in" % seen["full"])
+        if seen["full"][0] != "1":
+            reasons.append("%s of 1 symbol left the block" % seen["full"][0])
     if reasons:
         print("CHECK reset_x: FAIL %s, %s" % (figure, "; ".join(reasons)))
         return 1

@@ -344,9 +344,35 @@ unit-lockstep-cases:
 		| grep -cE '^lockstep delay [0-9]+: $(LOCKSTEP_CLEAN)') -eq 59
 	@echo "lockstep cases: pass"
 
-check-reset-x:
-	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck --rtl $(CHECK_RTL)
+# short: through both resets and 1,600 cycles on; full: a symbol goes in and out as well
+check-reset-x: check-reset-x-rtl
 	python3 scripts/check_reset_x.py --sim '$(SIM_GATE)' --build $(CHECKS_BUILD)/xcheck-netlist --netlist $(CHECK_NETLIST)
+	python3 scripts/check_reset_x.py --sim '$(SIM_GATE)' --build $(CHECKS_BUILD)/xcheck-netlist-full \
+		--netlist $(CHECK_NETLIST) --full --timeout 5400
+
+check-reset-x-rtl:
+	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck --rtl $(CHECK_RTL)
+	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(CHECKS_BUILD)/xcheck-full --rtl $(CHECK_RTL) \
+		--full --timeout 3000
+
+# the IFFT's delay-line pointer without its reset: the short run passes, since no data has left
+# by its end, and the full run must fail on the data of the symbol that leaves
+RESET_X_ALTERED = $(CHECKS_BUILD)/xcheck-altered
+
+check-reset-x-cases:
+	rm -rf $(RESET_X_ALTERED)
+	mkdir -p $(RESET_X_ALTERED)
+	cp -r rtl $(RESET_X_ALTERED)/pointer-unreset
+	perl -0777 -pi -e 's/if \(!rst_n\) begin\n +pointer <= .0;\n +end else if \(pointer == LAST\)/if (pointer == LAST)/ or die "pointer reset not found\n"' \
+		$(RESET_X_ALTERED)/pointer-unreset/cfr_ifft_delay.sv
+	python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(RESET_X_ALTERED)/short \
+		--rtl $(RESET_X_ALTERED)/pointer-unreset > $(RESET_X_ALTERED)/short.log
+	! python3 scripts/check_reset_x.py --sim '$(SIM_FOUR_STATE)' --build $(RESET_X_ALTERED)/full \
+		--rtl $(RESET_X_ALTERED)/pointer-unreset --full --timeout 3000 > $(RESET_X_ALTERED)/full.log
+	tail -n 1 $(RESET_X_ALTERED)/short.log $(RESET_X_ALTERED)/full.log
+	grep -qE '^CHECK reset_x: FAIL [1-9][0-9]* unknown of [0-9]+ samples, unknown m_axis_tdata from' $(RESET_X_ALTERED)/full.log
+	@echo "reset-x cases: pass"
+.PHONY: check-reset-x-rtl check-reset-x-cases
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)

@@ -46,6 +46,7 @@ step excess make unit-excess unit-excess-cases
 step loop make unit-loop unit-loop-cases
 step lockstep make unit-lockstep unit-lockstep-cases
 step formal make formal-delay formal-delay-cases
+step reset-x make check-reset-x-rtl check-reset-x-cases
 step place make place
 step placed-design make check-place
 step clock-gates make check-clock-gates check-clock-gates-cases CHECK_NETLIST=build/flow/results/asap7/cfr/base/3_place.v

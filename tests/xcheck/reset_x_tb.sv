@@ -7,6 +7,10 @@ module reset_x_tb;
   localparam int ALIGN_LIMIT = 64;
   localparam int REPORT_LIMIT = 20;
   localparam logic [7:0] REG_COMMIT = 8'h07;
+  // +full: a normal symbol follows, and the run lasts until it has left (the aligning beat is
+  // dropped, not processed)
+  localparam int SYMBOL_BEATS = 3276;
+  localparam int FULL_LIMIT = 120000;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -85,7 +89,7 @@ module reset_x_tb;
   int output_unknowns[string];
 
   // narrower outputs come zero-extended
-  function automatic void sample(string name, logic [7:0] value);
+  function automatic void sample(string name, logic [31:0] value);
     samples++;
     output_samples[name]++;
     if ($isunknown(value)) begin
@@ -106,6 +110,18 @@ module reset_x_tb;
       sample("scan_out", scan_out);
       if (strobe_checked) begin
         sample("sym_strobe_out", 8'(sym_strobe_out));
+      end
+    end
+  end
+
+  // in a full run, the data of every beat that leaves
+  bit full;
+  int symbols_out;
+  always @(posedge clk_core) begin
+    if (full && released && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      sample("m_axis_tdata", m_axis_tdata);
+      if (m_axis_tlast === 1'b1) begin
+        symbols_out++;
       end
     end
   end
@@ -140,6 +156,7 @@ module reset_x_tb;
   // stimulus
   initial begin
     int waited;
+    full = $test$plusargs("full");
 
     // both resets asserted with the clocks running, released apart from either clock edge
     repeat (RESET_RING_CYCLES) @(posedge clk_ring);
@@ -186,6 +203,32 @@ module reset_x_tb;
     sym_strobe_in = 1'b0;
 
     repeat (RUN_CYCLES) @(negedge clk_core);
+
+    // a normal symbol of known data, whose passes start on words that no reset set, and the run
+    // until it has left
+    if (full) begin
+      for (int beat = 0; beat < SYMBOL_BEATS; beat++) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = $urandom;
+        s_axis_tuser = 2'(1 + (beat / 12) % 2);
+        s_axis_tlast = beat == SYMBOL_BEATS - 1;
+        @(negedge clk_core);
+        while (s_axis_tready !== 1'b1) begin
+          @(negedge clk_core);
+        end
+        @(posedge clk_core);
+        #0.1;
+      end
+      s_axis_tvalid = 1'b0;
+      s_axis_tlast = 1'b0;
+      waited = 0;
+      while (symbols_out < 1 && waited < FULL_LIMIT) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      repeat (100) @(negedge clk_core);
+      $display("xcheck full symbols %0d cycles %0d", symbols_out, waited);
+    end
     $display("xcheck strobe %0d ring %0d", strobe_checked, ring_checked);
     foreach (output_samples[name]) begin
       $display("xcheck output %s samples %0d unknown %0d", name, output_samples[name],
