@@ -218,11 +218,12 @@ the installed `signoff` command, which is its sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper, activation and ring unit benches, the activation bench on release 2.2's ring node and crossing and on two altered copies, the column bench on release 2.2's ring node and crossing, the excess table against its generator and the excess unit against the reference model, and that bench's altered inputs, the tone generator, peak finder and tone sum benches and their altered copies, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
+| `make ci` | the test command: model self-check, case regeneration, `signoff run --only lock,design,bench,coverage,mutants`, the order, column, register file, memory wrapper, activation and ring unit benches, the activation bench on release 2.2's ring node and crossing and on two altered copies, the column bench on release 2.2's ring node and crossing, the excess table against its generator and the excess unit against the reference model, and that bench's altered inputs, the tone generator, peak finder and tone sum benches and their altered copies, the wrapper bench's and the lockstep benches' altered inputs, the lockstep benches against release 2.1, the delay-line proofs and their altered inputs, the four-state reset check on the RTL (short and through one symbol) and on the delay-line pointer without its reset, the flow through placement, the placed-design check, the clock gate check and its altered inputs, equivalence of the placed netlist with the RTL guided by the synthesis's hints, `signoff run --early` on the placed DEF, the floorplan check, scan shift on the placed netlist |
 | `make place` | synthesis, floorplan and placement |
 | `make eco views` | clock tree, routing, fill, GDS, ECO, hand-off views and their manifest in `build/views/` |
 | `make signoff` | everything above, the whole sign-off with `--record`, and the project's own checks of the layout |
 | `make checks check-layout` | scan shift, four-state reset, SLVT, column, insertion, views, notch |
+| `make check-reset-x check-reset-x-cases` | the four-state run from unknown through both resets on the RTL and the netlist, short (1,600 cycles) and full (one symbol in and out, its data judged too); and both runs on the IFFT's delay-line pointer without its reset, where the short run passes and the full run must fail |
 | `make check-clock-gates check-clock-gates-cases` | the gates on a netlist, and the check on altered copies |
 | `make unit-activation unit-activation-cases` | the ring node, the crossing, the strobe stage and the sequencer: every activation case to the cycle, the crossing's times against doc/interface.rst (Registers), the ring resets at a header, the commit during a core reset and the status after a ring reset; and the bench on release 2.2's ring node and crossing (from commit f860cc1) and on the two altered copies of the sign-off's surviving mutants in these units, each of which must fail its own cases only |
 | `make unit-column unit-column-cases` | sixteen ring nodes, crossings and strobe stages in a column: plain and timed column updates with the strobe swept over the procedure, a ring or core reset of one instance, and a core reset of one instance through both read passes released after the first strobe after them, before it and after the commits; and the bench on release 2.2's ring node and crossing (from commit f860cc1), which must fail in the last of those only |
