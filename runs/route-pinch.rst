@@ -216,3 +216,28 @@ move the memories of release 1.0's floorplan, a read return and write
 broadcast built as one selection per pair, which changes the grid buffer's
 RTL, or a reserve by region that the router takes as intended. None of
 these was done.
+
+Release 2.3
+-----------
+
+The release 2.3 layout was built again from a clean checkout of
+``7336af1`` on 2026-12-23 (the same layout inputs as ``269b90e``; final DEF
+sha256 a760642c, equal to the release's). Its global routing ends the first
+route 41 tracks over on 41 edges and the stage 39 over on 39 edges, each
+one track over, with none short of tracks:
+
+.. code-block:: text
+
+   [INFO GRT-9038] Overflow: 41 tracks on 41 gcell edges, 0 edges short of tracks.
+
+The map is drawn by ``scripts/congestion_map.py`` from that build's
+``congestion_post_recover_power.rpt``, over the memories of its final DEF.
+
+.. image:: figures/route-pinch-2.3.png
+
+The 39 edges lie where release 2.2's did. 35 are along x in the same gcell
+columns over the inner grid memories 1 and 2 (x = 75.2, 86.1, 117.4, 126.0
+and 128.3 um, y = 147 to 175 um), with 1 to 8 tracks of capacity each. One
+is along x at x = 55.3 um, y = 170 um, in the west pair's channel. Three are
+along y at the east pair's mouth (x = 147.6 to 152.8 um, y = 109 to 113 um).
+The cause and the fixes that would clear it are those above; none was made.

@@ -63,3 +63,5 @@ grt-release-2.3,269b90e,grt,25.3,0.0,8.5,39,,,
 release-2.3,269b90e,signoff,32.7,0.0,10.0,0,83929,26478,55328
 ci-release-2.3,11449c7,ci,,,,,,,
 ir-column-2.3,269b90e,ir-column,,,,,,,
+ci-checks,ac1515c,ci,,,,,,,
+signoff-checks,7336af1,signoff,32.7,0.0,10.0,0,83929,26478,55328

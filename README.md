@@ -65,10 +65,10 @@ Open, with the reason for each:
 - Global routing ends 39 tracks over on 39 edges (first route 41; release
   2.2 56 and 72), so the target of no overflow before detailed routing is
   missed. Every edge is one track over its adjusted capacity, with tracks
-  free (the router's log). Where the edges lie on this layout was not
-  mapped; on release 2.2 they were in M6's reserve over the inner grid
-  memories, where M6 is the one layer along x, and at the east pair's mouth
-  (runs/route-pinch.rst). Detailed routing ends with 0 violations. Clearing
+  free (the router's log). As on release 2.2, 35 lie along x over the inner
+  grid memories, where M6 is the one layer along x, one in the west pair's
+  channel and three at the east pair's mouth (runs/route-pinch.rst, Release
+  2.3, mapped from a rebuild of the same layout). Detailed routing ends with 0 violations. Clearing
   it needs wider channels or one read and write selection per memory pair,
   and neither was made.
 - 201 enable bits in 46 register words keep their multiplexer, each listed
@@ -183,7 +183,7 @@ release 2.2's from its own (runs/release-2.2.rst).
 | Liberty views against routed timing, every arc | <= 10 ps | 0.8 ps | 0.9 ps | `scripts/check_views.py` |
 | Strobe and ring between abutted instances | >= 0 | setup 484.0 ps, hold 57.2 ps | setup 513.2 ps, hold 51.6 ps | `scripts/check_column.py` |
 | Scan shift through every chain | passes | 8 chains, 14,356 flops | 8 chains, 14,365 flops | `scripts/check_scan.py` |
-| Four-state reset, RTL and final netlist | no unknown | 0 of 10,238 samples each | 0 of 10,238 samples each | `scripts/check_reset_x.py` |
+| Four-state reset, RTL and final netlist | no unknown | 0 of 10,238 samples each | 0 of 10,238 samples each; through one symbol, its data judged too, 0 of 259,669 each (runs/checks-2026-12-23.rst) | `scripts/check_reset_x.py` |
 | Gates' test enable on `scan_en` | every gate | 931 of 931 | 926 of 926 | `scripts/check_clock_gates.py` |
 | Enable bits behind a gate from an enable | every group of 2 or more | 6,438 of 6,637 (199 listed) | 6,438 of 6,639 (201 listed) | `scripts/check_clock_gates.py` |
 | Memory clock pins behind their own gate | every pin | 11 of 11 | 11 of 11 | `scripts/insertion_branches.py` |
