@@ -61,9 +61,9 @@ CI
 --
 
 ``bash .ci/run`` on a clean clone of ``ac1515c``, with an empty HOME,
-passed 20 of 20 steps in 23 minutes (15:31 to 15:55 UTC). The steps added
-later (the column and reset-x cases) ran on the development tree only; the
-final run is in the README.
+passed 20 of 20 steps in 23 minutes (15:31 to 15:55 UTC). On a clean clone
+of ``0677388``, with the column cases and the reset-x step added, it passed
+21 of 21 in 18 minutes (16:57 to 17:15 UTC).
 
 Not traced
 ----------

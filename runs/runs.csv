@@ -65,3 +65,4 @@ ci-release-2.3,11449c7,ci,,,,,,,
 ir-column-2.3,269b90e,ir-column,,,,,,,
 ci-checks,ac1515c,ci,,,,,,,
 signoff-checks,7336af1,signoff,32.7,0.0,10.0,0,83929,26478,55328
+ci-checks-final,0677388,ci,,,,,,,
